@@ -1,0 +1,44 @@
+# CLOCKS
+create_clock -name clk_dsp -period 40.0 [get_ports clk_dsp]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk_dsp]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_dsp]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# MODE
+# Scan shift: every flop takes its scan input and every clock gate is forced open.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode routes dsp_rst_n around its synchronizer so that the tester controls every reset.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CLK_DSP PORTS
+set dsp_edge [at_mean_arrival clk_dsp]
+set dsp_inputs [get_ports {dsp_rst_n scan_in* in0_data* in0_valid in1_data* in1_valid err0_data* err0_valid err1_data* err1_valid out0_ready out1_ready}]
+set dsp_outputs [get_ports {scan_out* in0_ready in1_ready out0_data* out0_valid out1_data* out1_valid err0_ready err1_ready}]
+set_input_delay {*}$dsp_edge -max 10.0 $dsp_inputs
+set_input_delay {*}$dsp_edge -min 0.0 $dsp_inputs
+set_output_delay {*}$dsp_edge -max 10.0 $dsp_outputs
+set_output_delay {*}$dsp_edge -min 0.0 $dsp_outputs
+
+# HCLK PORTS
+set ahb_edge [at_mean_arrival hclk]
+set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
+set_input_delay {*}$ahb_edge -max 10.0 $ahb_inputs
+set_input_delay {*}$ahb_edge -min 0.0 $ahb_inputs
+set_output_delay {*}$ahb_edge -max 10.0 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay {*}$ahb_edge -min 0.0 [get_ports {hrdata* hreadyout hresp}]
+
+# CROSSINGS BETWEEN clk_dsp AND hclk
+# The shift clocks come from one tester but are separate pins; functional crossings are bounded by the shift period.
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks hclk] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_dsp] -to [get_clocks hclk]
+# Each scan chain stays on one clock, so no shift path needs a hold check between the two clocks.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]

@@ -1,0 +1,190 @@
+Quillback-DFE design review
+===========================
+
+The plan was reviewed before design work by engineers who had no part in it and
+worked only from the requirements and the plan. A second reading of the plan
+against the requirements followed. Each row gives the failing case, its
+severity, the fix taken into the specification (the Quillback-DFE plan and
+interface note), and the bench run or run record that covers it. Bench runs are
+named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 6 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A channel that follows itself, or returns after one other burst (A, B,
+       A) after an output stall, reads its context from the banks before the
+       previous burst's state is written back. CIC, halfband, Farrow and NCO
+       state step back 16 samples.
+     - high
+     - Repeat flag on the burst token keeps the live state; within a frame
+       every state word is written back before the same word is read for the
+       next channel.
+     - ``repeat`` (one channel alone, two channels alternating, 2 us
+       ``outN_ready`` stall), bit-exact against the model
+   * - 2
+     - Burst slot pointers kept in swapped context cannot follow six channels
+       that each need a slot look-up about every 1.14 cycles.
+     - high
+     - Write index, write slot, read slot and full flags of every channel are
+       flip-flops in ``lane_input``.
+     - ``workload``: ``lane_msps`` at least 120 and ``burst_cycles`` at most 18
+   * - 3
+     - Timing step and carrier frequency sampled at burst start act on the
+       previous burst's tail, so an Annex B channel after a DVB-C2 channel
+       gains about two strobes a burst.
+     - high
+     - Step and frequency travel in the incoming shadow set and are taken at
+       the token, in the same edge as the first sample.
+     - ``alternate``, strobe counts and outputs bit-exact
+   * - 4
+     - A settings access while ``dsp_rst_n`` is held raises a request that no
+       synchronizer acknowledges, and the bus hangs.
+     - high
+     - ``dsp_ready`` synchronized into ``hclk`` and cleared at once by the
+       reset; ERROR while it is low; a request in flight ends with ERROR.
+     - ``settings_in_reset``, ``reset_dsp``
+   * - 5
+     - A one-cycle ``hresetn`` leaves a stale acknowledge that completes the
+       first access after the reset unserved.
+     - high
+     - The ``hclk`` side's acknowledge synchronizer resets to 1; no request is
+       raised until it reads 0; the ``clk_dsp`` side returns to idle from any
+       phase.
+     - ``reset_hclk``, read-back after each reset
+   * - 6
+     - A 32-bit settings write rewrites the other register of its 64-bit bank
+       word, and byte writes are allowed.
+     - high
+     - Bank bit masks follow the AHB byte lanes on settings writes.
+     - ``byte_lanes``
+   * - 7
+     - A lock-loss flag defined on the AND of the enabled lock bits misses a
+       loss while another channel is unlocked and sets when an unlocked channel
+       is enabled.
+     - high
+     - ``STATUS`` reads a held copy of each synchronized lock bit; stepping B
+       sets the flag on enable, held 1 and synchronized 0.
+     - ``lock_status`` (stepping A); the stepping B bench run
+   * - 8
+     - An asynchronous ``dsp_rst_n`` can cut a bank write inside its hold
+       window and corrupt a kept setting.
+     - medium
+     - Registers that drive macro inputs have no asynchronous reset; the lane's
+       control takes a synchronous reset from a register after the
+       synchronizer.
+     - ``reset_writeback``; conformance script (no asynchronous reset on a
+       macro-input driver)
+   * - 9
+     - Read data of a macro cannot reach a capture flop 700 um away within its
+       64 fF drive limit.
+     - medium
+     - Capture flops are the first flops after ``DOUT``, placed within 150 um
+       of the pin.
+     - conformance script on the placed design; ``electrical`` at sign-off
+   * - 10
+     - The flop, cell and area estimates were low, and the die was computed
+       from the core area.
+     - high
+     - Core sized from the first synthesis as (cells after scan replacement +
+       macros) / 0.52, die = core + 12 um inset, at 4:1; ``HB_TAPS`` chosen
+       from the synthesized cell count.
+     - first synthesis run record; conformance script
+   * - 11
+     - SRAM input hold at the slow corner cannot be met by early clocking
+       alone across a 3.8 mm trunk.
+     - medium
+     - Macro clocks taken early where the tree allows, and hold buffers
+       budgeted in the pin rows; hold judged at every corner.
+     - routed runs: hold at slow, typical and fast, delay-cell count
+   * - 12
+     - A 74 um spare grid leaves points 52.5 um from a spare, and the macro
+       channels need their own clusters.
+     - medium
+     - Grid of at most 70 um plus a row of clusters in every macro channel and
+       gap.
+     - spare coverage script on the placed and routed design
+   * - 13
+     - The round-half-even increment of change (a) does not fit in half a
+       period on a 3.6 ns base stage.
+     - medium
+     - The proportional timing stage is one shift between registers and keeps
+       at least 4.5 ns of routed slack; a spare group sits beside each
+       proportional register.
+     - slack script on the routed database; trial stepping B timed at slow and
+       fast
+   * - 14
+     - The block claimed the whole 3% IR-drop limit although the top level's
+       drop adds to it.
+     - medium
+     - Partly taken: the block keeps the 3% limit of the requirements, and the
+       grid is designed for 2% with feed points at the assumed TopMetal2
+       crossings, stated in the integration notes.
+     - ``ir`` at sign-off against the 2% design target
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 6 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - With one channel alone, every burst is a repeat that keeps the live set,
+       so new settings and loop corrections, which arrive only through the
+       shadow, never take effect.
+     - high
+     - On a repeat only the state registers keep their values; settings, step
+       and frequency are taken from the incoming context at every burst.
+     - ``repeat`` (settings write and loop correction with one channel alone)
+   * - 16
+     - ``dsp_rst_n`` asserting just before an edge can leave a macro's write
+       enable set while some address bits have already cleared, writing state
+       data over a setting.
+     - high
+     - Every register whose value reaches a macro input, and the whole context
+       engine, resets synchronously from a register after the synchronizer, so
+       enable and address change together.
+     - ``reset_writeback``; conformance script
+   * - 17
+     - Samples of a disabled channel fill its slots and block the input queue,
+       stopping every channel of the lane.
+     - high
+     - ``lane_input`` accepts and discards samples of disabled channels and of
+       tags 6 and 7; disabling a channel empties its slots once any burst of it
+       has ended.
+     - ``disabled_channels``
+   * - 18
+     - A release synchronizer on ``hresetn`` holds the registers in reset for
+       two cycles after the port rises, while the AHB master may start a
+       transfer in the first cycle; the transfer is lost.
+     - high
+     - ``hresetn``, released synchronously by the AHB system, is the direct
+       asynchronous reset of the ``hclk`` logic; recovery and removal are
+       timed from the 10 ns port budget.
+     - ``reset_hclk`` (access in the first cycle after release)
+   * - 19
+     - Round-half-even with variable shifts needs a bit select and a sticky OR
+       for each shift, which the reserved 16 XOR and 16 NAND spares do not
+       cover.
+     - medium
+     - The proportional term shifts a 14-bit error that is first scaled by
+       2^10, so only shifts 11 to 14 discard nonzero bits. The patch is a
+       4-way select of the round bit and of the result's low bit, a sticky OR
+       of at most three bits and a 14-bit increment; the group beside each
+       proportional register is sized for it.
+     - trial stepping B on the routed database; slack script

@@ -1,0 +1,383 @@
+Quillback-DFE plan
+==================
+
+Quillback-DFE is the timing and carrier recovery front end of a DVB-C2 cable
+monitoring demodulator. Two identical lanes each take one 32-bit sample stream
+from the channelizer at the north edge, process six channels one 16-sample
+burst at a time, and send resampled, derotated samples to the back end at the
+south edge. The back end returns timing and carrier error words that close one
+proportional-integral loop pair per channel. Settings and lock status are on
+AHB-Lite (``hclk``) at the west edge.
+
+The block is hardened flat as one level, ``quillback_dfe``, in IHP SG13G2 at
+137.12 MHz (7.293 ns). It is taped out as stepping A with spare cells and
+respun metal-only as stepping B. Ports, stream words and registers are in the
+Quillback-DFE interface note.
+
+Function
+--------
+
+Each channel's samples pass five units in a fixed order. The arithmetic below
+is exact: the reference model and the RTL compute the same bits. ``>>`` is an
+arithmetic shift right (floor), ``wrapN`` keeps the low N bits as two's
+complement and ``satN`` clips to the N-bit two's complement range.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+Two integrators and two combs on I and Q, 18-bit wrapping, ratio R of 1, 2 or
+4 (``CIC_RATIO``), k = log2 R. For each input sample x (14 bits)::
+
+    int1 = wrap18(int1 + x)
+    int2 = wrap18(int2 + int1)
+    if phase == R - 1:
+        c1 = wrap18(int2 - d1);  d1 = int2
+        c2 = wrap18(c1 - d2);    d2 = c1
+        output wrap16((c2 << 2) >> 2k)
+        phase = 0
+    else:
+        phase = phase + 1
+
+The gain is R squared, so the 16-bit output carries the input at four times its
+scale for every ratio. The state is 146 bits a channel.
+
+Halfband decimator
+~~~~~~~~~~~~~~~~~~
+
+``HB_TAPS`` = N taps (19, 23, 27 or 31; the block uses 23), centre c = (N-1)/2,
+coefficients scaled by 2^17. The centre tap is 65536, taps at an even distance
+from the centre are 0, and the taps at distance 1, 3, 5, ... are, with their
+canonical-signed-digit form of at most four digits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - taps at distance 1, 3, 5, ...
+   * - 19
+     - 40576, -10784, 3970, -1200, 170
+   * - 23
+     - 40951, -11744, 5140, -2186, 751, -139
+   * - 27
+     - 41184, -12328, 5920, -2976, 1376, -520, 118
+   * - 31
+     - 41344, -12736, 6464, -3572, 1924, -944, 386, -102
+
+They come from a Kaiser-windowed sinc (beta 5) rounded to the nearest value of
+at most four signed digits. The history holds the N-1 previous 16-bit complex
+inputs; x[0] is the newest input and x[n] the n-th before it. For each input::
+
+    y = sat16((sum over n of h[n] * x[n] + 2^16) >> 17)
+    if HB_BYPASS: output x[0]
+    elif phase == 1: output y
+    phase = phase ^ 1
+    history shifts in x[0]
+
+The history and phase update in bypass as well. The state is
+32 (N-1) + 1 bits a channel (705 at 23 taps).
+
+Timing NCO and Farrow interpolator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing accumulator eta (unsigned Q0.24) steps once for each halfband
+output. W is the timing step in effect for the burst (see Loop filter)::
+
+    strobe = eta < W
+    mu = min(4095, (eta[23:8] * TRECIP) >> 20)        (unsigned Q0.12)
+    eta = (eta - W) mod 2^24
+
+The Farrow window holds the newest halfband output x0 and the three before it
+(x1, x2, x3). When the strobe is 1, the interpolant between x2 and x1 at mu is
+produced, piecewise parabolic with alpha = 1/2, on I and Q alike::
+
+    a = x0 - x1 - x2 + x3
+    b = -x0 + 3 x1 - x2 - x3
+    t = (a * mu) >> 12
+    u = ((b + t) * mu) >> 13
+    y = sat16(x2 + u)
+
+This is the Horner form y = x2 + mu (v1 + mu v2) with v2 = a/2 and v1 = b/2.
+Interpolation is done at complex baseband, ahead of the derotator. W of at
+least 0.25 and below 1 gives at most one strobe per halfband output. The state
+is eta (24 bits) and x1 to x3 (96 bits).
+
+Carrier NCO and derotator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The carrier phase phi (unsigned Q0.24 turns) steps by F, the frequency in
+effect for the burst, on every strobe, in the same cycle as eta::
+
+    phi_used = phi
+    if strobe: phi = (phi + F) mod 2^24
+
+The phase is taken to 10 bits, theta = phi_used[23:14], quadrant q = theta[9:8],
+index i = theta[7:0]. The quarter-wave table is
+S[i] = round(8191 sin(2 pi (i + 0.5) / 1024)) for i = 0 to 255, with round half
+away from zero. With j = 255 - i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin
+     - cos
+   * - 0
+     - S[i]
+     - S[j]
+   * - 1
+     - S[j]
+     - -S[i]
+   * - 2
+     - -S[i]
+     - -S[j]
+   * - 3
+     - -S[j]
+     - S[i]
+
+The Farrow output y = (yI, yQ) is rotated by -phi_used::
+
+    outI = sat14((yI cos + yQ sin + 2^14) >> 15)
+    outQ = sat14((yQ cos - yI sin + 2^14) >> 15)
+
+The state is phi (24 bits).
+
+Loop filter
+~~~~~~~~~~~
+
+Each channel has a timing pair (proportional PT, integrator IT) and a carrier
+pair (PC, IC), all signed 24-bit, and a lock detector. For each error word with
+timing error et and carrier error ec of channel ch::
+
+    st = et << 10,  sc = ec << 10
+    PT = term(st, KP_T);  IT = sat24(IT + term(st, KI_T))
+    PC = term(sc, KP_C);  IC = sat24(IC + term(sc, KI_C))
+    term(s, k) = 0 if k == 15 else s >> k          (stepping A truncates)
+
+The timing correction is sat24(PT + IT) and the carrier correction
+sat24(PC + IC). A burst takes both at the moment its first sample reaches the
+timing NCO::
+
+    W = clip(TSTEP + timing correction, 0x400000, 0xFFFFFF)
+    F = (CFREQ + carrier correction) mod 2^24
+
+In stepping B the proportional timing term rounds to nearest, ties to even:
+term(st, k) = round_half_even(st / 2^k).
+
+Lock detector. With T = ``LOCK[12:0]``, a word is inside the window when
+abs(et) <= T and abs(ec) <= T::
+
+    inside:  count = min(count + 1, 31)
+    outside: count = count - 8 if count >= 8 else 0
+    lock = 1 when count reaches 31, 0 when count reaches 0, else held
+
+A channel's gains and lock window are taken into the loop filter each time its
+settings are read for a burst. After ``dsp_rst_n`` every gain is 15 (off),
+every window 0 and every integrator, proportional term and count 0.
+
+Burst timing and throughput
+---------------------------
+
+A lane works in frames of 18 ``clk_dsp`` cycles. At the start of each frame the
+burst scheduler picks, round robin from the channel after the last one picked,
+the next enabled channel that has a full input slot and for which 16 words of
+output FIFO room can be reserved. The chosen channel's context is read during
+this frame, and its burst reads the 16 samples of its slot in cycles 0 to 15 of
+the next frame. Cycles 16 and 17 are the gap in which each unit swaps context.
+Back-to-back bursts therefore start exactly 18 cycles apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+   * - lane capacity
+     - 16 samples in 18 cycles at 137.12 MHz = 121.9 MS/s
+   * - offered load
+     - 6 channels x 20 MS/s = 120 MS/s, a margin of 1.6%
+   * - DVB-C2 output
+     - CIC 1, halfband on, 10 MS/s into the Farrow, W = 0.914286, 9.142857 MS/s
+   * - Annex B output
+     - CIC 1, halfband bypassed, 20 MS/s into the Farrow, W = 0.53611, 10.722 MS/s
+   * - output FIFO write rate
+     - at most 16 words a frame, 64.3 Mwords/s at 9.14 MS/s x 6 channels plus margin
+
+Each burst frees one input slot of its channel in cycle 16 of its frame. With a
+saturating channelizer, ``inN_ready`` is low when the lane is full and rises
+once a frame, at a fixed offset after each burst start, so the interval between
+its rising edges is the burst start-to-start interval. The testbench measures
+``burst_cycles`` as the longest such interval and ``lane_msps`` as the slower
+lane's accepted samples over the measurement time.
+
+Lane microarchitecture
+----------------------
+
+The pipeline runs at one sample a clock, in this order:
+
+1. ``lane_input``: a two-entry input queue writes each sample into the input
+   buffer at address 32 channel + 16 slot + index. Every channel's write
+   index, write slot, read slot and two full flags are flip-flops here. The
+   head of the queue waits while its slot is full, and ``inN_ready`` is kept
+   low while the queue cannot take two more samples.
+2. ``burst_scheduler``: the frame counter, the round-robin pick, the output
+   room reservation and the channel enables.
+3. ``cic_decimator``, 4. ``halfband_decimator``, 5. ``timing_nco`` with
+   ``farrow_interpolator``, 6. ``carrier_nco`` with ``derotator``.
+7. ``lane_output``: writes the output FIFO; the stream side reads it through a
+   registered output stage.
+8. ``loop_filter``: one time-shared PI pair per lane with every channel's terms
+   and lock detector in flip-flops. Gains are shifts.
+
+A slot travels down the pipeline every cycle with its sample valid bit, its
+channel, and the burst's first-slot token, which stays on its slot when a
+decimator drops the sample. The token also carries the repeat flag.
+
+Context sets and the swap. Each unit with per-channel state keeps two register
+sets: the live one and a shadow. The context engine fills the shadow with the
+next channel's state and settings before the token arrives. When the token
+reaches one of the unit's state registers, that register exchanges its live
+and shadow values in the same edge that takes the first sample. A unit with
+state at two depths (the CIC's integrators and combs) exchanges each at its own
+depth. After the exchange, the shadow holds the outgoing channel's final state
+until the engine writes it back.
+
+Repeats. When the incoming channel equals the outgoing one (a channel that
+follows itself), the token's repeat flag is 1. The state registers then keep
+their live values, the shadow takes a copy of them, and only the settings and
+the loop corrections are taken from the incoming context. Settings writes and
+loop corrections therefore act on a channel that runs alone, from its next
+burst.
+
+Ordering in the banks. Within each frame the engine writes back every state
+word of the outgoing channel after the swap that freed it, and reads the next
+channel's copy of that word only after that write. A channel that returns after
+one other burst (A, B, A) therefore reads what was just written back. A shadow
+word is loaded only after the swap of every register it feeds, and before that
+register's next swap.
+
+Context banks. Four 64x64 single-port banks form pair 0 (banks 0 and 1) and
+pair 1 (banks 2 and 3); a pair is one 128-bit word, bank 2p holding bits [63:0]
+and bank 2p+1 bits [127:64]. Context word k of channel ch lies in pair k mod 2
+at address 8 ch + k div 2. Words 0 to 3 hold the settings window (word k holds
+bytes 16k to 16k+15). Words 0 and 1 are read for every burst and never written
+back; words 2 and 3 are spare settings. State words start at word 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - HB_TAPS
+     - state bits
+     - state words
+     - words read a burst
+     - words written a burst
+   * - 19
+     - 146 + 577 + 24 + 96 + 24
+     - 7
+     - 9
+     - 7
+   * - 23
+     - 146 + 705 + 24 + 96 + 24
+     - 8
+     - 10
+     - 8
+   * - 27
+     - 146 + 833 + 24 + 96 + 24
+     - 9
+     - 11
+     - 9
+   * - 31
+     - 146 + 961 + 24 + 96 + 24
+     - 10
+     - 12
+     - 10
+
+At 23 taps a burst needs 18 bank accesses against 36 pair slots a frame.
+Settings accesses from AHB take any pair slot left free.
+
+Reset sweep. After ``dsp_rst_n`` is released, the engine writes zero into every
+state word of every channel (words 4 and up), one word a cycle on each pair,
+and only then starts frames.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance (per lane)
+     - macro
+     - role
+   * - ``u_ibuf``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - input buffer; port A writes, port B reads
+   * - ``u_ctx0`` to ``u_ctx3``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - context banks 0 to 3
+   * - ``u_ofifo``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - output FIFO; port A writes, port B reads
+
+Every macro sits behind a wrapper (``sram_2p_256x32``, ``sram_1p_64x64``) that
+ties ``*_DLY`` to 1 and the BIST inputs off. Read data is registered in the
+first flip-flop after ``DOUT``, with no logic between. Bit masks are all ones
+except on a settings write, where they follow the AHB byte lanes.
+
+Resets and their synchronizers
+------------------------------
+
+``dsp_rst_n`` asserts asynchronously and is released through a two-flop
+synchronizer in ``clk_dsp``. The port flops (every ready and valid output) are
+cleared asynchronously by it. The lane's control registers take a synchronous
+reset from a second register after the synchronizer, so every register whose
+value reaches a macro input changes only at a clock edge, and registers that
+drive macro inputs have no asynchronous reset. Datapath registers have no reset.
+
+``hresetn`` is released synchronously by the AHB system, so it is used directly
+as the asynchronous reset of the ``hclk`` logic, without a release synchronizer.
+Its recovery and removal are timed against the 10 ns AHB port budget. The
+first address phase after its release is therefore taken.
+
+In test mode (``test_mode`` = 1) the reset port drives the ``clk_dsp`` reset
+directly, around the synchronizer, so that scan controls every reset.
+
+Register interface and crossings
+--------------------------------
+
+``ahb_regs`` (``hclk``) holds ``ID``, ``CONTROL`` and ``STATUS``. Channel
+enables cross to ``clk_dsp``, and lock bits to ``hclk``, as quasi-static levels
+through two-flop synchronizers.
+
+A settings access is passed to the lane's ``settings_bridge`` as a request
+level with a payload (channel, word offset, write data, byte strobes, write)
+that stays stable while the request is high. The payload registers have no
+reset, so ``hresetn`` never changes them under an access. The request crosses
+to ``clk_dsp`` through a two-flop synchronizer. The ``clk_dsp`` side captures
+the payload, the engine serves it in a free pair slot, and the side raises its
+acknowledge, which returns through a two-flop synchronizer. The ``hclk`` side
+then completes the transfer and drops the request, and the ``clk_dsp`` side
+drops the acknowledge when it sees the request low.
+
+- The ``hclk`` side's acknowledge synchronizer resets to 1, and no request is
+  raised until it reads 0, so a stale acknowledge never completes the first
+  access after ``hresetn``.
+- ``dsp_ready`` (reset released and sweep done) crosses to ``hclk`` through a
+  synchronizer that ``dsp_rst_n`` clears at once. While it reads 0 a settings
+  access gets ERROR and raises no request; a request in flight when it falls
+  ends with ERROR. The ``clk_dsp`` side's acknowledge is cleared by
+  ``dsp_rst_n``, so both sides of the handshake are idle after it.
+- The ``clk_dsp`` side returns to idle from any phase when the request falls.
+
+Steppings
+---------
+
+Stepping A is the RTL as written. Stepping B adds two changes, each as a
+metal-only script on stepping A's routed database that reconnects spare cells,
+with the RTL change as a patch:
+
+- change (a), in ``loop_filter``: the proportional timing term rounds to
+  nearest, ties to even, instead of truncating;
+- change (b), in ``ahb_regs``: the sticky, write-one-to-clear lock-loss flag of
+  each lane at ``STATUS`` bits 16 and 17.
+
+In stepping A the stage from the error register through the shift to the
+proportional timing register is kept to one shift, so that it keeps at least
+4.5 ns of routed setup slack for the rounding logic of change (a).

@@ -1,0 +1,40 @@
+include = "signoff/quillback_dfe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/quillback_dfe/1_synth.v"
+odb = "build/quillback_dfe/6_final.odb"
+gds = "build/quillback_dfe/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n"]
+modes = ["func"]
+reason = "asynchronous datapath reset, released through the clk_dsp reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["dsp_rst_n"]
+modes = ["shift"]
+reason = "test mode routes the reset port around its synchronizer so that the tester controls every reset"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
