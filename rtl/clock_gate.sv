@@ -1,0 +1,16 @@
+// Latch-based clock gate for the shadow register groups.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .GATE(enable),
+    .SCE (test_enable),
+    .CLK (clk),
+    .GCLK(gclk)
+  );
+
+endmodule

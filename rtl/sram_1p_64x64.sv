@@ -1,0 +1,32 @@
+// Single-port 64x64 SRAM wrapper with a per-bit write mask.
+module sram_1p_64x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [63:0] din,
+  input  logic [63:0] bmask,
+  output logic [63:0] dout
+);
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (we),
+    .A_REN       (en & ~we),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (bmask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
