@@ -44,7 +44,7 @@ scale for every ratio. The state is 146 bits a channel.
 Halfband decimator
 ~~~~~~~~~~~~~~~~~~
 
-``HB_TAPS`` = N taps (19, 23, 27 or 31; the block uses 23), centre c = (N-1)/2,
+``HB_TAPS`` = N taps (19, 23, 27 or 31; the block uses 19, see Size), centre c = (N-1)/2,
 coefficients scaled by 2^17. The centre tap is 65536, taps at an even distance
 from the centre are 0, and the taps at distance 1, 3, 5, ... are, with their
 canonical-signed-digit form of at most four digits:
@@ -74,7 +74,7 @@ inputs; x[0] is the newest input and x[n] the n-th before it. For each input::
     history shifts in x[0]
 
 The history and phase update in bypass as well. The state is
-32 (N-1) + 1 bits a channel (705 at 23 taps).
+32 (N-1) + 1 bits a channel (577 at 19 taps).
 
 Timing NCO and Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,12 +201,17 @@ Back-to-back bursts therefore start exactly 18 cycles apart.
    * - output FIFO write rate
      - at most 16 words a frame, 64.3 Mwords/s at 9.14 MS/s x 6 channels plus margin
 
-Each burst frees one input slot of its channel in cycle 16 of its frame. With a
-saturating channelizer, ``inN_ready`` is low when the lane is full and rises
-once a frame, at a fixed offset after each burst start, so the interval between
-its rising edges is the burst start-to-start interval. The testbench measures
-``burst_cycles`` as the longest such interval and ``lane_msps`` as the slower
-lane's accepted samples over the measurement time.
+Each burst frees one input slot of its channel in cycle 16 of its frame, and
+``inN_ready`` may rise in the next cycle. When a saturating channelizer sends
+each channel's samples in blocks of 16, the head of the input queue always
+waits for the slot that the next burst frees, so ``inN_ready`` rises once a
+frame at a fixed offset after each burst start, and the interval between its
+rising edges is the burst start-to-start interval. With samples interleaved
+word by word, ``inN_ready`` rises only when the blocking channel's slot frees,
+about once every six bursts, although the lane still runs back to back. The
+testbench therefore measures ``burst_cycles`` as the longest interval between
+rising edges of ``inN_ready`` under block order, and ``lane_msps`` as the
+slower lane's accepted samples over the measurement time.
 
 Lane microarchitecture
 ----------------------
@@ -290,7 +295,7 @@ back; words 2 and 3 are spare settings. State words start at word 4:
      - 12
      - 10
 
-At 23 taps a burst needs 18 bank accesses against 36 pair slots a frame.
+At 19 taps a burst needs 16 bank accesses against 36 pair slots a frame.
 Settings accesses from AHB take any pair slot left free.
 
 Reset sweep. After ``dsp_rst_n`` is released, the engine writes zero into every

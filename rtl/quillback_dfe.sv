@@ -1,6 +1,6 @@
 // Quillback-DFE top level with two lanes, their settings bridges and the AHB-Lite registers.
 module quillback_dfe #(
-  parameter int HB_TAPS = 23
+  parameter int HB_TAPS = 19
 ) (
   input  logic        clk_dsp,
   input  logic        dsp_rst_n,
