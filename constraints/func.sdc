@@ -40,11 +40,10 @@ set_output_delay {*}$ahb_edge -max 10.0 [get_ports {hrdata* hreadyout hresp}]
 set_output_delay {*}$ahb_edge -min 0.0 [get_ports {hrdata* hreadyout hresp}]
 
 # SCAN PORTS
-# The scan data ports carry no functional data; they keep the shift-mode budget so that no port is unconstrained.
-set_input_delay {*}$dsp_edge -max 10.0 [get_ports {scan_in*}]
-set_input_delay {*}$dsp_edge -min 0.0 [get_ports {scan_in*}]
-set_output_delay {*}$dsp_edge -max 10.0 [get_ports {scan_out*}]
-set_output_delay {*}$dsp_edge -min 0.0 [get_ports {scan_out*}]
+# Scan data moves only in shift mode, which shift.sdc times; with scan_en held at 0 nothing functional passes these ports.
+set_false_path -from [get_ports {scan_in*}]
+# As above: scan_out carries the last flop of each chain, which is functional only in shift mode.
+set_false_path -to [get_ports {scan_out*}]
 
 # ASYNCHRONOUS RESET
 # dsp_rst_n asserts asynchronously and is released through the clk_dsp reset synchronizer; it is bounded, not timed to a clock.

@@ -39,7 +39,9 @@ Two integrators and two combs on I and Q, 18-bit wrapping, ratio R of 1, 2 or
         phase = phase + 1
 
 The gain is R squared, so the 16-bit output carries the input at four times its
-scale for every ratio. The state is 146 bits a channel.
+scale for every ratio. The RTL keeps int2 - d1 in place of int2 and d1, which
+gives the same comb output modulo 2^18, so the state is int1, int2 - d1 and d2
+on I and Q plus the phase: 110 bits a channel.
 
 Halfband decimator
 ~~~~~~~~~~~~~~~~~~
@@ -275,22 +277,22 @@ back; words 2 and 3 are spare settings. State words start at word 4:
      - words read a burst
      - words written a burst
    * - 19
-     - 146 + 577 + 24 + 96 + 24
+     - 110 + 577 + 24 + 96 + 24
      - 7
      - 9
      - 7
    * - 23
-     - 146 + 705 + 24 + 96 + 24
+     - 110 + 705 + 24 + 96 + 24
      - 8
      - 10
      - 8
    * - 27
-     - 146 + 833 + 24 + 96 + 24
+     - 110 + 833 + 24 + 96 + 24
      - 9
      - 11
      - 9
    * - 31
-     - 146 + 961 + 24 + 96 + 24
+     - 110 + 961 + 24 + 96 + 24
      - 10
      - 12
      - 10

@@ -125,17 +125,25 @@ module context_engine #(
   end
 
   // SETTINGS REQUEST
-  logic        reg_pending;
-  logic        reg_pending_write;
-  logic [2:0]  reg_pending_chan;
-  logic [3:0]  reg_pending_index;
-  logic [31:0] reg_pending_wdata;
-  logic [3:0]  reg_pending_wstrb;
-  logic [31:0] reg_bit_mask;
+  logic         reg_pending;
+  logic         reg_pending_write;
+  logic [2:0]   reg_pending_chan;
+  logic [3:0]   reg_pending_index;
+  logic [31:0]  reg_pending_wdata;
+  logic [3:0]   reg_pending_wstrb;
+  logic [31:0]  reg_bit_mask;
+  logic [127:0] reg_word_mask;
 
+  // Select the register's 32-bit slice of the mask by compare, not by a part-select at a
+  // variable offset. Yosys reads that part-select as a shift by a negative amount, and
+  // a simulation of that netlist in Verilator takes the offset as 0, so writes above the
+  // lowest register of a pair word are lost.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       reg_bit_mask[8*b +: 8] = {8{reg_pending_wstrb[b]}};
+    end
+    for (int w = 0; w < 4; w++) begin
+      reg_word_mask[32*w +: 32] = (reg_pending_index[1:0] == 2'(w)) ? reg_bit_mask : 32'd0;
     end
   end
 
@@ -211,8 +219,7 @@ module context_engine #(
         access_bank[p] = reg_pending_index[1] ? 2'b10 : 2'b01;
         access_addr[p] = {reg_pending_chan, 2'b00, reg_pending_index[3]};
         access_din[p] = {4{reg_pending_wdata}};
-        access_mask[p] = '0;
-        access_mask[p][64*reg_pending_index[1] + 32*reg_pending_index[0] +: 32] = reg_bit_mask;
+        access_mask[p] = reg_word_mask;
         take_reg[p] = 1'b1;
       end
     end

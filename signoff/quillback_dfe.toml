@@ -38,3 +38,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan data enters only in shift mode; functional mode holds scan_en at 0"
