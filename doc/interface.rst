@@ -181,8 +181,11 @@ Output. Each channel's output samples leave in the order in which they were
 produced. The interleaving of channels on ``outN_data`` follows the burst order
 and is free. ``outN_valid`` stays 1 until the word is taken.
 
-Error returns. ``errN_ready`` is 1 except during ``dsp_rst_n`` and the sweep. Each
-accepted error word updates its channel's loop filters in the next cycle.
+Error returns. ``errN_ready`` is 1 except during ``dsp_rst_n`` and the sweep.
+Error words are applied in order of arrival, one a cycle. Counting the edge that
+accepts a word as edge 0, it reaches its channel's proportional terms at edge 2,
+the integrators and the lock detector at edge 3, and the corrections and the
+lock output of the lane at edge 4.
 
 Register map
 ------------

@@ -5,7 +5,7 @@ module carrier_nco
   input  logic                    clk,
   input  logic                    test_enable,
   input  logic                    in_first,
-  input  logic                    in_repeat,
+  input  logic                    in_swap,            // in_first without in_repeat
   input  logic                    strobe,
   input  logic [ACC_W-1:0]        cfg_cfreq,
   input  logic signed [ACC_W-1:0] corr_c,
@@ -16,31 +16,63 @@ module carrier_nco
   output logic signed [SINE_W:0]  sin_out
 );
 
-  localparam int THETA_DELAY = DEPTH_FARROW_OUT - 2 - DEPTH_NCO;
+  // Two registers stand between the delayed phase and cos_out, and the derotator registers
+  // cos_out once more before its first product, which lines up with the Farrow output.
+  localparam int THETA_DELAY = DEPTH_FARROW_OUT - 3 - DEPTH_NCO;
 
   // FREQUENCY OF THE NEXT BURST
+  // CFREQ plus the loop correction, split at bit 12 over two stages.
+  logic [12:0]      freq_low;                         // low half and its carry
+  logic [11:0]      freq_cfreq_high;
+  logic [11:0]      freq_corr_high;
   logic [ACC_W-1:0] freq_next;
 
   always_ff @(posedge clk) begin
-    freq_next <= cfg_cfreq + unsigned'(corr_c);
+    freq_low <= 13'(cfg_cfreq[11:0]) + 13'(corr_c[11:0]);
+    freq_cfreq_high <= cfg_cfreq[ACC_W-1:12];
+    freq_corr_high <= corr_c[ACC_W-1:12];
+  end
+
+  always_ff @(posedge clk) begin
+    freq_next <= {freq_cfreq_high + freq_corr_high + 12'(freq_low[12]), freq_low[11:0]};
   end
 
   // PHASE ACCUMULATOR
+  // phi + F is formed for every case of the token straight from the registers, while the
+  // strobe settles, and the strobe only selects. The shadow and the next frequency are
+  // final one cycle before the token, so their sum is registered.
   logic [ACC_W-1:0] phi;
   logic [ACC_W-1:0] phi_shadow;
   logic [ACC_W-1:0] freq;                             // F of the burst in this stage
 
-  logic             take_shadow;
+  logic [ACC_W-1:0] step_live;                        // within a burst
+  logic [ACC_W-1:0] step_kept;                        // at a repeat
+  logic [ACC_W-1:0] step_swapped;                     // at a swap
   logic [ACC_W-1:0] phi_src;
-  logic [ACC_W-1:0] freq_now;
+  logic [ACC_W-1:0] phi_step;
 
-  assign take_shadow = in_first & ~in_repeat;
-  assign phi_src = take_shadow ? phi_shadow : phi;
-  assign freq_now = in_first ? freq_next : freq;
+  assign step_live = phi + freq;
+  assign step_kept = phi + freq_next;
 
   always_ff @(posedge clk) begin
-    phi <= strobe ? phi_src + freq_now : phi_src;
-    freq <= freq_now;
+    step_swapped <= phi_shadow + freq_next;
+  end
+
+  assign phi_src = in_swap ? phi_shadow : phi;
+
+  always_comb begin
+    if (!in_first) begin
+      phi_step = step_live;
+    end else if (in_swap) begin
+      phi_step = step_swapped;
+    end else begin
+      phi_step = step_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phi <= strobe ? phi_step : phi_src;
+    freq <= in_first ? freq_next : freq;
   end
 
   logic gclk_shadow;

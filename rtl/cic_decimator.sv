@@ -54,15 +54,20 @@ module cic_decimator
 
   assign dump = (phase_src == last_phase);
 
+  // An empty slot adds zero, so that the only mux ahead of the adder is the swap.
+  logic signed [CIC_W-1:0] step_i;
+  logic signed [CIC_W-1:0] step_q;
+
+  assign step_i = in_valid ? CIC_W'(in_i) : '0;
+  assign step_q = in_valid ? CIC_W'(in_q) : '0;
+
   always_ff @(posedge clk) begin
     ratio <= ratio_now;
+    int1_i <= int1_i_src + step_i;
+    int1_q <= int1_q_src + step_q;
     if (in_valid) begin
-      int1_i <= int1_i_src + CIC_W'(in_i);
-      int1_q <= int1_q_src + CIC_W'(in_q);
       phase <= dump ? 2'd0 : phase_src + 2'd1;
     end else begin
-      int1_i <= int1_i_src;
-      int1_q <= int1_q_src;
       phase <= phase_src;
     end
   end
@@ -88,12 +93,16 @@ module cic_decimator
     end
   end
 
+  // The swap flag of the next stage is registered here, and kept apart from the tokens of
+  // the other units, which synthesis would otherwise merge into one heavily loaded flip-flop.
   logic int_valid;
   logic int_first;
   logic int_repeat;
+  logic int_swap_i;                                   // a copy for I and one for Q
+  logic int_swap_q;
   logic int_dump;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (srst) begin
       int_valid <= 1'b0;
       int_first <= 1'b0;
@@ -104,6 +113,22 @@ module cic_decimator
       int_first <= in_first;
       int_repeat <= in_repeat;
       int_dump <= dump;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (srst) begin
+      int_swap_i <= 1'b0;
+    end else begin
+      int_swap_i <= in_first & ~in_repeat;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (srst) begin
+      int_swap_q <= 1'b0;
+    end else begin
+      int_swap_q <= in_first & ~in_repeat;
     end
   end
 
@@ -119,26 +144,20 @@ module cic_decimator
   logic signed [CIC_W-1:0] d2_i_shadow;
   logic signed [CIC_W-1:0] d2_q_shadow;
 
-  logic                    take_shadow_comb;
   logic signed [CIC_W-1:0] acc_i_src;
   logic signed [CIC_W-1:0] acc_q_src;
   logic signed [CIC_W-1:0] d2_i_src;
   logic signed [CIC_W-1:0] d2_q_src;
   logic signed [CIC_W-1:0] comb1_i;
   logic signed [CIC_W-1:0] comb1_q;
-  logic signed [CIC_W-1:0] comb2_i;
-  logic signed [CIC_W-1:0] comb2_q;
 
-  assign take_shadow_comb = int_first & ~int_repeat;
-  assign acc_i_src = take_shadow_comb ? acc_i_shadow : acc_i;
-  assign acc_q_src = take_shadow_comb ? acc_q_shadow : acc_q;
-  assign d2_i_src = take_shadow_comb ? d2_i_shadow : d2_i;
-  assign d2_q_src = take_shadow_comb ? d2_q_shadow : d2_q;
+  assign acc_i_src = int_swap_i ? acc_i_shadow : acc_i;
+  assign acc_q_src = int_swap_q ? acc_q_shadow : acc_q;
+  assign d2_i_src = int_swap_i ? d2_i_shadow : d2_i;
+  assign d2_q_src = int_swap_q ? d2_q_shadow : d2_q;
 
   assign comb1_i = acc_i_src + int1_i;
   assign comb1_q = acc_q_src + int1_q;
-  assign comb2_i = acc_i_src + int1_i - d2_i_src;
-  assign comb2_q = acc_q_src + int1_q - d2_q_src;
 
   always_ff @(posedge clk) begin
     if (int_valid && int_dump) begin
@@ -182,10 +201,43 @@ module cic_decimator
     end
   end
 
+  // The second comb takes one more stage. Only a dumped sample needs it, and after a dump
+  // d2 holds the first comb output, so only the old d2 is kept.
+  logic signed [CIC_W-1:0] delay_i;                   // d2 before the dump
+  logic signed [CIC_W-1:0] delay_q;
+  logic [1:0]              last_ratio;
+  logic                    last_valid;
+  logic                    last_first;
+  logic                    last_repeat;
+
+  always_ff @(posedge clk) begin
+    delay_i <= d2_i_src;
+    delay_q <= d2_q_src;
+    last_ratio <= ratio;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (srst) begin
+      last_valid <= 1'b0;
+      last_first <= 1'b0;
+      last_repeat <= 1'b0;
+    end else begin
+      last_valid <= int_valid & int_dump;
+      last_first <= int_first;
+      last_repeat <= int_repeat;
+    end
+  end
+
   // OUTPUT SCALING
   // The gain is R squared, so the comb output is taken at a fixed scale of four times the input.
+  logic signed [CIC_W-1:0] comb2_i;
+  logic signed [CIC_W-1:0] comb2_q;
+
+  assign comb2_i = d2_i - delay_i;
+  assign comb2_q = d2_q - delay_q;
+
   always_ff @(posedge clk) begin
-    case (ratio)
+    case (last_ratio)
       2'd0: begin
         out_i <= {comb2_i[13:0], 2'b00};
         out_q <= {comb2_q[13:0], 2'b00};
@@ -201,15 +253,15 @@ module cic_decimator
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (srst) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_repeat <= 1'b0;
     end else begin
-      out_valid <= int_valid & int_dump;
-      out_first <= int_first;
-      out_repeat <= int_repeat;
+      out_valid <= last_valid;
+      out_first <= last_first;
+      out_repeat <= last_repeat;
     end
   end
 

@@ -343,6 +343,7 @@ module dfe_lane #(
   loop_filter u_loop_filter (
     .clk         (clk),
     .srst        (srst),
+    .test_enable (test_enable),
     .err_valid   (error_valid),
     .err_chan    (error_word[30:28]),
     .err_timing  (error_word[13:0]),

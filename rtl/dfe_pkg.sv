@@ -26,17 +26,19 @@ package dfe_pkg;
 
   // PIPELINE DEPTHS
   // A register at depth d takes a slot d edges after the slot is on the lane_datapath inputs.
-  localparam int DEPTH_CIC_COMB = 2;
-  localparam int DEPTH_HB = 3;
-  localparam int DEPTH_NCO = 4;
-  localparam int DEPTH_HB_OUT = 6;
-  localparam int DEPTH_WINDOW = 7;
-  localparam int DEPTH_FARROW_OUT = 11;
-  localparam int DEPTH_OUT = 13;
+  localparam int DEPTH_IN = 1;                        // input register
+  localparam int DEPTH_CIC_COMB = DEPTH_IN + 2;       // integrators one stage earlier
+  localparam int DEPTH_HB = DEPTH_CIC_COMB + 2;       // halfband history
+  localparam int DEPTH_NCO = DEPTH_HB + 1;            // eta and phi
+  localparam int DEPTH_HB_OUT = DEPTH_HB + 5;
+  localparam int DEPTH_WINDOW = DEPTH_HB_OUT + 1;
+  localparam int DEPTH_FARROW_OUT = DEPTH_WINDOW + 8;
+  localparam int DEPTH_OUT = DEPTH_FARROW_OUT + 5;
 
   // LATENCIES SEEN BY LANE CONTROL
-  // Counted in cycles from the cycle in which in_first is 1.
-  localparam int LAT_CORR = DEPTH_NCO - 2;        // corr_t and corr_c are sampled in this cycle
+  // Counted in cycles from the cycle in which in_first is 1. The timing step takes three
+  // stages ahead of the token and the carrier frequency two.
+  localparam int LAT_CORR = DEPTH_NCO - 4;        // corr_t is sampled, corr_c one cycle later
   localparam int LAT_TO_NCO = DEPTH_NCO - 1;      // the token is at the timing NCO input
   localparam int LAT_CFG_FREE = DEPTH_NCO;        // cfg_free pulses
   localparam int LAT_OUT = DEPTH_OUT;             // a sample's output, if any, is on out_*

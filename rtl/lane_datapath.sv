@@ -66,6 +66,32 @@ module lane_datapath
                         cfg_d[CFG_TRECIP_LSB-1:CFG_TSTEP_LSB+ACC_W],
                         cfg_d[CFG_TSTEP_LSB-1:CFG_BYPASS_BIT+1], cfg_d[CFG_BYPASS_BIT-1:2]};
 
+  // INPUT REGISTER
+  // The first stage sits next to the CIC, so that the swap select does not start at the far
+  // end of a wire from lane control.
+  logic                   input_valid;
+  logic                   input_first;
+  logic                   input_repeat;
+  logic signed [IN_W-1:0] input_i;
+  logic signed [IN_W-1:0] input_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (srst) begin
+      input_valid <= 1'b0;
+      input_first <= 1'b0;
+      input_repeat <= 1'b0;
+    end else begin
+      input_valid <= in_valid;
+      input_first <= in_first;
+      input_repeat <= in_repeat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_i <= in_i;
+    input_q <= in_q;
+  end
+
   // CIC
   logic                   cic_valid;
   logic                   cic_first;
@@ -78,11 +104,11 @@ module lane_datapath
     .clk          (clk),
     .srst         (srst),
     .test_enable  (test_enable),
-    .in_valid     (in_valid),
-    .in_first     (in_first),
-    .in_repeat    (in_repeat),
-    .in_i         (in_i),
-    .in_q         (in_q),
+    .in_valid     (input_valid),
+    .in_first     (input_first),
+    .in_repeat    (input_repeat),
+    .in_i         (input_i),
+    .in_q         (input_q),
     .cfg_ratio    (cfg_ratio),
     .ctx_load     (ctx_we[0]),
     .ctx_load_data(ctx_d[CIC_STATE_BITS-1:0]),
@@ -97,8 +123,6 @@ module lane_datapath
   // HALFBAND
   logic [HB_WORDS*128-1:0] hb_block;                  // context words 1 to HB_WORDS
   logic                    early_valid;
-  logic                    early_first;
-  logic                    early_repeat;
   logic                    hb_valid;
   logic                    hb_first;
   logic                    hb_repeat;
@@ -124,8 +148,6 @@ module lane_datapath
     .ctx_load_data(hb_block[HB_BITS-1:0]),
     .ctx_shadow   (hb_shadow),
     .early_valid  (early_valid),
-    .early_first  (early_first),
-    .early_repeat (early_repeat),
     .out_valid    (hb_valid),
     .out_first    (hb_first),
     .out_repeat   (hb_repeat),
@@ -133,11 +155,37 @@ module lane_datapath
     .out_q        (hb_q)
   );
 
+  // NCO TOKENS
+  // Registered here beside the NCOs, a set for each, so that the accumulator selects start
+  // from lightly loaded flip-flops.
+  logic timing_first;
+  logic timing_swap;
+  logic carrier_first;
+  logic carrier_swap;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (srst) begin
+      timing_first <= 1'b0;
+      timing_swap <= 1'b0;
+    end else begin
+      timing_first <= cic_first;
+      timing_swap <= cic_first & ~cic_repeat;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (srst) begin
+      carrier_first <= 1'b0;
+      carrier_swap <= 1'b0;
+    end else begin
+      carrier_first <= cic_first;
+      carrier_swap <= cic_first & ~cic_repeat;
+    end
+  end
+
   // TIMING NCO
   logic             strobe;
-  logic             strobe_farrow;
-  logic             strobe_derotator;
-  logic             strobe_output;
+  logic             strobe_out;
   logic [MU_W-1:0]  mu;
   logic [ACC_W-1:0] eta_shadow;
 
@@ -146,8 +194,8 @@ module lane_datapath
     .srst            (srst),
     .test_enable     (test_enable),
     .in_valid        (early_valid),
-    .in_first        (early_first),
-    .in_repeat       (early_repeat),
+    .in_first        (timing_first),
+    .in_swap         (timing_swap),
     .cfg_tstep       (cfg_tstep),
     .cfg_trecip      (cfg_trecip),
     .corr_t          (corr_t),
@@ -155,9 +203,7 @@ module lane_datapath
     .ctx_load_data   (hb_block[eta_lsb(HB_TAPS) +: ACC_W]),
     .ctx_shadow      (eta_shadow),
     .strobe          (strobe),
-    .strobe_farrow   (strobe_farrow),
-    .strobe_derotator(strobe_derotator),
-    .strobe_output   (strobe_output),
+    .strobe_out      (strobe_out),
     .mu              (mu)
   );
 
@@ -169,8 +215,8 @@ module lane_datapath
   carrier_nco u_carrier (
     .clk          (clk),
     .test_enable  (test_enable),
-    .in_first     (early_first),
-    .in_repeat    (early_repeat),
+    .in_first     (carrier_first),
+    .in_swap      (carrier_swap),
     .strobe       (strobe),
     .cfg_cfreq    (cfg_cfreq),
     .corr_c       (corr_c),
@@ -188,14 +234,12 @@ module lane_datapath
 
   farrow_interpolator u_farrow (
     .clk          (clk),
-    .srst         (srst),
     .test_enable  (test_enable),
     .in_valid     (hb_valid),
     .in_first     (hb_first),
     .in_repeat    (hb_repeat),
     .in_i         (hb_i),
     .in_q         (hb_q),
-    .in_strobe    (strobe_farrow),
     .in_mu        (mu),
     .ctx_load     (ctx_we[WINDOW_WORD]),
     .ctx_load_data(ctx_d[128 * WINDOW_WORD +: WINDOW_BITS]),
@@ -212,14 +256,14 @@ module lane_datapath
     .in_q     (farrow_q),
     .in_cos   (carrier_cos),
     .in_sin   (carrier_sin),
-    .in_strobe(strobe_derotator),
+    .in_strobe(strobe_out),
     .out_i    (out_i),
     .out_q    (out_q)
   );
 
   // OUTPUT SIDEBAND
-  logic [2:0]                     chan_pipe [1:DEPTH_OUT];
-  logic [DEPTH_OUT:DEPTH_NCO+1]   valid_pipe;
+  logic [2:0]                  chan_pipe [1:DEPTH_OUT];
+  logic [DEPTH_OUT:DEPTH_NCO+1]  valid_pipe;
 
   always_ff @(posedge clk) begin
     if (srst) begin
@@ -228,7 +272,7 @@ module lane_datapath
         chan_pipe[stage] <= '0;
       end
     end else begin
-      valid_pipe <= {valid_pipe[DEPTH_OUT-1:DEPTH_NCO+1], strobe_output};
+      valid_pipe <= {valid_pipe[DEPTH_OUT-1:DEPTH_NCO+1], strobe_out};
       chan_pipe[1] <= in_chan;
       for (int stage = 2; stage <= DEPTH_OUT; stage++) begin
         chan_pipe[stage] <= chan_pipe[stage - 1];

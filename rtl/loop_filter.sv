@@ -2,6 +2,7 @@
 module loop_filter (
   input  logic                clk,
   input  logic                srst,
+  input  logic                test_enable,
   input  logic                err_valid,
   input  logic [2:0]          err_chan,
   input  logic signed [13:0]  err_timing,
@@ -27,22 +28,33 @@ module loop_filter (
   logic [3:0]  ki_carrier [CHANNELS];
   logic [12:0] window [CHANNELS];
 
-  always_ff @(posedge clk) begin
-    for (int chan = 0; chan < CHANNELS; chan++) begin
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_gains
+    logic        gclk;
+    logic [15:0] value;
+    logic [12:0] limit;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (srst | (gains_we && gains_chan == 3'(chan))),
+      .test_enable(test_enable),
+      .gclk       (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
       if (srst) begin
-        kp_timing[chan] <= 4'd15;
-        ki_timing[chan] <= 4'd15;
-        kp_carrier[chan] <= 4'd15;
-        ki_carrier[chan] <= 4'd15;
-        window[chan] <= '0;
-      end else if (gains_we && gains_chan == 3'(chan)) begin
-        kp_timing[chan] <= gains[3:0];
-        ki_timing[chan] <= gains[7:4];
-        kp_carrier[chan] <= gains[11:8];
-        ki_carrier[chan] <= gains[15:12];
-        window[chan] <= lock_window;
+        value <= 16'hFFFF;
+        limit <= '0;
+      end else begin
+        value <= gains;
+        limit <= lock_window;
       end
     end
+
+    assign kp_timing[chan] = value[3:0];
+    assign ki_timing[chan] = value[7:4];
+    assign kp_carrier[chan] = value[11:8];
+    assign ki_carrier[chan] = value[15:12];
+    assign window[chan] = limit;
   end
 
   // GAINS OF THE INCOMING WORD
@@ -120,8 +132,8 @@ module loop_filter (
   logic signed [TERM_W-1:0] pt_fine;
   logic signed [TERM_W-1:0] pt_term;
   logic signed [TERM_W-1:0] pc_term;
-  logic signed [TERM_W-1:0] pt [CHANNELS];
-  logic signed [TERM_W-1:0] pc [CHANNELS];
+  logic signed [TERM_W-1:0] pt_all [CHANNELS];
+  logic signed [TERM_W-1:0] pc_all [CHANNELS];
 
   assign scaled_timing = {word_timing, 10'b0};
   assign scaled_carrier = {word_carrier, 10'b0};
@@ -144,13 +156,37 @@ module loop_filter (
   // PT and PC have no reset of their own, to keep the reset gating off this path. During
   // srst the error register selects every channel with both shifts turned off, so the
   // terms are cleared one cycle later through the shift path.
-  always_ff @(posedge clk) begin
-    for (int chan = 0; chan < CHANNELS; chan++) begin
-      if (word_chan[chan]) begin
-        pt[chan] <= pt_term;
-        pc[chan] <= pc_term;
-      end
+  logic [CHANNELS-1:0] gclk_proportional;
+
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_proportional
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (word_chan[chan]),
+      .test_enable(test_enable),
+      .gclk       (gclk_proportional[chan])
+    );
+  end
+
+  // The PT block is named pt, so that its flip-flops keep the name by which the layout
+  // places the spare cells for the rounding change beside them.
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : pt
+    logic signed [TERM_W-1:0] term;
+
+    always_ff @(posedge gclk_proportional[chan]) begin
+      term <= pt_term;
     end
+
+    assign pt_all[chan] = term;
+  end
+
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : pc
+    logic signed [TERM_W-1:0] term;
+
+    always_ff @(posedge gclk_proportional[chan]) begin
+      term <= pc_term;
+    end
+
+    assign pc_all[chan] = term;
   end
 
   // INTEGRATOR INCREMENTS AND WINDOW TEST
@@ -161,6 +197,7 @@ module loop_filter (
   logic                     in_window;
   logic                     step_valid;
   logic [2:0]               step_chan;
+  logic [CHANNELS-1:0]      step_write;        // one-hot, zero when there is no word
 
   assign magnitude_timing = word_timing[13] ? 14'(-word_timing) : 14'(word_timing);
   assign magnitude_carrier = word_carrier[13] ? 14'(-word_carrier) : 14'(word_carrier);
@@ -175,64 +212,65 @@ module loop_filter (
     if (srst) begin
       step_valid <= 1'b0;
       step_chan <= '0;
+      step_write <= '0;
     end else begin
       step_valid <= word_valid;
       step_chan <= word_index;
+      for (int chan = 0; chan < CHANNELS; chan++) begin
+        step_write[chan] <= word_valid && word_index == 3'(chan);
+      end
     end
   end
 
-  // INTEGRATORS
-  // The read, add and write of one channel's integrator stay in this one stage, so a word
-  // for the same channel in the next cycle sees the new value.
+  // INTEGRATOR READ
+  // The integrator of the word's channel is read one stage ahead of its update. When the
+  // word before it is for the same channel, that word's new value is taken instead, because
+  // it is written only in the same edge.
   logic signed [TERM_W-1:0] it [CHANNELS];
   logic signed [TERM_W-1:0] ic [CHANNELS];
-  logic signed [TERM_W-1:0] it_now;
-  logic signed [TERM_W-1:0] ic_now;
-  logic signed [TERM_W-1:0] pt_now;
-  logic signed [TERM_W-1:0] pc_now;
+  logic signed [TERM_W-1:0] it_stored;
+  logic signed [TERM_W-1:0] ic_stored;
+  logic signed [TERM_W-1:0] it_base;
+  logic signed [TERM_W-1:0] ic_base;
   logic signed [TERM_W-1:0] it_next;
   logic signed [TERM_W-1:0] ic_next;
+  logic                     word_follows;
 
   always_comb begin
-    it_now = it[0];
-    ic_now = ic[0];
-    pt_now = pt[0];
-    pc_now = pc[0];
+    it_stored = it[0];
+    ic_stored = ic[0];
     for (int chan = 1; chan < CHANNELS; chan++) begin
-      if (step_chan == 3'(chan)) begin
-        it_now = it[chan];
-        ic_now = ic[chan];
-        pt_now = pt[chan];
-        pc_now = pc[chan];
+      if (word_index == 3'(chan)) begin
+        it_stored = it[chan];
+        ic_stored = ic[chan];
       end
     end
   end
 
-  assign it_next = saturate((TERM_W + 1)'(it_now) + (TERM_W + 1)'(it_step));
-  assign ic_next = saturate((TERM_W + 1)'(ic_now) + (TERM_W + 1)'(ic_step));
+  assign word_follows = step_valid && step_chan == word_index;
 
   always_ff @(posedge clk) begin
-    for (int chan = 0; chan < CHANNELS; chan++) begin
-      if (srst) begin
-        it[chan] <= '0;
-        ic[chan] <= '0;
-      end else if (step_valid && step_chan == 3'(chan)) begin
-        it[chan] <= it_next;
-        ic[chan] <= ic_next;
-      end
-    end
+    it_base <= word_follows ? it_next : it_stored;
+    ic_base <= word_follows ? ic_next : ic_stored;
   end
 
-  // LOCK DETECTORS
+  // INTEGRATORS AND LOCK DETECTORS
   logic [4:0] count [CHANNELS];
   logic [4:0] count_now;
   logic [4:0] count_next;
+  logic       lock_now;
+  logic       lock_next;
+
+  assign it_next = saturate((TERM_W + 1)'(it_base) + (TERM_W + 1)'(it_step));
+  assign ic_next = saturate((TERM_W + 1)'(ic_base) + (TERM_W + 1)'(ic_step));
 
   always_comb begin
     count_now = count[0];
+    lock_now = lock[0];
     for (int chan = 1; chan < CHANNELS; chan++) begin
       if (step_chan == 3'(chan)) begin
         count_now = count[chan];
+        lock_now = lock[chan];
       end
     end
     if (in_window) begin
@@ -242,34 +280,71 @@ module loop_filter (
     end else begin
       count_next = '0;
     end
+    if (count_next == 5'(COUNT_MAX)) begin
+      lock_next = 1'b1;
+    end else if (count_next == '0) begin
+      lock_next = 1'b0;
+    end else begin
+      lock_next = lock_now;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    for (int chan = 0; chan < CHANNELS; chan++) begin
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_integrator
+    logic                     gclk;
+    logic signed [TERM_W-1:0] timing;
+    logic signed [TERM_W-1:0] carrier;
+    logic [4:0]               counter;
+    logic                     locked;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (srst | step_write[chan]),
+      .test_enable(test_enable),
+      .gclk       (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
       if (srst) begin
-        count[chan] <= '0;
-        lock[chan] <= 1'b0;
-      end else if (step_valid && step_chan == 3'(chan)) begin
-        count[chan] <= count_next;
-        if (count_next == 5'(COUNT_MAX)) begin
-          lock[chan] <= 1'b1;
-        end else if (count_next == '0) begin
-          lock[chan] <= 1'b0;
-        end
+        timing <= '0;
+        carrier <= '0;
+        counter <= '0;
+        locked <= 1'b0;
+      end else begin
+        timing <= it_next;
+        carrier <= ic_next;
+        counter <= count_next;
+        locked <= lock_next;
       end
     end
+
+    assign it[chan] = timing;
+    assign ic[chan] = carrier;
+    assign count[chan] = counter;
+    assign lock[chan] = locked;
   end
 
   // CORRECTIONS
   // Each sum pairs a word's own proportional term with its own integrator value.
+  logic signed [TERM_W-1:0] pt_now;
+  logic signed [TERM_W-1:0] pc_now;
   logic signed [TERM_W-1:0] sum_pt;
   logic signed [TERM_W-1:0] sum_pc;
   logic signed [TERM_W-1:0] sum_it;
   logic signed [TERM_W-1:0] sum_ic;
-  logic                     sum_valid;
-  logic [2:0]               sum_chan;
+  logic [CHANNELS-1:0]      sum_write;         // one-hot, zero when there is no word
   logic signed [TERM_W-1:0] corr_t_next;
   logic signed [TERM_W-1:0] corr_c_next;
+
+  always_comb begin
+    pt_now = pt_all[0];
+    pc_now = pc_all[0];
+    for (int chan = 1; chan < CHANNELS; chan++) begin
+      if (step_chan == 3'(chan)) begin
+        pt_now = pt_all[chan];
+        pc_now = pc_all[chan];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     sum_pt <= pt_now;
@@ -280,27 +355,39 @@ module loop_filter (
 
   always_ff @(posedge clk) begin
     if (srst) begin
-      sum_valid <= 1'b0;
-      sum_chan <= '0;
+      sum_write <= '0;
     end else begin
-      sum_valid <= step_valid;
-      sum_chan <= step_chan;
+      sum_write <= step_write;
     end
   end
 
   assign corr_t_next = saturate((TERM_W + 1)'(sum_pt) + (TERM_W + 1)'(sum_it));
   assign corr_c_next = saturate((TERM_W + 1)'(sum_pc) + (TERM_W + 1)'(sum_ic));
 
-  always_ff @(posedge clk) begin
-    for (int chan = 0; chan < CHANNELS; chan++) begin
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_correction
+    logic                     gclk;
+    logic signed [TERM_W-1:0] timing;
+    logic signed [TERM_W-1:0] carrier;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (srst | sum_write[chan]),
+      .test_enable(test_enable),
+      .gclk       (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
       if (srst) begin
-        corr_t_all[TERM_W*chan +: TERM_W] <= '0;
-        corr_c_all[TERM_W*chan +: TERM_W] <= '0;
-      end else if (sum_valid && sum_chan == 3'(chan)) begin
-        corr_t_all[TERM_W*chan +: TERM_W] <= corr_t_next;
-        corr_c_all[TERM_W*chan +: TERM_W] <= corr_c_next;
+        timing <= '0;
+        carrier <= '0;
+      end else begin
+        timing <= corr_t_next;
+        carrier <= corr_c_next;
       end
     end
+
+    assign corr_t_all[TERM_W*chan +: TERM_W] = timing;
+    assign corr_c_all[TERM_W*chan +: TERM_W] = carrier;
   end
 
   // term(s, k): 0 when k is 15, else s >> k
