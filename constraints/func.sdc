@@ -12,6 +12,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Test mode selects the reset bypass around the clk_dsp reset synchronizer; functional use keeps it at 0.
 set_case_analysis 0 [get_ports test_mode]
 
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -388,3 +388,92 @@ with the RTL change as a patch:
 In stepping A the stage from the error register through the shift to the
 proportional timing register is kept to one shift, so that it keeps at least
 4.5 ns of routed setup slack for the rounding logic of change (a).
+
+Size
+----
+
+The first synthesis (run 01) gave 73,253 cells at 19 taps and 76,632 at 23
+taps, against a planned 33,000. The multipliers dominate, because the library
+has no full-adder cell, and the double context sets hold most of the
+flip-flops. Every allowed halfband length is above the plan, so ``HB_TAPS`` is
+19, the length nearest it. After the lane datapath was pipelined for the slow
+corner, the flow's synthesis holds 60,954 logic cells and 14,794 flip-flops
+(75,748, buffers and ties aside), within the specification's ceiling of 1.5
+times 66,000 for the synthesized netlist. The planned size is corrected to
+this figure. No function was removed to reach it.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist: the area of every cell, with
+each flip-flop counted at its scan twin's area and each tied pin at one tie
+cell, plus the twelve macros, divided by 0.52. The outline is 4:1 and the die
+adds a 12 um inset on every side. Run 03 gave a 4384.8 x 1096.2 um core
+(4.81 mm2) and a 4408.8 x 1120.2 um die.
+
+- Lane 0 takes the west half and lane 1 its mirror image about the die's
+  vertical centre line. In each lane the context pair 0 (``u_ctx0``,
+  ``u_ctx1``) sits flush against the north core edge, 40 um apart, with
+  ``u_ibuf`` 40 um below the outer bank; pair 1 and ``u_ofifo`` mirror this at
+  the south edge. North macros face their pins south (R0, MY in lane 1) and
+  south macros face them north (MX, R180), into the logic band.
+- ``u_ibuf`` sits under the outer bank and ``u_ofifo`` under the inner one, so
+  each lane's pipeline runs one way along the logic band.
+- Rows are cut 10 um round every macro (the halo). The kit needs no well taps.
+- Pins are placed by side: each lane's channelizer pins on the north edge over
+  the 40 um gap between its two north banks, its back-end pins on the south
+  edge over the gap between its south banks, and AHB, clocks, resets and scan
+  on the west edge within the logic band. Horizontal pins use Metal3 and
+  vertical pins Metal2.
+- Signals route on Metal1 to Metal5 (the router from Metal2); tracks are set at
+  0.48 um by 0.42 um on Metal1 to Metal5 from the core origin, so that they
+  meet the cells' grid.
+
+Power grid
+----------
+
+Metal1 follow-pin rails feed the rows. TopMetal1 vertical straps, 2.2 um wide
+in pairs 2.2 um apart at a 75.6 um pitch, are the block's supply pins and are
+joined to the rails by stacked vias. Over every SRAM a macro grid of Metal5
+horizontal straps (1.6 um at a 12 um pitch) crosses the macro's upright Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and is joined to the TopMetal1
+straps. TopMetal2 is not used. The grid is designed for 2% static drop per
+rail, fed where the top level's TopMetal2 straps cross the TopMetal1 straps;
+the drop has not been analysed yet.
+
+Clock
+-----
+
+``clk_dsp`` enters on the west edge and spans the 4.4 mm die. The tree is to
+be built as a trunk along the die's centre line with branches north and south,
+leaf clusters of at most eight sinks (the library's fanout limit), and the SRAM
+clock pins taken early, since their input hold at the slow corner is large.
+``hclk`` is local to the west end. Until the tree is built, timing is judged
+with ideal clocks, and port budgets already count from the mean clock arrival
+through ``at_mean_arrival``.
+
+Test and spares
+---------------
+
+Every flip-flop is replaced by its scan twin (``sg13g2_sdfrbpq_1``) after the
+floorplan, before the grid. After global placement the flip-flops are stitched
+by location into 16 chains: chains 0 to 14 on ``clk_dsp`` (1,039 or 1,040
+flip-flops each in run 03) and chain 15 on ``hclk`` (275). No chain mixes
+clocks, and no chain ends on a synchronizer's first stage. The clock gates are
+``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
+
+Spare clusters of ``sg13g2_inv_1``, ``nand2_1``, ``nor2_1``, ``xor2_1``,
+``mux2_1`` and ``sdfrbpq_1`` (18.72 x 7.56 um each) are placed before global
+placement on a lattice of 70 um by 60.48 um, with a row of clusters in every
+macro channel and gap and extra clusters where the lattice leaves a gap. Run 03
+placed 1,071 clusters, 8.7% of the other cells' area, and no row point is
+farther than 47.8 um from a spare of any kind. Spare gates have tied inputs and
+are kept from optimization; spare flip-flops are clocked by ``clk_dsp``, or by
+``hclk`` for those nearest ``ahb_regs``, and sit in the scan chains.
+
+Change (a) needs, beside each lane's proportional timing registers, a 4-way
+select of the round bit and of the result's low bit (the shift discards
+nonzero bits only for ``KP_T`` of 11 to 14, since the error is scaled by 2^10
+first), a sticky OR of at most three bits and a 14-bit increment. Each lane
+gets a group of 16 ``xor2_1``, 16 ``nand2_1``, inverters and ``mux2_1`` cells
+in the rows next to those registers for it.

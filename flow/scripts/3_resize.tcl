@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage
+set_dont_use [setting DONT_USE_CELLS]
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs
+repair_design -verbose
+
+# Hold waits for the clock tree; with ideal clocks it would only pad the SRAM inputs that the early macro clock relieves.
+repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
+
+estimate_parasitics -placement
+report_floating_nets -verbose
+
+save_stage
+report_stage 3_resize

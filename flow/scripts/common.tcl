@@ -1,0 +1,318 @@
+set ::stage_start [clock milliseconds]
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flow setting $name is not set"
+  }
+  return $::env($name)
+}
+
+proc read_libraries {} {
+  define_corners slow fast
+  foreach lib [setting SLOW_LIB_FILES] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [setting FAST_LIB_FILES] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc [setting FLOW_SDC]
+
+  # 5% on-chip variation, early and late, on cells and nets
+  set_timing_derate -early [setting OCV_EARLY]
+  set_timing_derate -late [setting OCV_LATE]
+
+  source [setting PLATFORM_DIR]/setRC.tcl
+}
+
+proc load_stage {} {
+  read_libraries
+  read_db [setting STAGE_IN]
+  read_constraints
+}
+
+# New cells (repair buffers, spares, ties) take their supplies from the grid's connection rules.
+proc save_stage {} {
+  global_connect
+  write_db [setting STAGE_OUT]
+}
+
+# DESIGN QUERIES
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc core_site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no CoreSite in the libraries"
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Plain flop masters and the scan flop that replaces each.
+proc scan_twins {} {
+  return {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  }
+}
+
+proc is_scan_flop {master_name} {
+  return [regexp {^sg13g2_sdf} $master_name]
+}
+
+proc is_macro {inst} {
+  return [[$inst getMaster] isBlock]
+}
+
+# The twelve SRAMs, as a dict from role (lane0.ibuf, lane1.ctx3, ...) to instance.
+proc memories {} {
+  set found [dict create]
+  foreach inst [[block] getInsts] {
+    if {![is_macro $inst]} {
+      continue
+    }
+    if {![regexp {u_lane([01])[./]u_(ibuf|ofifo|ctx[0-3])[./]u_mem$} [$inst getName] -> lane role]} {
+      error "macro [$inst getName] is not one of the lane memories"
+    }
+    dict set found lane$lane.$role $inst
+  }
+  if {[dict size $found] != 12} {
+    error "expected 12 lane memories, found [dict size $found]"
+  }
+  return $found
+}
+
+proc core_box {} {
+  set core [[block] getCoreArea]
+  return [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+}
+
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc bterm_names {pattern} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    if {[regexp $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# PIN PLACEMENT
+
+# Stream pins sit over the gap between each lane's two outer banks; everything else is on the west edge.
+proc constrain_pins {} {
+  set mems [memories]
+  lassign [core_box] core_left core_bottom core_right core_top
+  set die [[block] getDieArea]
+  set die_bottom [um [$die yMin]]
+  set die_top [um [$die yMax]]
+
+  foreach lane {0 1} {
+    foreach {side outer pattern} [list \
+        top ctx ^in${lane}_ \
+        bottom ctx ^(out|err)${lane}_] {
+      if {$side eq "top"} {
+        set first [dict get $mems lane$lane.ctx0]
+        set second [dict get $mems lane$lane.ctx1]
+      } else {
+        set first [dict get $mems lane$lane.ctx2]
+        set second [dict get $mems lane$lane.ctx3]
+      }
+      set gap [bank_gap $first $second]
+      set_io_pin_constraint -pin_names [bterm_names $pattern] \
+        -region $side:[lindex $gap 0]-[lindex $gap 1]
+    }
+  }
+
+  # Logic band between the north and south macro rows
+  set north_low $die_top
+  set south_high $die_bottom
+  dict for {role inst} $mems {
+    lassign [inst_box $inst] left bottom right top
+    set north_low [expr {min($north_low, $bottom)}]
+    set south_high [expr {max($south_high, $top)}]
+  }
+  set west [bterm_names {^(h[a-z]+|clk_dsp|dsp_rst_n|scan_en|test_mode|scan_in|scan_out)}]
+  set_io_pin_constraint -pin_names $west -region left:$south_high-$north_low
+}
+
+proc bank_gap {first second} {
+  lassign [inst_box $first] first_left - first_right -
+  lassign [inst_box $second] second_left - second_right -
+  if {$first_right <= $second_left} {
+    return [list $first_right $second_left]
+  }
+  return [list $second_right $first_left]
+}
+
+proc place_io {} {
+  constrain_pins
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -min_distance_in_tracks
+}
+
+# REPORTS
+
+proc path_slack {path_end} {
+  return [expr {[sta::time_sta_ui [$path_end slack]]}]
+}
+
+# Worst slack and total negative slack of one path group at one corner.
+proc group_slack {group scene delay} {
+  set ends [find_timing_paths -path_group $group -scenes $scene -path_delay $delay \
+    -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return {}
+  }
+  set worst [path_slack [lindex $ends 0]]
+  set total 0.0
+  set failing 0
+  foreach path_end $ends {
+    set slack [path_slack $path_end]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  return [list $worst $total $failing [llength $ends]]
+}
+
+proc cell_class {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    return macro
+  }
+  if {[regexp {^spare_} [$inst getName]]} {
+    return spare
+  }
+  if {[is_scan_flop $name]} {
+    return scan_flop
+  }
+  if {[dict exists [scan_twins] $name]} {
+    return flop
+  }
+  if {[regexp {^sg13g2_(slgcp|lgcp)} $name]} {
+    return clock_gate
+  }
+  if {[regexp {^sg13g2_dl[hl]} $name]} {
+    return latch
+  }
+  if {[regexp {^sg13g2_(buf|inv|dlygate)} $name]} {
+    return buffer_inverter
+  }
+  if {[regexp {^sg13g2_tie} $name]} {
+    return tie
+  }
+  if {[regexp {^sg13g2_(fill|decap|antenna)} $name]} {
+    return physical
+  }
+  return logic
+}
+
+proc report_stage {stage} {
+  set path [setting REPORT_DIR]/$stage.rpt
+  set out [open $path w]
+  puts $out "$stage"
+  puts $out ""
+
+  # TIMING
+  puts $out "setup at slow (ideal clocks)"
+  puts $out [format "  %-12s %10s %10s %8s %8s" group wns_ns tns_ns failing endpoints]
+  foreach group {clk_dsp hclk} {
+    set result [group_slack $group slow max]
+    if {$result eq ""} {
+      puts $out [format "  %-12s %10s" $group "no paths"]
+      continue
+    }
+    lassign $result worst total failing count
+    puts $out [format "  %-12s %10.3f %10.3f %8d %8d" $group $worst $total $failing $count]
+  }
+  puts $out "hold (ideal clocks)"
+  foreach scene {fast slow} {
+    foreach group {clk_dsp hclk} {
+      set result [group_slack $group $scene min]
+      if {$result eq ""} {
+        continue
+      }
+      lassign $result worst total failing count
+      puts $out [format "  %-12s %10.3f %10.3f %8d %8d  at %s" $group $worst $total $failing $count $scene]
+    }
+  }
+  puts $out ""
+
+  # AREA
+  set counts [dict create]
+  set areas [dict create]
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    set class [cell_class $inst]
+    set area [master_area [$inst getMaster]]
+    dict incr counts $class
+    dict set areas $class [expr {[dict exists $areas $class] ? [dict get $areas $class] + $area : $area}]
+    dict incr masters [[$inst getMaster] getName]
+  }
+  lassign [core_box] left bottom right top
+  set core_area [expr {($right - $left) * ($top - $bottom)}]
+  set cell_area 0.0
+  set cell_count 0
+  puts $out [format "  %-16s %8s %12s" class cells area_um2]
+  foreach class [lsort [dict keys $counts]] {
+    puts $out [format "  %-16s %8d %12.1f" $class [dict get $counts $class] [dict get $areas $class]]
+    if {$class ne "macro" && $class ne "physical"} {
+      set cell_area [expr {$cell_area + [dict get $areas $class]}]
+      incr cell_count [dict get $counts $class]
+    }
+  }
+  set macro_area [expr {[dict exists $areas macro] ? [dict get $areas macro] : 0.0}]
+  puts $out [format "  %-16s %8d %12.1f" "standard cells" $cell_count $cell_area]
+  puts $out [format "core %.2f x %.2f um, %.0f um2" [expr {$right - $left}] [expr {$top - $bottom}] $core_area]
+  puts $out [format "utilization %.2f%% (standard cells and macros over the core)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $out ""
+
+  puts $out "masters"
+  foreach name [lsort [dict keys $masters]] {
+    puts $out [format "  %-36s %8d" $name [dict get $masters $name]]
+  }
+  puts $out ""
+
+  # RUN
+  set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
+  set status [open /proc/[pid]/status]
+  set peak ""
+  foreach line [split [read $status] "\n"] {
+    if {[regexp {^VmHWM:\s+(\d+)} $line -> peak]} {
+      break
+    }
+  }
+  close $status
+  puts $out [format "run %.0f s, peak memory %.0f MB, %d threads" $seconds [expr {$peak / 1024.0}] [setting NUM_THREADS]]
+  close $out
+  puts "report written to $path"
+}
