@@ -344,7 +344,8 @@ Its recovery and removal are timed against the 10 ns AHB port budget. The
 first address phase after its release is therefore taken.
 
 In test mode (``test_mode`` = 1) the reset port drives the ``clk_dsp`` reset
-directly, around the synchronizer, so that scan controls every reset.
+directly, around the synchronizer, so that scan controls every reset: one
+``clk_dsp`` edge with ``dsp_rst_n`` low resets every register of both lanes.
 
 Register interface and crossings
 --------------------------------

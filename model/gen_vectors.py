@@ -324,6 +324,79 @@ def settings_change():
                {"change.hex": change, "exp_late.hex": flatten(late)})
 
 
+# HALFBAND ROUNDING CASE
+# Every input at an odd tap holds one level, so a steady-state halfband output is half its centre
+# input plus a constant. The level puts the sum within the outer tap (170) of a rounding step,
+# just above it for an odd level and just below it for an even one, so a wrong low bit in any
+# odd-tap operand moves the output by one LSB. The CIC runs at ratio 2, because at ratio 1 its
+# output is four times the input and never odd. TSTEP of 0xFFFFFF holds mu at 0, the carrier
+# stays at phase 0, and each centre value is chosen so that the LSB shows in the stream.
+BOUNDARY_LEVELS = (
+    {1: ((1819, -1821), -1), 4: ((-910, 2732), 1)},
+    {0: ((-1, 5461), -1), 5: ((912, -2730), 1)},
+)
+BOUNDARY_BURSTS = 24
+
+
+def boundary_centres(levels, direction, count, rng):
+    """Centre-tap inputs (I, Q) that set the filter outputs; direction is the LSB error to show."""
+    odd_sum = sum(dfe.halfband_taps()) - (1 << 16)
+    outer = dfe.HALFBAND_ODD_TAPS[dfe.HB_TAPS][-1]
+    for level in levels:
+        step_distance = (odd_sum * level + (1 << 16)) % (1 << 17)
+        if (level & 1 and step_distance >= outer) or (not level & 1 and step_distance < (1 << 17) - outer):
+            raise RuntimeError("halfband_lsb: level %d is not next to a rounding step" % level)
+    offsets = [(odd_sum * level + (1 << 16)) >> 17 for level in levels]
+
+    centres = []
+    while len(centres) < count:
+        target = (int(rng.random() * 6000) - 3000, int(rng.random() * 6000) - 3000)
+        moved = (target[0] + direction, target[1] + direction)
+        if dfe.derotate(target, 0) == dfe.derotate(moved, 0):
+            continue
+        centres.append(tuple(2 * (value - offset) for value, offset in zip(target, offsets)))
+    return centres
+
+
+def boundary_samples(levels, direction, seed):
+    """CIC input at ratio 2 whose outputs alternate between a centre value and the odd-tap level."""
+    rng = random.Random(seed)
+    outputs = BOUNDARY_BURSTS * dfe.BURST_LENGTH // 2
+    centres = boundary_centres(levels, direction, outputs // 2, rng)
+    targets = [centres[index // 2] if index % 2 == 0 else levels for index in range(outputs)]
+
+    # Each CIC output is x[2m+1] + 2 x[2m] + x[2m-1], so x[2m] takes a third of what is left.
+    samples = []
+    previous = (0, 0)
+    for target in targets:
+        even = tuple(int(round((value - last) / 3.0)) for value, last in zip(target, previous))
+        odd = tuple(value - 2 * middle - last for value, middle, last in zip(target, even, previous))
+        samples.extend([even, odd])
+        previous = odd
+    if any(abs(value) > 8191 for sample in samples for value in sample):
+        raise RuntimeError("halfband_lsb: an input sample exceeds 14 bits")
+    return samples
+
+
+def halfband_lsb():
+    settings = []
+    control = 0
+    inputs = []
+    results = []
+    for lane, channels in enumerate(BOUNDARY_LEVELS):
+        plans = {channel: Plan(cic_ratio=2, step=1.0, bursts=BOUNDARY_BURSTS, seed=70 + 10 * lane + channel)
+                 for channel in channels}
+        lane_settings = [plans.get(channel, IDLE).words() for channel in range(dfe.CHANNELS)]
+        streams = {channel: boundary_samples(levels, direction, plans[channel].seed)
+                   for channel, (levels, direction) in channels.items()}
+        enables = sum(1 << channel for channel in channels)
+        control |= enables << (8 * lane)
+        settings.extend(word for channel_words in lane_settings for word in channel_words)
+        inputs.append(interleave(streams, 6000 + 10 * lane))
+        results.append(dfe.run_lane(lane_settings, enables, inputs[-1]))
+    write_case("halfband_lsb", settings, control, inputs, results, 6000)
+
+
 def main():
     workload()
     short()
@@ -331,6 +404,7 @@ def main():
     alternate()
     disabled()
     settings_change()
+    halfband_lsb()
 
 
 if __name__ == "__main__":

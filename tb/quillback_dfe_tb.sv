@@ -14,6 +14,15 @@ module quillback_dfe_tb;
   localparam int AHB_TIMEOUT = 400;           // hclk cycles in one data phase
   localparam int HANG_CYCLES = 2000;          // clk_dsp cycles without stream progress
   localparam int SWEEP_LIMIT = 80;
+  localparam int FRAME_CYCLES = 18;
+  localparam int ROUND_CYCLES = CHANNELS * FRAME_CYCLES;
+  localparam int TEST_RESET_OFFSET = 300;     // clk_dsp cycles of traffic before a test-mode reset
+
+  // Lock bit timing. The lane's lock output changes LOCK_FILTER_CYCLES clk_dsp edges after the
+  // edge that accepts the error word, and reaches STATUS within LOCK_STATUS_HCLK hclk cycles of
+  // changing. One more hclk cycle covers the data phase of the read that returns it.
+  localparam int LOCK_FILTER_CYCLES = 4;      // loop filter latency, follows its pipeline depth
+  localparam int LOCK_STATUS_HCLK = 4;
   localparam real HCLK_PERIOD = 20.0;
   localparam real RUN_LIMIT_NS = 1.5e6;
   localparam real DRIVE_DELAY = 1.0;          // AHB inputs change this long after the hclk edge
@@ -850,6 +859,27 @@ module quillback_dfe_tb;
   endtask
 
   // RESETS
+  // errN_ready falls only with dsp_rst_n, and inN_ready stays 0 until the sweep is over. A
+  // reset pulse between two edges is caught by its falling edge.
+  bit               dsp_reset_seen = 1'b0;
+  logic [LANES-1:0] err_ready_before = '0;
+
+  always @(negedge dsp_rst_n) dsp_reset_seen = 1'b1;
+
+  always @(posedge clk_dsp) begin
+    if (!dsp_rst_n) dsp_reset_seen = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (bench_armed && err_ready_before[lane] && !err_ready[lane] && !dsp_reset_seen) begin
+        fail($sformatf("err%0d_ready fell without dsp_rst_n", lane));
+      end
+      if (bench_armed && in_ready[lane] && !err_ready[lane]) begin
+        fail($sformatf("in%0d_ready is 1 while err%0d_ready is 0, before the sweep has ended", lane, lane));
+      end
+    end
+    err_ready_before = err_ready;
+    dsp_reset_seen = 1'b0;
+  end
+
   function automatic void check_dsp_ports_low(input string what);
     if (in_ready != '0 || out_valid != '0 || err_ready != '0) begin
       fail($sformatf("%s: in_ready %b out_valid %b err_ready %b, all must be 0", what, in_ready, out_valid, err_ready));
@@ -873,11 +903,25 @@ module quillback_dfe_tb;
     dsp_rst_n = 1'b1;
   endtask
 
-  task automatic wait_sweep();
+  // Asserts and releases dsp_rst_n between two clk_dsp edges.
+  task automatic pulse_dsp_reset(input real offset_ns, input real width_ns);
+    @(posedge clk_dsp);
+    #(offset_ns);
+    dsp_rst_n = 1'b0;
+    dsp_reset_count++;
+    #(0.2);
+    check_dsp_ports_low("during a dsp_rst_n pulse shorter than a clk_dsp cycle");
+    #(width_ns - 0.2);
+    sweep_edges = 0;
+    sweep_watch = 1'b1;
+    dsp_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_sweep(input bit report = 1'b1);
     for (int i = 0; i < 4 * SWEEP_LIMIT && sweep_watch; i++) @(posedge clk_dsp);
     if (sweep_watch) fail($sformatf("in_ready and err_ready still 0 %0d clk_dsp cycles after dsp_rst_n rose", 4 * SWEEP_LIMIT));
     if (sweep_result > SWEEP_LIMIT) fail($sformatf("in_ready and err_ready rose %0d clk_dsp cycles after dsp_rst_n, limit %0d", sweep_result, SWEEP_LIMIT));
-    $display("INFO in_ready and err_ready rose %0d clk_dsp cycles after dsp_rst_n", sweep_result);
+    if (report) $display("INFO in_ready and err_ready rose %0d clk_dsp cycles after dsp_rst_n", sweep_result);
   endtask
 
   // Pairs a STATUS read with a settings write in the next cycle until DSP_READY reads 1. The write
@@ -1106,6 +1150,127 @@ module quillback_dfe_tb;
     readback_settings("settings after dsp_rst_n");
     wait (forked_done);
     check_final_locks("short after dsp_rst_n");
+
+    loops_across_short_reset();
+    loops_across_test_mode_reset();
+  endtask
+
+  // In test mode dsp_rst_n low across a single clk_dsp edge must reset both lanes. The edge is
+  // stepped over a whole round of bursts, so that it meets every point of the settings reads,
+  // and one channel's error words fill the loop filters when it lands. Traffic restarts at a
+  // fixed offset from the end of each sweep and is compared bit-exact as far as it runs.
+  task automatic loops_across_test_mode_reset();
+    int compared;
+    fresh_lanes("before the test-mode resets");
+    write_control(control_file[0]);
+    compared = 0;
+    for (int step = 0; step < ROUND_CYCLES; step++) begin
+      restart_from_cleared_loops(CHECK_PREFIX);
+      wait_cycles(TEST_RESET_OFFSET + step - 40);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+          if (got[lane][ch] == 0) fail($sformatf("test-mode reset: lane %0d ch %0d gave no output to compare", lane, ch));
+          compared += got[lane][ch];
+        end
+      end
+
+      // Closed loops end here, and one channel's words stream into both lanes
+      free_outputs = 1'b1;
+      for (int i = 0; i < 60; i++) begin
+        error_push(0, error_word(step % CHANNELS, 3000 - 40 * i, 5000 - 70 * i));
+        error_push(1, error_word(step % CHANNELS, -2000 + 60 * i, 4000 - 50 * i));
+      end
+      wait_cycles(40);
+      if (err_head[0] == err_tail[0] || err_head[1] == err_tail[1]) fail("test-mode reset: the error words ran out before the reset");
+
+      test_mode_reset(step == 0);
+      free_outputs = 1'b0;
+    end
+    $display("INFO %0d one-cycle resets in test mode, %0d outputs between them compared bit-exact", ROUND_CYCLES, compared);
+    restart_from_cleared_loops(CHECK_EXACT);
+    wait_traffic_done("short from cleared loops after one-cycle dsp_rst_n in test mode");
+    check_final_locks("short after one-cycle dsp_rst_n in test mode");
+  endtask
+
+  // The reset port drives the clk_dsp resets directly in test mode. test_mode returns to 0 only
+  // after the sweep, once the synchronizer has released its own reset.
+  task automatic test_mode_reset(input bit report);
+    test_mode = 1'b1;
+    @(posedge clk_dsp);
+    #(0.3 * dsp_period);
+    dsp_rst_n = 1'b0;
+    dsp_reset_count++;
+    stream_reset();
+    #(0.2);
+    check_dsp_ports_low("test-mode dsp_rst_n");
+    @(posedge clk_dsp);
+    #(0.3 * dsp_period);
+    sweep_edges = 0;
+    sweep_watch = 1'b1;
+    dsp_rst_n = 1'b1;
+    wait_sweep(report);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic restart_from_cleared_loops(input int mode);
+    stream_reset();
+    set_check_mode(mode);
+    push_first_burst_errors();
+    start_traffic();
+  endtask
+
+  // Words outside the reset window of 0, for every channel ahead of its first burst
+  function automatic void push_first_burst_errors();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        error_push(lane, error_word(ch, 4000 - 700 * ch, -3500 + 500 * ch));
+        error_push(lane, error_word(ch, -2500, 1));
+      end
+    end
+  endfunction
+
+  // A dsp_rst_n pulse of under one clk_dsp cycle lands in mid-traffic, with every loop far from
+  // zero and locked. Error words then reach every channel while its gains are still off, and
+  // the case must repeat bit-exact from cleared loop filters.
+  task automatic loops_across_short_reset();
+    stream_reset();
+    write_case_settings(1'b0);
+    write_control(control_file[0]);
+    free_outputs = 1'b1;
+    start_traffic();
+    wait_cycles(300);
+
+    // Large corrections on every channel, then zero words up to lock
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        for (int i = 0; i < 6; i++) error_push(lane, error_word(ch, i % 2 == 0 ? 5000 : -3000, 6000 - 1000 * ch));
+      end
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        for (int i = 0; i < 32; i++) error_push(lane, error_word(ch, 0, 0));
+      end
+    end
+    wait (err_head[0] == err_tail[0] && err_head[1] == err_tail[1]);
+    wait_cycles(40);
+    reg_expect(ADDR_STATUS, 32'h0100_3F3F, 32'hFFFF_FFFF, "every channel locked before a short dsp_rst_n pulse");
+    if (got[0][0] + got[1][0] == 0 || in_next[0] >= in_total[0]) fail("short reset: the pulse would not land in mid-traffic");
+
+    pulse_dsp_reset(0.3 * dsp_period, 0.4 * dsp_period);
+    stream_reset();
+    free_outputs = 1'b0;
+    expect_status_ready(1'b0, "after a short dsp_rst_n pulse");
+    await_dsp_ready(1, "after a short dsp_rst_n pulse");
+
+    // Words before the first burst leave the loops and lock counts at 0
+    push_first_burst_errors();
+    wait (err_head[0] == err_tail[0] && err_head[1] == err_tail[1]);
+    wait_cycles(10);
+    reg_expect(ADDR_STATUS, 32'h0100_0000, 32'hFFFF_FFFF, "lock bits after a short dsp_rst_n pulse");
+
+    stream_reset();
+    start_traffic();
+    wait_traffic_done("short from cleared loops after a short dsp_rst_n pulse");
+    check_final_locks("short after a short dsp_rst_n pulse");
+    readback_settings("settings after a short dsp_rst_n pulse");
   endtask
 
   // HCLK RESET
@@ -1292,6 +1457,13 @@ module quillback_dfe_tb;
     start_traffic();
     wait_traffic_done("alternate");
     valid_gaps = 1'b0;
+
+    // Halfband outputs held next to their rounding steps
+    fresh_lanes("before halfband_lsb");
+    prepare_case("halfband_lsb", 1'b0);
+    start_traffic();
+    wait_traffic_done("halfband_lsb");
+    check_final_locks("halfband_lsb");
   endtask
 
   // SETTINGS ACCESS DURING DSP_RST_N
@@ -1513,7 +1685,7 @@ module quillback_dfe_tb;
     wait (forked_done);
     if (err_accepted[lane] != count_before + 1) fail({what, ": error word not accepted while STATUS was polled"});
     accepted_at = err_accept_time[lane];
-    bound = 2.0 * dsp_period + 6.0 * HCLK_PERIOD;
+    bound = real'(LOCK_FILTER_CYCLES) * dsp_period + real'(LOCK_STATUS_HCLK + 1) * HCLK_PERIOD;
     first_new = -1;
     for (int i = 0; i < xfer_count; i++) begin
       logic [31:0] others;
