@@ -313,7 +313,7 @@ def case_files(case):
 
 def test_generated_cases_match_model():
     cases = sorted(os.listdir(os.path.join(ROOT, "tests", "cases")))
-    for case in ("workload", "repeat", "alternate", "short", "disabled"):
+    for case in ("workload", "repeat", "alternate", "short", "disabled", "halfband_lsb"):
         assert case in cases, case
         files = case_files(case)
         settings, control, counts = files["settings"], files["control"][0], files["counts"]
