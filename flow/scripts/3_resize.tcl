@@ -7,6 +7,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -verbose
 
+# Timing is repaired on a legal placement, so that legalizing afterwards moves only the cells it adds.
+detailed_placement
+estimate_parasitics -placement
+
 # Hold waits for the clock tree; with ideal clocks it would only pad the SRAM inputs that the early macro clock relieves.
 repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
 

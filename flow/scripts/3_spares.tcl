@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage
 
-set db [ord::get_db]
 set site [core_site]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
@@ -30,7 +29,7 @@ set cluster_width [expr {max([line_width $upper_cells], [line_width $lower_cells
 set cluster_width [expr {ceil($cluster_width / $site_width - 1e-6) * $site_width}]
 
 # ROWS
-# free: row y -> free x intervals; orient: row y -> row orientation
+# Free x spans and orientation of each row line, keyed by its y
 set free [dict create]
 set orient [dict create]
 foreach row [[block] getRows] {
@@ -83,7 +82,7 @@ proc on_grid {x} {
 
 # Nearest legal two-row slot to a target point, or {} if the rows hold none.
 proc find_slot {target_x target_y} {
-  global lines row_height cluster_width
+  global lines row_height cluster_width site_width
   set best {}
   set best_cost 1e18
   set want [expr {$target_x - $cluster_width / 2}]
@@ -113,7 +112,7 @@ proc find_slot {target_x target_y} {
           }
           set x [on_grid [expr {min(max($want, $a), $b)}]]
           if {$x < $a - 1e-6} {
-            set x [expr {$x + $::site_width}]
+            set x [expr {$x + $site_width}]
           }
           if {$x > $b + 1e-6} {
             continue

@@ -22,13 +22,33 @@ proc scan_port_endpoint {name} {
   if {[string match "scan_out*" $name]} {
     return 1
   }
-  set iterm [[ord::get_db_block] findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+  # The timer prints bus brackets bare; the database keeps them escaped.
+  set iterm [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $name]]
+  if {$iterm eq "NULL"} {
     return 0
   }
-  foreach bterm [[$iterm getNet] getBTerms] {
-    if {[string match "scan_in*" [$bterm getName]]} {
-      return 1
+  set net [$iterm getNet]
+  # Walk back through the buffers that repair put on the scan input.
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match "scan_in*" [$bterm getName]]} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+      }
     }
   }
   return 0

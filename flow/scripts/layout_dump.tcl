@@ -194,6 +194,10 @@ foreach inst [[block] getInsts] {
         lappend logic [json_string "port [[lindex [$net getBTerms] 0] getName]"]
       }
     }
+    # Read ports that the wrappers leave open (port A of a 2P macro, unused bits) have no loads.
+    if {![llength $flops] && ![llength $logic] && ![llength $through]} {
+      continue
+    }
     lappend captures "{\"macro\": [json_string [$inst getName]], \"pin\": [json_string $pin],\
  \"at\": [json_box [list [um $pin_x] [um $pin_y]]], \"flops\": [json_list $flops], \"through\": [json_list $through],\
  \"logic\": [json_list $logic]}"

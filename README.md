@@ -38,7 +38,7 @@ run of the same commit. Nothing here is routed yet.
 | spare cells | at least 3% of cell area, each kind within 50 um | 8.7% of cell area, farthest point 47.8 um (placed) | run 03 `3_spares` |
 | static IR drop per rail | at most 3% | not run | |
 | cells (synthesized, buffers and ties aside) | at most 1.5 x 66,000 | 75,748 (60,954 logic, 14,794 flops) | run 03 synthesis |
-| bench, coverage, mutants | pass | pass: 11 runs; coverage 90% lines and branches met; mutants 28 of 30 and 18 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants` |
+| bench, coverage, mutants | pass | pass: 11 runs; coverage 90% lines and branches met; mutants 29 of 30 and 18 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants` |
 | front-end XOR of steppings A and B | empty | not run | |
 | both steppings signed off | SIGNOFF PASS | not run | |
 
@@ -84,8 +84,10 @@ committed.
   cut.
 - Every flip-flop without a reset gets its own tie cell (16,792 ties, 7% of
   the standard-cell area).
-- Two surviving mutants of the first draw (a halfband pre-adder bit and the
-  first stage of the reset synchronizer) and two loop-filter reset mutants
-  have no covering test yet.
+- Three mutants survive the present draw: the first stage of the `clk_dsp`
+  reset synchronizer never reset (the lanes then leave reset one edge earlier,
+  and the interface note gives only an upper bound for the sweep), the reset
+  value of the datapath's first-slot register inverted, and the input-slot
+  flush of a disabled channel stuck off. They have no covering test yet.
 - Stepping B (changes (a) and (b)) is not built; the spare groups for change
   (a) are placed.
