@@ -42,12 +42,25 @@ set_input_delay {*}$ahb_edge -max 10.0 $ahb_inputs
 set_input_delay {*}$ahb_edge -min 0.0 $ahb_inputs
 set_output_delay {*}$ahb_edge -max 10.0 [get_ports {hrdata* hreadyout hresp}]
 set_output_delay {*}$ahb_edge -min 0.0 [get_ports {hrdata* hreadyout hresp}]
+set ahb_scan_share [expr {0.25 * 20.0}]
+set_input_delay {*}$ahb_edge -max $ahb_scan_share [get_ports {scan_in[15]}]
+set_input_delay {*}$ahb_edge -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ahb_edge -max $ahb_scan_share [get_ports {scan_out[15]}]
+set_output_delay {*}$ahb_edge -min 0.0 [get_ports {scan_out[15]}]
 
 # SCAN PORTS
-# Scan data moves only in shift mode, which shift.sdc times; with scan_en held at 0 nothing functional passes these ports.
-set_false_path -from [get_ports {scan_in*}]
-# As above: scan_out carries the last flop of each chain, which is functional only in shift mode.
-set_false_path -to [get_ports {scan_out*}]
+# The scan ports carry no functional data here. Each keeps the shift-mode share of its chain's period (10 ns of 40 ns, a quarter), so that every port stays timed in both modes. Chains 0 to 14 are on clk_dsp and chain 15 on hclk.
+set dsp_scan_in {}
+set dsp_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend dsp_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend dsp_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set dsp_scan_share [expr {0.25 * 7.293}]
+set_input_delay {*}$dsp_edge -max $dsp_scan_share $dsp_scan_in
+set_input_delay {*}$dsp_edge -min 0.0 $dsp_scan_in
+set_output_delay {*}$dsp_edge -max $dsp_scan_share $dsp_scan_out
+set_output_delay {*}$dsp_edge -min 0.0 $dsp_scan_out
 
 # ASYNCHRONOUS RESET
 # dsp_rst_n asserts asynchronously and is released through the clk_dsp reset synchronizer; it is bounded, not timed to a clock.

@@ -21,6 +21,20 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The specification budgets scan ports only in shift; functional mode keeps the same quarter of each chain's period.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.823]
+output_ns = [0.0, 1.823]
+
 [[crossing]]
 scheme = "reset"
 from = ["dsp_rst_n"]
@@ -38,9 +52,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "scan data enters only in shift mode; functional mode holds scan_en at 0"

@@ -16,56 +16,11 @@ proc verdict {name problems} {
 }
 
 # CONSTRAINTS
-# The functional SDC false-paths the scan ports, so the chain heads' scan inputs and scan_out are
-# unconstrained there by intent; every other unconstrained endpoint fails.
-proc scan_port_endpoint {name} {
-  if {[string match "scan_out*" $name]} {
-    return 1
-  }
-  # The timer prints bus brackets bare; the database keeps them escaped.
-  set iterm [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $name]]
-  if {$iterm eq "NULL"} {
-    return 0
-  }
-  set net [$iterm getNet]
-  # Walk back through the buffers that repair put on the scan input.
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[string match "scan_in*" [$bterm getName]]} {
-        return 1
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net "NULL"
-    foreach input [[$driver getInst] getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        set net [$input getNet]
-      }
-    }
-  }
-  return 0
-}
-
 proc timing_problems {no_input_delay no_output_delay others} {
   set problems {}
   foreach error [sta::check_timing_cmd $no_input_delay $no_output_delay $others $others $others $others $others] {
-    set objects [lrange $error 1 end]
-    if {[string match "*unconstrained endpoints*" [lindex $error 0]]} {
-      set objects [lmap object $objects {expr {[scan_port_endpoint $object] ? [continue] : $object}}]
-      if {![llength $objects]} {
-        continue
-      }
-    }
-    lappend problems "[lindex $error 0] ([llength $objects] not excused)"
-    foreach object [lrange $objects 0 19] {
+    lappend problems [lindex $error 0]
+    foreach object [lrange $error 1 20] {
       lappend problems "  $object"
     }
   }
@@ -73,7 +28,7 @@ proc timing_problems {no_input_delay no_output_delay others} {
 }
 verdict "check_setup (unconstrained endpoints, unclocked registers, clocks, loops)" [timing_problems 0 0 1]
 
-# Asynchronous and scan ports have no port delay by design, so these are listed, not failed.
+# The asynchronous reset has a bounded maximum delay instead of a port delay, so it is listed, not failed.
 foreach line [timing_problems 1 1 0] {
   puts "ci: note $line"
 }
