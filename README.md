@@ -14,26 +14,27 @@ metal-only as stepping B.
 
 Trial placement: lane 0 west (blue), lane 1 east (green), SRAMs grey, spare
 clusters red, other cells (synthesized gates without a unit name) orange.
-Picture from `scripts/layout_picture.py`, run 03 (global placement).
+Picture from `scripts/layout_picture.py` of the stitched global placement of run 03.
 
 **Status: not signed off.** The design is at trial placement; routing, the
 clock trees and a whole sign-off run are the next work (see Open items).
 
 ## Targets and measured results
 
-Figures are from the trial flow run recorded in `runs/r03_repipelined_placement.rst`
-(synthesis through global placement, ideal clocks) and from the sign-off bench
-run of the same commit. Nothing here is routed yet.
+Figures come from commit 0721d38: its CI rehearsal (run 03 in `runs/`:
+synthesis through global placement and scan stitching, ideal clocks, and the
+sign-off groups lock, design, bench, coverage, mutants and the early run).
+Nothing here is routed yet.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns after routing; -0.365 ns at trial placement | -0.238 ns at global placement (52 endpoints, TNS -7.3 ns) | run 03 |
-| hclk setup, `func`, slow corner | 0 ns | +3.19 ns at global placement | run 03 |
+| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns after routing; -0.365 ns at trial placement | -0.031 ns at global placement (2 endpoints, TNS -0.041 ns) | run 03 |
+| hclk setup, `func`, slow corner | 0 ns | +2.96 ns at global placement | run 03 |
 | hold, fast corner | 0 ns | not judged yet; -0.28 ns with ideal clocks before the tree | run 03 |
 | `shift` mode timing | 0 ns | not run | |
 | burst length including the context swap | at most 18 cycles | 18 (`FIGURE burst_cycles`) | bench `workload` |
 | accepted rate of the slower lane | at least 120 MS/s | 121.88 MS/s (`FIGURE lane_msps`) | bench `workload` |
-| starting utilization | 52% | 51.9% (cells after scan replacement and macros over the core, spares aside) | run 03 floorplan |
+| starting utilization | 52% | 51.92% (cells after scan replacement and macros over the core, spares aside) | run 03, conformance script |
 | outline | 4:1 | 4384.8 x 1096.2 um core | run 03 floorplan |
 | spare cells | at least 3% of cell area, each kind within 50 um | 8.7% of cell area, farthest point 47.8 um (placed) | run 03 `3_spares` |
 | static IR drop per rail | at most 3% | not run | |
@@ -53,7 +54,7 @@ run of the same commit. Nothing here is routed yet.
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc` |
 | `flow/` | synthesis settings and the project's OpenROAD stages after synthesis |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration and the specification's limits (no pending list yet: no whole sign-off run has been made) |
 | `doc/` | plan (the specification), interface note, design review, integration notes |
 | `runs/` | run table and run records |
 
