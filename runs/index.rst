@@ -46,4 +46,14 @@ DRC counts need routing and are not available before it.
      - not run
      - 1,904,162
 
+   * - 04 repair and detailed placement
+     - re-pipelined, 19 taps
+     - detailed placement
+     - +0.021
+     - 0
+     - -0.292
+     - not run
+     - not run
+     - 1,906,856
+
 Each run has a record of the same number and title in this folder.

@@ -167,6 +167,7 @@ close $listing
 puts "scan chains (index, clock, length, estimated wire, first .. last)"
 puts [join $summary "\n"]
 
+estimate_parasitics -placement
 save_stage
 report_stage 3_scan_stitch
 set out [open [setting REPORT_DIR]/3_scan_stitch.rpt a]

@@ -14,7 +14,7 @@ metal-only as stepping B.
 
 Trial placement: lane 0 west (blue), lane 1 east (green), SRAMs grey, spare
 clusters red, other cells (synthesized gates without a unit name) orange.
-Picture from `scripts/layout_picture.py` of the stitched global placement of run 03.
+Picture from `scripts/layout_picture.py` of the detailed placement of run 04.
 
 **Status: not signed off.** The design is at trial placement; routing, the
 clock trees and a whole sign-off run are the next work (see Open items).
@@ -23,13 +23,14 @@ clock trees and a whole sign-off run are the next work (see Open items).
 
 Figures come from commit 0721d38: its CI rehearsal (run 03 in `runs/`:
 synthesis through global placement and scan stitching, ideal clocks, and the
-sign-off groups lock, design, bench, coverage, mutants and the early run).
-Nothing here is routed yet.
+sign-off groups lock, design, bench, coverage, mutants and the early run), and
+the repair and detailed placement of the same database (run 04). Nothing here
+is routed yet.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns after routing; -0.365 ns at trial placement | -0.031 ns at global placement (2 endpoints, TNS -0.041 ns) | run 03 |
-| hclk setup, `func`, slow corner | 0 ns | +2.96 ns at global placement | run 03 |
+| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns after routing; -0.365 ns at trial placement | -0.031 ns at global placement (2 endpoints, TNS -0.041 ns); +0.021 ns after repair and detailed placement | runs 03, 04 |
+| hclk setup, `func`, slow corner | 0 ns | +2.96 ns at global placement, +2.17 ns after detailed placement | runs 03, 04 |
 | hold, fast corner | 0 ns | not judged yet; -0.28 ns with ideal clocks before the tree | run 03 |
 | `shift` mode timing | 0 ns | not run | |
 | burst length including the context swap | at most 18 cycles | 18 (`FIGURE burst_cycles`) | bench `workload` |
