@@ -93,3 +93,16 @@ committed.
   flush of a disabled channel stuck off. They have no covering test yet.
 - Stepping B (changes (a) and (b)) is not built; the spare groups for change
   (a) are placed.
+- The settings bridge raises no request until the acknowledge has read 0 on
+  two consecutive `hclk` cycles after `hresetn`. That keeps a stale
+  acknowledge out only while three `clk_dsp` cycles are shorter than about two
+  `hclk` cycles, which the specified clocks meet with a wide margin; a bench
+  run at a 63 ns `clk_dsp` showed the failure.
+- Bursts of 16 always leave the CIC and halfband phases at 0, so the swap of
+  those phase registers is never exercised by traffic.
+- Icarus cannot compile `rtl/context_engine.sv` (variable bank indices in
+  packed arrays), so the four-state reset check runs on the synthesized
+  netlist, not on the RTL.
+- The core grid has Metal5 straps only over the SRAMs; the logic rows are fed
+  from Metal1 rails through stacked vias to the TopMetal1 straps. Its static
+  drop has not been analysed.
