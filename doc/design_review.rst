@@ -159,7 +159,9 @@ Second reading
      - Every register whose value reaches a macro input, and the whole context
        engine, resets synchronously from a register after the synchronizer, so
        enable and address change together.
-     - ``reset_writeback``; conformance script
+     - ``reset_writeback`` and the single-edge test-mode reset in
+       ``reset_dsp``; conformance script. RTL simulation clears every source
+       together, so the glitch itself cannot be shown there.
    * - 17
      - Samples of a disabled channel fill its slots and block the input queue,
        stopping every channel of the lane.
