@@ -103,6 +103,11 @@ committed.
 - Icarus cannot compile `rtl/context_engine.sv` (variable bank indices in
   packed arrays), so the four-state reset check runs on the synthesized
   netlist, not on the RTL.
+- A trial global route of the detailed placement (run with a denser TopMetal1
+  strap pitch than the committed one) found 30 overflowing spots, 20 on Metal5
+  and 7 on Metal3, at both mouths of lane 0's north channel between `u_ctx0`
+  and `u_ibuf`, and read -1.77 ns of setup with global-route parasitics before
+  the clock tree. The flow has no soft blockages in channel mouths yet.
 - The core grid has Metal5 straps only over the SRAMs; the logic rows are fed
   from Metal1 rails through stacked vias to the TopMetal1 straps. Its static
   drop has not been analysed.
