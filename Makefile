@@ -9,7 +9,7 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
-.PHONY: all ci vectors model-test lint bench function xcheck clean
+.PHONY: all ci vectors model-test lint bench function xcheck signoff own-checks clean
 
 all: ci
 
@@ -48,6 +48,15 @@ ci: model-test
 xcheck: $(FLOW_NETLIST)
 	python3 scripts/reset_xcheck.py $(FLOW_NETLIST) --workdir build/xcheck/netlist
 	python3 scripts/reset_xcheck.py tests/cases/xcheck_bad/quillback_dfe.v --expect-fail --workdir build/xcheck/bad
+
+# FULL SIGN-OFF
+# Rebuilds the block from the checkout to GDS, runs the command on every check, then the project's own
+# checks. Every step runs even when one before it fails, and the target fails if any did.
+signoff: flow-gds
+	@status=0; \
+	signoff run $(CONFIG) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff

@@ -433,25 +433,46 @@ adds a 12 um inset on every side. Run 03 gave a 4384.8 x 1096.2 um core
 Power grid
 ----------
 
-Metal1 follow-pin rails feed the rows. TopMetal1 vertical straps, 2.2 um wide
-in pairs 2.2 um apart at a 75.6 um pitch, are the block's supply pins and are
-joined to the rails by stacked vias. Over every SRAM a macro grid of Metal5
+Metal1 follow-pin rails feed the rows. TopMetal1 vertical straps are the
+block's supply pins and are joined to the rails by stacked vias. They are
+2.2 um wide, with ``VDD`` and ``VSS`` 2.2 um apart, and each pair repeats every
+37.8 um (115 pairs across the core). Over every SRAM a macro grid of Metal5
 horizontal straps (1.6 um at a 12 um pitch) crosses the macro's upright Metal4
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and is joined to the TopMetal1
-straps. TopMetal2 is not used. The grid is designed for 2% static drop per
-rail, fed where the top level's TopMetal2 straps cross the TopMetal1 straps;
-the drop has not been analysed yet.
+straps. TopMetal2 is not used.
+
+The grid is designed for 2% static drop per rail, so that the top level's own
+straps and the feed assumption keep a third of the 3% limit. The pitch follows
+from a vectorless estimate on the placed design at the slow corner (about
+500 mW at the default activity, fed over every TopMetal1 pin): at 50.4 um one
+rail read about 3%, and at 37.8 um the worse rail reads 1.5% (run 04 database
+with this grid). The sign-off drop is fed only where the top level's TopMetal2
+straps are assumed to cross ours: horizontal straps 100 um apart for each net,
+``VDD`` and ``VSS`` alternating 50 um apart, the first ``VDD`` strap 25 um
+above the core's lower edge. That gives 1,265 feed points a net, listed in the
+sign-off configuration's power table by ``make feed-points``.
 
 Clock
 -----
 
-``clk_dsp`` enters on the west edge and spans the 4.4 mm die. The tree is to
-be built as a trunk along the die's centre line with branches north and south,
-leaf clusters of at most eight sinks (the library's fanout limit), and the SRAM
-clock pins taken early, since their input hold at the slow corner is large.
-``hclk`` is local to the west end. Until the tree is built, timing is judged
-with ideal clocks, and port budgets already count from the mean clock arrival
-through ``at_mean_arrival``.
+``clk_dsp`` enters on the west edge and spans the 4.4 mm die. The tree builder
+makes an H-tree over the registers with leaf clusters of at most eight sinks
+(the library's fanout limit) and a buffer at least every 100 um, and a second
+tree over the 74 clock gates, whose own branches it balances against the
+registers. Its first branches run along the die's long axis, so the trunk
+follows the centre line with branches north and south.
+
+The SRAM clock pins are taken out of the tree builder's hands. The SRAM inputs
+need up to 1.3 ns of hold at the slow corner and the read data has about a
+nanosecond of wire to spare, so each macro is clocked 1.0 ns ahead of the
+mean register arrival: after the tree is built, each macro gets a buffer of its
+own beside its clock pins, fed from the nearest net of the main tree that
+arrives between 1.15 and 1.55 ns before the mean. Nets behind a clock gate
+are never used. ``hclk`` is local to the west end and to lane 1's bridge.
+
+Before the tree is built, timing is judged with ideal clocks. After it, the
+constraints are read again with the tree built, so that the port budgets count
+from the mean register arrival through ``at_mean_arrival``.
 
 Test and spares
 ---------------

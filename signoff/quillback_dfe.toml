@@ -1,9 +1,9 @@
-include = "signoff/quillback_dfe.limits.toml"
+include = ["signoff/quillback_dfe.limits.toml", "signoff/quillback_dfe.power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/quillback_dfe/1_synth.v"
+synth = "build/quillback_dfe/orfs/results/ihp-sg13g2/quillback_dfe/base/1_2_yosys.v"
 odb = "build/quillback_dfe/6_final.odb"
 gds = "build/quillback_dfe/6_final.gds"
 

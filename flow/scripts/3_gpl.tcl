@@ -4,6 +4,36 @@ load_stage
 
 set density [setting GPL_DENSITY]
 
+# CHANNEL MOUTHS
+# A bank's pins leave its 40 um channel at the two ends, beside the dual-port macro. A trial global route
+# overflowed there, with logic packed against both mouths, so soft blockages keep the global placer out of
+# them. Detailed placement may still put cells there.
+set mouth [setting GPL_MOUTH_REACH]
+set channel [setting FP_MACRO_CHANNEL]
+lassign [core_box] core_left core_bottom core_right core_top
+set middle [expr {($core_bottom + $core_top) / 2}]
+set mouths 0
+dict for {role macro} [memories] {
+  if {![regexp {ibuf|ofifo} $role]} {
+    continue
+  }
+  lassign [inst_box $macro] left bottom right top
+  if {$bottom > $middle} {
+    set low $top
+    set high [expr {$top + $channel}]
+  } else {
+    set low [expr {$bottom - $channel}]
+    set high $bottom
+  }
+  foreach edge [list $left $right] {
+    set blockage [odb::dbBlockage_create [block] [dbu [expr {$edge - $mouth}]] [dbu $low] \
+      [dbu [expr {$edge + $mouth}]] [dbu $high]]
+    $blockage setSoft
+    incr mouths
+  }
+}
+puts "$mouths channel mouths blocked for global placement"
+
 # A first pass without the pins, so that the pins can follow the logic.
 global_placement -skip_io -density $density
 place_io
@@ -104,7 +134,6 @@ proc matching {pattern {flops_only 0}} {
   }
   return $found
 }
-
 
 # The round-half-even gates go in a block of rows just east of each lane's proportional timing register.
 foreach lane {0 1} {

@@ -242,7 +242,8 @@ proc report_stage {stage} {
   puts $out ""
 
   # TIMING
-  puts $out "setup at slow (ideal clocks)"
+  set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+  puts $out "setup at slow ($clocks)"
   puts $out [format "  %-12s %10s %10s %8s %8s" group wns_ns tns_ns failing endpoints]
   foreach group {clk_dsp hclk} {
     set result [group_slack $group slow max]
@@ -253,7 +254,7 @@ proc report_stage {stage} {
     lassign $result worst total failing count
     puts $out [format "  %-12s %10.3f %10.3f %8d %8d" $group $worst $total $failing $count]
   }
-  puts $out "hold (ideal clocks)"
+  puts $out "hold ($clocks)"
   foreach scene {fast slow} {
     foreach group {clk_dsp hclk} {
       set result [group_slack $group $scene min]
@@ -315,4 +316,45 @@ proc report_stage {stage} {
   puts $out [format "run %.0f s, peak memory %.0f MB, %d threads" $seconds [expr {$peak / 1024.0}] [setting NUM_THREADS]]
   close $out
   puts "report written to $path"
+}
+
+# Clock arrival at every register and at each SRAM clock pin, by corner, from the propagated tree.
+proc report_clock_arrivals {path} {
+  set out [open $path w]
+  set spread [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        dict lappend spread "$clock $corner" $seconds
+      }
+    }
+  }
+  puts $out [format "%-8s %-6s %8s %8s %8s %8s" clock corner sinks min_ns mean_ns max_ns]
+  set means [dict create]
+  dict for {key values} $spread {
+    lassign $key clock corner
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $clock $corner $mean
+    puts $out [format "%-8s %-6s %8d %8.3f %8.3f %8.3f" $clock $corner [llength $values] \
+      [expr {1e9 * [tcl::mathfunc::min {*}$values]}] [expr {1e9 * $mean}] [expr {1e9 * [tcl::mathfunc::max {*}$values]}]]
+  }
+  puts $out ""
+  puts $out "SRAM clock pins: arrival and lead on the mean register arrival"
+  dict for {role macro} [memories] {
+    foreach iterm [$macro getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![regexp {CLK$} $name] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins "[$macro getName]/$name"]
+      set vertex [lindex [$pin vertices] 0]
+      dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+        dict for {corner seconds} $corners {
+          puts $out [format "  %-12s %-6s %-6s %-6s %8.3f %8.3f" $role $name $clock $corner [expr {1e9 * $seconds}] \
+            [expr {1e9 * ([dict get $means $clock $corner] - $seconds)}]]
+        }
+      }
+    }
+  }
+  close $out
 }

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage
+set_dont_use [setting DONT_USE_CELLS]
+
+# GLOBAL ROUTE
+# Metal2 keeps a third of its tracks free so that the detailed router can reach the Metal1 pins.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer adjustment} [setting GRT_ADJUSTMENTS] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Overflow left after the router's own iterations is reported and left to the detailed router, so that
+# the run goes on to a routed database that shows where the crowding is.
+global_route -congestion_report_file [setting REPORT_DIR]/5_grt.congestion -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage 5_grt_before_repair
+
+# REPAIR ON ROUTED WIRES
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [setting REPORT_DIR]/5_grt_design.congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
+repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [setting REPORT_DIR]/5_grt_timing.congestion
+
+# ANTENNAS
+repair_antennas [setting ANTENNA_DIODE] -iterations 5 -ratio_margin [setting ANTENNA_MARGIN]
+set violations [check_placement -verbose -report_file_name [setting REPORT_DIR]/5_grt.placement]
+if {$violations ne "" && $violations != 0} {
+  error "$violations placement violations"
+}
+check_antennas -report_file [setting REPORT_DIR]/5_grt.antenna
+
+# FILL
+# Fill goes in before detailed routing, so that the router sees it. The kit's decap cells stay out.
+filler_placement [setting FILL_CELLS]
+
+estimate_parasitics -global_routing
+save_stage
+report_stage 5_grt
