@@ -81,17 +81,45 @@ module loop_filter (
     end
   end
 
+  // KP_T SHIFT
+  // The proportional timing term is shifted ahead of the error register, so that the stage from
+  // that register to the PT registers holds no logic. A later stepping adds its rounding there.
+  logic [3:0]               kp_fine;           // one-hot KP_T mod 4
+  logic [3:0]               kp_coarse;         // one-hot KP_T div 4, zero when the path is off
+  logic signed [TERM_W-1:0] scaled_now;
+  logic signed [TERM_W-1:0] pt_candidate;
+  logic signed [TERM_W-1:0] pt_fine;
+  logic signed [TERM_W-1:0] pt_shifted;
+
+  assign scaled_now = {err_timing, 10'b0};
+
+  // Two AND-OR levels, by KP_T mod 4 and then by 4 times KP_T div 4
+  always_comb begin
+    for (int step = 0; step < 4; step++) begin
+      kp_fine[step] = kp_timing_now[1:0] == 2'(step);
+      kp_coarse[step] = kp_timing_now[3:2] == 2'(step) && kp_timing_now != 4'd15;
+    end
+    pt_fine = '0;
+    for (int step = 0; step < 4; step++) begin
+      pt_candidate = scaled_now >>> step;
+      pt_fine = pt_fine | (pt_candidate & {TERM_W{kp_fine[step]}});
+    end
+    pt_shifted = '0;
+    for (int step = 0; step < 4; step++) begin
+      pt_candidate = pt_fine >>> (4 * step);
+      pt_shifted = pt_shifted | (pt_candidate & {TERM_W{kp_coarse[step]}});
+    end
+  end
+
   // ERROR REGISTER
-  // The word is registered again with its channel's gains and window already selected, and
-  // KP_T decoded to two one-hot fields, so that the next stage holds nothing but the shift.
-  logic                word_valid;
-  logic [2:0]          word_index;
-  logic [CHANNELS-1:0] word_chan;              // one-hot, zero when there is no word
-  logic signed [13:0]  word_timing;
-  logic signed [13:0]  word_carrier;
-  logic [3:0]          word_kp_fine;           // one-hot KP_T mod 4
-  logic [3:0]          word_kp_coarse;         // one-hot KP_T div 4, zero when the path is off
-  logic [3:0]          word_ki_timing;
+  // The word is registered again with its channel's gains and window already selected.
+  logic                     word_valid;
+  logic [2:0]               word_index;
+  logic [CHANNELS-1:0]      word_chan;         // one-hot, zero when there is no word
+  logic signed [13:0]       word_timing;
+  logic signed [13:0]       word_carrier;
+  logic signed [TERM_W-1:0] word_pt;           // timing error after the KP_T shift
+  logic [3:0]               word_ki_timing;
   logic [3:0]          word_kp_carrier;
   logic [3:0]          word_ki_carrier;
   logic [12:0]         word_window;
@@ -113,10 +141,7 @@ module loop_filter (
   always_ff @(posedge clk) begin
     word_timing <= err_timing;
     word_carrier <= err_carrier;
-    for (int step = 0; step < 4; step++) begin
-      word_kp_fine[step] <= kp_timing_now[1:0] == 2'(step);
-      word_kp_coarse[step] <= kp_timing_now[3:2] == 2'(step) && kp_timing_now != 4'd15 && !srst;
-    end
+    word_pt <= srst ? '0 : pt_shifted;
     word_ki_timing <= ki_timing_now;
     word_kp_carrier <= srst ? 4'd15 : kp_carrier_now;
     word_ki_carrier <= ki_carrier_now;
@@ -124,13 +149,8 @@ module loop_filter (
   end
 
   // PROPORTIONAL TERMS
-  // Only the KP_T shift sits between the error register and the PT registers. This stage
-  // is kept short on purpose, because the rounding of a later stepping is added here.
   logic signed [TERM_W-1:0] scaled_timing;
   logic signed [TERM_W-1:0] scaled_carrier;
-  logic signed [TERM_W-1:0] pt_candidate;
-  logic signed [TERM_W-1:0] pt_fine;
-  logic signed [TERM_W-1:0] pt_term;
   logic signed [TERM_W-1:0] pc_term;
   logic signed [TERM_W-1:0] pt_all [CHANNELS];
   logic signed [TERM_W-1:0] pc_all [CHANNELS];
@@ -139,23 +159,9 @@ module loop_filter (
   assign scaled_carrier = {word_carrier, 10'b0};
   assign pc_term = shifted(scaled_carrier, word_kp_carrier);
 
-  // Two AND-OR levels, by KP_T mod 4 and then by 4 times KP_T div 4
-  always_comb begin
-    pt_fine = '0;
-    for (int step = 0; step < 4; step++) begin
-      pt_candidate = scaled_timing >>> step;
-      pt_fine = pt_fine | (pt_candidate & {TERM_W{word_kp_fine[step]}});
-    end
-    pt_term = '0;
-    for (int step = 0; step < 4; step++) begin
-      pt_candidate = pt_fine >>> (4 * step);
-      pt_term = pt_term | (pt_candidate & {TERM_W{word_kp_coarse[step]}});
-    end
-  end
-
   // PT and PC have no reset of their own, to keep the reset gating off this path. During
-  // srst the error register selects every channel with both shifts turned off, so the
-  // terms are cleared one cycle later through the shift path.
+  // srst the error register selects every channel with the timing term zero and the carrier
+  // shift turned off, so the terms are cleared one cycle later.
   logic [CHANNELS-1:0] gclk_proportional;
 
   for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_proportional
@@ -173,7 +179,7 @@ module loop_filter (
     logic signed [TERM_W-1:0] term;
 
     always_ff @(posedge gclk_proportional[chan]) begin
-      term <= pt_term;
+      term <= word_pt;
     end
 
     assign pt_all[chan] = term;
