@@ -9,7 +9,8 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
-.PHONY: all ci vectors model-test lint bench function xcheck signoff own-checks clean
+.PHONY: all ci vectors model-test lint bench function xcheck signoff own-checks spare-coverage-routed eco-slack-routed \
+  scan-shift-routed scan-shift scan-shift-bad clean
 
 all: ci
 
@@ -36,12 +37,30 @@ function:
 
 include flow/Makefile.flow
 
+# SCAN SHIFT
+SCAN_DESIGN ?= $(FLOW_BUILD)/3_dpl.odb
+SCAN_WORK ?= build/scan_shift
+
+# Every chain shifts a pseudo-random sequence from scan_in to scan_out in Icarus, about 9 minutes.
+# SCAN_DESIGN may name a later database or a netlist.
+scan-shift: $(SCAN_DESIGN)
+	python3 scripts/scan_shift.py $(SCAN_DESIGN) $(FLOW_REPORTS)/scan_chains.txt --workdir $(SCAN_WORK)/design
+
+# The shift check must refuse a chain whose listing names a flop that the netlist bypasses.
+scan-shift-bad:
+	python3 scripts/scan_shift.py tests/cases/scan_bad/quillback_dfe.v tests/cases/scan_bad/scan_chains.txt \
+	  --expect-fail tests/cases/scan_bad/expected.txt --workdir $(SCAN_WORK)/bad
+
 # CONTINUOUS INTEGRATION
 ci: model-test
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) ci-flow
 	signoff run $(CONFIG) --early build/$(DESIGN)/3_scan_stitch.odb --out build/signoff/ci_early
 	$(MAKE) conformance-placed conformance-bad
+	$(MAKE) spare-coverage SPARE_DB=$(FLOW_BUILD)/3_scan_stitch.odb
+	$(MAKE) spare-coverage-bad
+	$(MAKE) eco-slack eco-slack-bad ECO_DB=$(FLOW_BUILD)/3_scan_stitch.odb
+	$(MAKE) scan-shift-bad
 	$(MAKE) xcheck
 
 # FOUR-STATE RESET CHECK
@@ -57,6 +76,27 @@ signoff: flow-gds
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# The project's own checks, on the placed and the routed design; each also runs on its bad case.
+OWN_CHECKS := conformance conformance-bad xcheck spare-coverage spare-coverage-routed spare-coverage-bad \
+  eco-slack-routed eco-slack-bad scan-shift-routed scan-shift-bad
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+spare-coverage-routed: $(FLOW_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory spare-coverage SPARE_DB=$<
+
+eco-slack-routed: $(FLOW_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory eco-slack ECO_DB=$< ECO_SPEF=$(FLOW_BUILD)/6_final.spef
+
+scan-shift-routed: $(FLOW_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$<
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff

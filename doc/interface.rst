@@ -132,7 +132,8 @@ logic alone.
 
 Unread inputs. ``hprot`` is not read, because the block has no protection
 levels. ``hburst`` is not read, because every beat of a burst is decoded as a
-single transfer. Bit 31 of ``inN_data`` and ``errN_data`` is not read (reserved
+single transfer. ``htrans[0]`` is not read, because ``htrans[1]`` alone tells
+a transfer (NONSEQ, SEQ) from none (IDLE, BUSY). Bit 31 of ``inN_data`` and ``errN_data`` is not read (reserved
 by the channelizer and back end). The scan inputs are read only once scan is
 inserted; in the RTL ``scan_out`` is tied low.
 

@@ -386,9 +386,13 @@ with the RTL change as a patch:
 - change (b), in ``ahb_regs``: the sticky, write-one-to-clear lock-loss flag of
   each lane at ``STATUS`` bits 16 and 17.
 
-In stepping A the stage from the error register through the shift to the
-proportional timing register is kept to one shift, so that it keeps at least
-4.5 ns of routed setup slack for the rounding logic of change (a).
+In stepping A the ``KP_T`` shift is done ahead of the error register, which
+holds the shifted term (``word_pt``), so the stage from that register to the
+proportional timing registers holds no logic. It must keep at least 4.5 ns of
+routed setup slack at the slow corner, because the round-half-even increment of
+change (a), a ripple chain of spare gates, takes about 3.8 ns there. The round
+and sticky bits that the increment needs are formed from the error word and
+``KP_T`` in the stage before it and held in two spare flip-flops.
 
 Size
 ----
@@ -414,15 +418,20 @@ adds a 12 um inset on every side. Run 03 gave a 4384.8 x 1096.2 um core
 
 - Lane 0 takes the west half and lane 1 its mirror image about the die's
   vertical centre line. In each lane the context pair 0 (``u_ctx0``,
-  ``u_ctx1``) sits flush against the north core edge, 40 um apart, with
-  ``u_ibuf`` 40 um below the outer bank; pair 1 and ``u_ofifo`` mirror this at
+  ``u_ctx1``) sits flush against the north core edge, 60 um apart, with
+  ``u_ibuf`` 60 um below the outer bank; pair 1 and ``u_ofifo`` mirror this at
   the south edge. North macros face their pins south (R0, MY in lane 1) and
   south macros face them north (MX, R180), into the logic band.
 - ``u_ibuf`` sits under the outer bank and ``u_ofifo`` under the inner one, so
   each lane's pipeline runs one way along the logic band.
+- The bank whose back faces the dual-port macro routes its roughly 200 pins
+  sideways through the channel between them and out at its two ends. With
+  40 um channels the first global route overflowed at those mouths and
+  detoured over the macros (run 06), so the channels and the gaps are 60 um,
+  and soft blockages keep the global placer 30 um clear of each mouth.
 - Rows are cut 10 um round every macro (the halo). The kit needs no well taps.
 - Pins are placed by side: each lane's channelizer pins on the north edge over
-  the 40 um gap between its two north banks, its back-end pins on the south
+  the 60 um gap between its two north banks, its back-end pins on the south
   edge over the gap between its south banks, and AHB, clocks, resets and scan
   on the west edge within the logic band. Horizontal pins use Metal3 and
   vertical pins Metal2.
@@ -496,6 +505,7 @@ are kept from optimization; spare flip-flops are clocked by ``clk_dsp``, or by
 Change (a) needs, beside each lane's proportional timing registers, a 4-way
 select of the round bit and of the result's low bit (the shift discards
 nonzero bits only for ``KP_T`` of 11 to 14, since the error is scaled by 2^10
-first), a sticky OR of at most three bits and a 14-bit increment. Each lane
-gets a group of 16 ``xor2_1``, 16 ``nand2_1``, inverters and ``mux2_1`` cells
-in the rows next to those registers for it.
+first), a sticky OR of at most three bits, two flip-flops for the round and
+sticky bits and a 14-bit increment. Each lane gets a group of 16 ``xor2_1``,
+16 ``nand2_1``, inverters and ``mux2_1`` cells in the rows next to those
+registers for it. The two flip-flops come from the nearest spare clusters.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw a placed DEF as a PNG: macros, spares, cells named under each lane, and the other cells."""
+"""Draw a placed DEF as a PNG (macros, spares, cells named under each lane, the other cells), or a GDS with the kit's layer colours."""
 import argparse
 import re
 
@@ -40,13 +40,30 @@ def group_of(instance, master, blocks):
     return "other"
 
 
+def draw_gds(gds, png, layer_properties, width):
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.load_layout(gds, False)
+    view.load_layer_props(layer_properties)
+    view.max_hier()
+    view.zoom_fit()
+    box = view.box()
+    view.save_image(png, width, max(200, int(width * box.height() / box.width()) + 16))
+    print(f"wrote {png} from {gds}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", help="placed DEF, or a GDS with --layer-properties")
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--layer-properties", help="KLayout layer properties, for a GDS")
     parser.add_argument("--width", type=int, default=1600)
     arguments = parser.parse_args()
+    if arguments.layer_properties:
+        draw_gds(arguments.def_file, arguments.png, arguments.layer_properties, arguments.width)
+        return
 
     sizes = macro_sizes(arguments.lef)
     blocks = {name for name, (width, height) in sizes.items() if width > 50 and height > 20}

@@ -47,6 +47,38 @@ from = ["dsp_rst_n"]
 modes = ["shift"]
 reason = "test mode routes the reset port around its synchronizer so that the tester controls every reset"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hprot", "hburst", "htrans[0]"]
+reason = "the block has no protection levels, every beat of a burst is decoded as a single transfer, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
+[[allow]]
+what = "unread_input"
+names = ["in0_data[31]", "in1_data[31]", "err0_data[31]", "err1_data[31]"]
+reason = "bit 31 of the input sample and error words is reserved by the channelizer and the back end"
+
+# CROSSINGS BETWEEN clk_dsp AND hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge0.ack_q", "u_bridge0.request_q", "u_bridge1.ack_q", "u_bridge1.request_q", "u_lane0.lock", "u_lane0.u_engine.sweep_done", "u_lane1.lock", "u_lane1.u_engine.sweep_done", "u_regs.enable_q"]
+reason = "the settings handshake, the lock bits, the sweep-done level behind dsp_ready and the channel enables are levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_dsp_reset.stage2_q"]
+reason = "the clk_dsp reset clears the dsp_ready synchronizer in hclk at once, so that a settings access gets ERROR from the start of a clk_dsp reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge*.payload_*_q"]
+reason = "the request payload is held while the request is high and taken in clk_dsp only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge*.rdata_dsp_q"]
+reason = "the read word is held while the acknowledge is high and taken in hclk only after the synchronized acknowledge rises"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -5,7 +5,7 @@ load_stage
 set density [setting GPL_DENSITY]
 
 # CHANNEL MOUTHS
-# A bank's pins leave its 40 um channel at the two ends, beside the dual-port macro. A trial global route
+# A bank's pins leave its channel at the two ends, beside the dual-port macro. A trial global route
 # overflowed there, with logic packed against both mouths, so soft blockages keep the global placer out of
 # them. Detailed placement may still put cells there.
 set mouth [setting GPL_MOUTH_REACH]

@@ -18,6 +18,8 @@ estimate_parasitics -placement
 
 # Hold waits for the clock tree; with ideal clocks it would only pad the SRAM inputs that the early macro clock relieves.
 repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
+remove_rebuffer_chains
+repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT] -skip_buffering
 
 estimate_parasitics -placement
 report_floating_nets -verbose

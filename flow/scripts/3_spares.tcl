@@ -153,8 +153,9 @@ proc new_cell {name master} {
   return $inst
 }
 
+# A net takes its tie cell's name with a suffix, since Verilog allows no wire and cell of one name.
 proc tie_net {name driver pin loads} {
-  set net [odb::dbNet_create [block] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
   [$driver findITerm $pin] connect $net
   foreach {inst load_pin} $loads {
     [$inst findITerm $load_pin] connect $net
@@ -443,8 +444,8 @@ foreach lane {0 1} {
   # Liberty allows a fanout of 8, on ties too.
   for {set k 0} {[llength $loads] > 0} {incr k} {
     set tie [new_cell spare_eco${lane}_lo$k sg13g2_tielo]
-    tie_net spare_eco${lane}_lo$k $tie L_LO [lrange $loads 0 15]
-    set loads [lrange $loads 16 end]
+    tie_net spare_eco${lane}_lo$k $tie L_LO [lrange $loads 0 7]
+    set loads [lrange $loads 8 end]
   }
   foreach inst [[block] getInsts] {
     if {[string match spare_eco${lane}_* [$inst getName]]} {

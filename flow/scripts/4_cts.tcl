@@ -104,7 +104,7 @@ dict for {role pins} $sram_clocks {
   set buffer [odb::dbInst_create [block] $buffer_master sram_clock_[string map {. _} $role]]
   $buffer setLocation [dbu $x] [dbu $y]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create [block] sram_clock_[string map {. _} $role]]
+  set net [odb::dbNet_create [block] sram_clock_[string map {. _} $role]_net]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   foreach iterm $pins {
@@ -122,6 +122,8 @@ report_clock_arrivals [setting REPORT_DIR]/4_cts.clock
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
+remove_rebuffer_chains
+repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT] -skip_buffering
 repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
 detailed_placement
 optimize_mirroring

@@ -24,6 +24,8 @@ global_route -end_incremental -congestion_report_file [setting REPORT_DIR]/5_grt
 
 estimate_parasitics -global_routing
 repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
+remove_rebuffer_chains
+repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT] -skip_buffering
 repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
 global_route -start_incremental
 detailed_placement

@@ -8,6 +8,18 @@ if {$violations ne "" && $violations != 0} {
   error "$violations placement violations"
 }
 
+# NAMES
+# Verilog allows no wire and cell of one name, so a net that shares a cell's name is renamed.
+set renamed 0
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[[block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "$renamed nets renamed away from cell names"
+
 # VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 set final [file join [file dirname [setting STAGE_OUT]] 6_final]

@@ -358,3 +358,47 @@ proc report_clock_arrivals {path} {
   }
   close $out
 }
+
+# repair_timing can string dozens of rebuffer cells in series on one path and then give up on it, so
+# every series of more than three is taken out again. remove_buffers strips every buffer in the design
+# when its list is empty, so an empty list returns first.
+proc remove_rebuffer_chains {} {
+  set next [dict create]
+  set chained [dict create]
+  foreach inst [[block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next $inst [lindex $loads 0]
+      dict set chained [lindex $loads 0] 1
+    }
+  }
+  set removed {}
+  dict for {first -} $next {
+    if {[dict exists $chained $first]} {
+      continue
+    }
+    set chain [list $first]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] > 3} {
+      lappend removed {*}$chain
+    }
+  }
+  puts "[llength $removed] rebuffer cells in series removed"
+  if {![llength $removed]} {
+    return
+  }
+  remove_buffers {*}[lmap inst $removed {sta::find_instance [$inst getName]}]
+}
