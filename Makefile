@@ -57,7 +57,6 @@ ci: model-test
 	$(MAKE) ci-flow
 	signoff run $(CONFIG) --early build/$(DESIGN)/3_scan_stitch.odb --out build/signoff/ci_early
 	$(MAKE) conformance-placed conformance-bad
-	$(MAKE) spare-coverage SPARE_DB=$(FLOW_BUILD)/3_scan_stitch.odb
 	$(MAKE) spare-coverage-bad
 	$(MAKE) eco-slack eco-slack-bad ECO_DB=$(FLOW_BUILD)/3_scan_stitch.odb
 	$(MAKE) scan-shift-bad

@@ -103,8 +103,9 @@ First review
      - SRAM input hold at the slow corner cannot be met by early clocking
        alone across a 3.8 mm trunk.
      - medium
-     - Macro clocks taken early where the tree allows, and hold buffers
-       budgeted in the pin rows; hold judged at every corner.
+     - Every SRAM is clocked about 1 ns ahead of the mean register arrival,
+       through a buffer of its own fed from an early net of the tree; hold
+       buffers repair the rest, and hold is judged at every corner.
      - routed runs: hold at slow, typical and fast, delay-cell count
    * - 12
      - A 74 um spare grid leaves points 52.5 um from a spare, and the macro
@@ -117,9 +118,10 @@ First review
      - The round-half-even increment of change (a) does not fit in half a
        period on a 3.6 ns base stage.
      - medium
-     - The proportional timing stage is one shift between registers and keeps
-       at least 4.5 ns of routed slack; a spare group sits beside each
-       proportional register.
+     - The ``KP_T`` shift is done ahead of the error register, so the stage
+       from it to the proportional register holds no logic and keeps at least
+       4.5 ns of routed slack; a spare group sits beside each proportional
+       register.
      - slack script on the routed database; trial stepping B timed at slow and
        fast
    * - 14

@@ -51,12 +51,20 @@ Power
 -----
 
 The supply pins are the TopMetal1 vertical straps of the block's grid (nets
-``VDD`` and ``VSS``). TopMetal2 is left free for the top level. The block's
-static IR-drop limit is 3% per rail, and its grid is designed for 2% with the
-supply fed where the top level's TopMetal2 straps cross the block's TopMetal1
-straps. The assumed TopMetal2 strap pitch is stated with the grid settings in
-the plan (section Power grid); a top level with a wider pitch must report its
-own share of the drop, since the two drops add.
+``VDD`` and ``VSS``), 2.2 um wide, one pair every 37.8 um. TopMetal2 is left
+free for the top level. The block's static IR-drop limit is 3% per rail, and
+its grid is designed for 2%. The block's drop is judged with the supply fed
+only where the top level's TopMetal2 straps are assumed to cross the block's
+TopMetal1 straps:
+
+- horizontal TopMetal2 straps, 100 um apart for each net, ``VDD`` and ``VSS``
+  alternating 50 um apart;
+- the first ``VDD`` strap 25 um above the lower edge of the core (36.3 um above
+  the die's lower edge), so 1,265 crossings a net.
+
+A top level whose straps are farther apart feeds the block through longer
+TopMetal1 runs and must report that extra drop with its own, since the two
+drops add.
 
 Steppings
 ---------

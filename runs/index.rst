@@ -55,5 +55,32 @@ DRC counts need routing and are not available before it.
      - not run
      - not run
      - 1,906,856
+   * - 05 clock trees and the SRAM clock lead
+     - re-pipelined, 19 taps
+     - clock trees, repair at slow and fast
+     - -0.079 (propagated clocks)
+     - -0.328
+     - +0.016
+     - not run
+     - not run
+     - 2,138,887 (2,538 hold buffers)
+   * - 06 first global route
+     - re-pipelined, 19 taps
+     - global route, stopped in its third round
+     - not reached
+     - not reached
+     - not reached
+     - 874 after 5 iterations (trial)
+     - not run
+     - as run 05
+   * - 07 routed run, 60 um channels
+     - KP_T shift ahead of the error register
+     - RUN07_STAGE
+     - RUN07_WNS
+     - RUN07_TNS
+     - RUN07_HOLD
+     - 0
+     - RUN07_DRC
+     - RUN07_AREA
 
 Each run has a record of the same number and title in this folder.
