@@ -106,14 +106,17 @@ First review
      - Every SRAM is clocked about 1 ns ahead of the mean register arrival,
        through a buffer of its own fed from an early net of the tree; hold
        buffers repair the rest, and hold is judged at every corner.
-     - routed runs: hold at slow, typical and fast, delay-cell count
+     - runs 05 and 07: SRAM lead 0.93 to 1.17 ns, no SRAM hold miss, 1,502
+       hold buffers (nearly all on scan links); sign-off ``slack`` at every
+       corner
    * - 12
      - A 74 um spare grid leaves points 52.5 um from a spare, and the macro
        channels need their own clusters.
      - medium
      - Grid of at most 70 um plus a row of clusters in every macro channel and
        gap.
-     - spare coverage script on the placed and routed design
+     - spare coverage script, run 07: worst cell 41.7 um from a spare of each
+       kind on the placed and on the routed design
    * - 13
      - The round-half-even increment of change (a) does not fit in half a
        period on a 3.6 ns base stage.
@@ -122,8 +125,8 @@ First review
        from it to the proportional register holds no logic and keeps at least
        4.5 ns of routed slack; a spare group sits beside each proportional
        register.
-     - slack script on the routed database; trial stepping B timed at slow and
-       fast
+     - slack script, run 07: 5.02 and 5.36 ns routed with extracted
+       parasitics; trial stepping B not built yet
    * - 14
      - The block claimed the whole 3% IR-drop limit although the top level's
        drop adds to it.

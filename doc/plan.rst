@@ -498,7 +498,8 @@ Spare clusters of ``sg13g2_inv_1``, ``nand2_1``, ``nor2_1``, ``xor2_1``,
 placement on a lattice of 70 um by 60.48 um, with a row of clusters in every
 macro channel and gap and extra clusters where the lattice leaves a gap. Run 03
 placed 1,071 clusters, 8.7% of the other cells' area, and no row point is
-farther than 47.8 um from a spare of any kind. Spare gates have tied inputs and
+farther than 47.8 um from a spare of any kind. With the 60 um channels of run 07
+there are 1,032 clusters, and the spare check measures the routed design. Spare gates have tied inputs and
 are kept from optimization; spare flip-flops are clocked by ``clk_dsp``, or by
 ``hclk`` for those nearest ``ahb_regs``, and sit in the scan chains.
 
@@ -509,3 +510,11 @@ first), a sticky OR of at most three bits, two flip-flops for the round and
 sticky bits and a 14-bit increment. Each lane gets a group of 16 ``xor2_1``,
 16 ``nand2_1``, inverters and ``mux2_1`` cells in the rows next to those
 registers for it. The two flip-flops come from the nearest spare clusters.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 20e8387, after the ``KP_T`` shift was moved
+ahead of the error register for the change (a) slack. Any later RTL change
+needs a reason from a report, a review finding or a failing test, and is
+listed here with it.

@@ -75,12 +75,12 @@ DRC counts need routing and are not available before it.
      - as run 05
    * - 07 routed run, 60 um channels
      - KP_T shift ahead of the error register
-     - RUN07_STAGE
-     - RUN07_WNS
-     - RUN07_TNS
-     - RUN07_HOLD
+     - GDS and every sign-off check
+     - -1.218 (sign-off), -0.684 (flow extraction)
+     - -24.91 (sign-off)
+     - -0.0011 (sign-off)
      - 0
-     - RUN07_DRC
-     - RUN07_AREA
+     - 2 router markers, 2 antenna nets
+     - 2,156,438 (fill aside)
 
 Each run has a record of the same number and title in this folder.

@@ -137,7 +137,7 @@ def check_macros(layout, settings, verdicts):
         other = boxes[(1, name)]["box"]
         if any(abs(a - b) > TOLERANCE for a, b in zip(mirrored, other)):
             problems.append(f"lane 1 {name} is not lane 0's mirror image about x = {middle:.3f}")
-    verdicts.judge("macro rows: outer banks flush, 40 um channels, lane 1 mirrored", problems)
+    verdicts.judge(f"macro rows: outer banks flush, {channel:g} um channels, lane 1 mirrored", problems)
 
     # Before legalization cells still overlap the halos, so only the rows are judged then.
     intruders = [entry for entry in layout["halo_intruders"]

@@ -46,9 +46,10 @@ def draw_gds(gds, png, layer_properties, width):
     view.set_config("grid-visible", "false")
     view.load_layout(gds, False)
     view.load_layer_props(layer_properties)
+    view.set_config("text-visible", "false")
     view.max_hier()
     view.zoom_fit()
-    box = view.box()
+    box = view.active_cellview().cell.dbbox()
     view.save_image(png, width, max(200, int(width * box.height() / box.width()) + 16))
     print(f"wrote {png} from {gds}")
 

@@ -10,52 +10,63 @@ lock status are on AHB-Lite. The block is closed flat in IHP SG13G2 at
 137.12 MHz with 12 SRAMs, taped out as stepping A with spare cells and respun
 metal-only as stepping B.
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/routed.png)
 
-Trial placement: lane 0 west (blue), lane 1 east (green), SRAMs grey, spare
-clusters red, other cells (synthesized gates without a unit name) orange.
-Picture from `scripts/layout_picture.py` of the detailed placement of run 04.
+The routed block (4408.8 x 1120.2 um die), drawn from its GDS with the kit's
+layer colours by `scripts/layout_picture.py`: the context banks against the
+north and south edges, the dual-port macros 60 um inside them, lane 0 west and
+lane 1 mirrored east. Run 07.
 
-**Status: not signed off.** The design is at trial placement; routing, the
-clock trees and a whole sign-off run are the next work (see Open items).
+**Status: not signed off.** The block has been taken through synthesis, placement, clock
+trees, routing and GDS (run 07), and every check of `signoff` has been run on
+it. The misses stand in `signoff/pending`, each with its figure; the largest
+are setup at the slow corner and two routing markers at the `clk_dsp` pin.
+The RTL is frozen at commit 20e8387 (see the plan, section RTL freeze).
 
 ## Targets and measured results
 
-Figures come from commit 0721d38: its CI rehearsal (run 03 in `runs/`:
-synthesis through global placement and scan stitching, ideal clocks, and the
-sign-off groups lock, design, bench, coverage, mutants and the early run), and
-the repair and detailed placement of the same database (run 04). Nothing here
-is routed yet.
+Figures are from run 07 (`runs/`), the routed design of the RTL of commit
+20e8387 built at 8 threads, unless the source column says otherwise. Timing
+figures marked "flow" are the flow's own extraction in its final stage;
+sign-off's own figures are in `build/signoff/` of the run and summarised in the
+run record.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns after routing; -0.365 ns at trial placement | -0.031 ns at global placement (2 endpoints, TNS -0.041 ns); +0.021 ns after repair and detailed placement | runs 03, 04 |
-| hclk setup, `func`, slow corner | 0 ns | +2.96 ns at global placement, +2.17 ns after detailed placement | runs 03, 04 |
-| hold, fast corner | 0 ns | not judged yet; -0.28 ns with ideal clocks before the tree | run 03 |
-| `shift` mode timing | 0 ns | not run | |
-| burst length including the context swap | at most 18 cycles | 18 (`FIGURE burst_cycles`) | bench `workload` |
-| accepted rate of the slower lane | at least 120 MS/s | 121.88 MS/s (`FIGURE lane_msps`) | bench `workload` |
-| starting utilization | 52% | 51.92% (cells after scan replacement and macros over the core, spares aside) | run 03, conformance script |
-| outline | 4:1 | 4384.8 x 1096.2 um core | run 03 floorplan |
-| spare cells | at least 3% of cell area, each kind within 50 um | 8.7% of cell area, farthest point 47.8 um (placed) | run 03 `3_spares` |
-| static IR drop per rail | at most 3% | not run | |
-| cells (synthesized, buffers and ties aside) | at most 1.5 x 66,000 | 75,748 (60,954 logic, 14,794 flops) | run 03 synthesis |
-| bench, coverage, mutants | pass | pass: 11 runs; coverage 90% lines and branches met; mutants 29 of 30 and 18 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants` |
-| front-end XOR of steppings A and B | empty | not run | |
-| both steppings signed off | SIGNOFF PASS | not run | |
+| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns | -0.684 ns, 22 endpoints, TNS -5.58 ns (flow); sign-off: -1.218 ns, 55 of 32,050 endpoints, TNS -24.91 ns | run 07 |
+| hold, fast and slow corners | 0 ns | +0.003 ns fast, +0.120 ns slow (flow); sign-off: -0.0011 ns on one endpoint at fast, met at slow and typical | run 07 |
+| hclk setup, `func`, slow corner | 0 ns | +2.59 ns (flow) | run 07 |
+| `shift` mode timing (25 MHz) | 0 ns | setup met at every corner; hold -0.0011 ns on one endpoint at fast (sign-off) | run 07 |
+| burst length including the context swap | at most 18 cycles | 18 (`FIGURE burst_cycles`) | bench `workload`, sign-off `goals` |
+| accepted rate of the slower lane | at least 120 MS/s | 121.88 MS/s (`FIGURE lane_msps`) | bench `workload`, sign-off `goals` |
+| starting utilization | 52% | 51.87% (cells after scan replacement and macros over the core, spares aside) | conformance script, run 07 floorplan |
+| outline | 4:1 | 4384.8 x 1096.2 um core, 4408.8 x 1120.2 um die | run 07 |
+| spare cells | at least 3% of cell area, every cell within 50 um of each kind | 6.00% of the other cells' area, farthest cell 41.7 um (routed); 6.88%, 41.7 um (detailed placement) | spare check, run 07 |
+| change (a) stage slack (plan) | at least 4.5 ns | 5.02 ns lane 0, 5.36 ns lane 1 (routed, extracted) | change (a) slack script, run 07 |
+| static IR drop per rail | at most 3% (2% design target) | sign-off `ir` had not finished when this table was written; 1.48% `VDD`, 0.88% `VSS` vectorless at placement, fed at every TopMetal1 pin | sign-off `ir`; run 07 `3_dpl` |
+| routing | no marker | 2 Metal3 spacing markers at the `clk_dsp` pin; overflow 0 at global route | run 07 |
+| antennas | none | 2 nets after two repair rounds (flow's check); sign-off `antenna`: the same 2 nets, ratios 211.8 and 259.5 against 200 | run 07 |
+| DRC and LVS | clean | not finished when this table was written | sign-off `drc`, `lvs` |
+| cells (synthesized, buffers and ties aside) | at most 1.5 x 66,000 | 75,577 (60,751 logic, 14,826 flops) | sign-off `size` |
+| bench, gate simulation, coverage, mutants | pass | pass: 11 runs; coverage 90% lines and branches met; mutants 29 of 30 and 18 of 20 caught; gate simulation of the synthesized and final netlists passes | sign-off `function` group |
+| equivalence, final netlist against synthesis | proved | proved (6 of 6 items) | sign-off `equiv` |
+| final netlist against the RTL | proved | not proved, see Open items | sign-off `rtl` |
+| scan shift through every chain | all 16 chains | all 16 chains shift (15 of 1,038 or 1,039 flip-flops on clk_dsp, 1 of 275 on hclk) | scan shift script, routed netlist |
+| front-end XOR of steppings A and B | empty | not run: stepping B is not built | |
+| both steppings signed off | SIGNOFF PASS | not signed off | |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `quillback_dfe` |
-| `tb/` | self-checking testbench (`quillback_dfe_tb`) and the four-state reset check bench |
+| `tb/` | self-checking testbench (`quillback_dfe_tb`), the four-state reset bench and the scan shift bench |
 | `model/` | bit-exact Python reference model, its self-test and the vector generator |
 | `tests/cases/` | generated vectors (by `model/gen_vectors.py`) and the bad inputs of the project's own checks |
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc` |
-| `flow/` | synthesis settings and the project's OpenROAD stages after synthesis |
+| `flow/` | synthesis settings and the project's OpenROAD stages after synthesis, through GDS |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration and the specification's limits (no pending list yet: no whole sign-off run has been made) |
+| `signoff/` | sign-off configuration, the specification's limits, the feed points for the drop analysis (generated by `make feed-points`) and the pending list |
 | `doc/` | plan (the specification), interface note, design review, integration notes |
 | `runs/` | run table and run records |
 
@@ -63,28 +74,57 @@ is routed yet.
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
-Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3, and
-the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every product and is not
-committed.
+Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 with
+numpy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every product and
+is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command run by CI: model self-test, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the conformance and reset checks |
+| `make ci` | the test command run by CI: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the conformance, change (a) slack and reset checks, and the bad cases of the spare and scan checks |
+| `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` on every check, then `make own-checks` |
+| `make own-checks` | the project's own checks on the placed and routed design, each with its bad case |
+| `make flow`, `make flow-placed` | the flow through GDS, or through detailed placement |
 | `make bench` | sign-off's bench group alone |
 | `make vectors` | regenerate `tests/cases/*` from the model |
-| `make flow-synth`, `make flow` | the flow up to synthesis, or through detailed placement |
+| `make feed-points` | regenerate the sign-off feed points from the power grid |
 | `make lint` | Verilator lint of the RTL |
+
+## The project's own checks
+
+The `signoff` command judges everything it measures. These scripts cover what
+it does not; each is seen to fail on its bad case in `tests/cases/`.
+
+| check | script | judged on | bad case |
+|---|---|---|---|
+| floorplan and scan conformance: utilization 52% +/- 2, outline 4:1, macro rows, halos, pin sides, routing layers, read capture flops within 150 um of `DOUT`, no asynchronous reset behind a macro input | `scripts/conformance.py` | global placement (CI), detailed placement | `conformance_bad` |
+| four-state reset: no control output unknown after reset (Icarus) | `scripts/reset_xcheck.py` | synthesized netlist | `xcheck_bad` |
+| scan shift through all 16 chains (Icarus, kit models) | `scripts/scan_shift.py` | routed netlist | `scan_bad` |
+| spare coverage: at least 3% of cell area, every cell within 50 um of each kind, spare flops on clock leaves and in chains, change (a) groups | `scripts/spare_coverage.py` | detailed placement, routed design | `spares_bad` |
+| change (a) stage slack of at least 4.5 ns at the slow corner | `flow/scripts/eco_slack.tcl` | global placement (CI), routed design with extracted parasitics | `eco_slack_bad` |
 
 ## Open items
 
-- Clock trees, routing, GDS and a whole `signoff run` of both modes are the
-  next work; until then timing figures are at global placement with ideal
-  clocks, and IR drop, DRC, LVS and the front-end XOR are not measured.
-- The synthesized size (about 76,000 cells) is over twice the requirements'
-  estimate of 33,000. Every allowed halfband length was tried (run 01); the
-  multipliers and the double context sets need the cells, and no function was
-  cut.
-- Every flip-flop without a reset gets its own tie cell (16,792 ties, 7% of
+- The block is not signed off. Every miss of the whole sign-off run (run 07)
+  stands in `signoff/pending` with its figure; closing them is the next work,
+  by a scripted ECO stage on the routed database for the timing misses.
+- Sign-off's `rtl` check does not prove the final netlist against the RTL:
+  on the routed netlist of run 07 2,781 of 15,011 registers are not proved (2,360 without a matched partner, 421 whose next state differed in the random runs, 237 undecided), and 488 of 3,456 macro inputs. `equiv` (final netlist against the synthesized one) and
+  `gatesim` (the bench on both netlists, 22 items) pass, so the gap lies
+  between the RTL as sign-off reads it and the synthesized netlist, or in
+  register matching; the cause has not been found.
+- The tree builder balances the gated branches only coarsely: registers behind
+  some of the 74 clock gates are clocked up to about 0.7 ns before the free
+  ones (run 05), which costs setup on paths into them and hold buffers on
+  scan links. 1,502 hold buffers sit in the routed design, nearly all on scan
+  links between branches; a chain order that follows the tree's leaves would
+  need fewer and has not been tried.
+- OpenROAD's setup repair strings long chains of `rebuffer` cells on side
+  paths; the flow takes out every chain of more than three after each repair.
+- The synthesized size (75,577 cells, buffers and ties aside) is over twice the
+  requirements' estimate of 33,000. Every allowed halfband length was tried
+  (run 01); the multipliers and the double context sets need the cells, and
+  no function was cut.
+- Every flip-flop without a reset gets its own tie cell (16,808 ties, 6% of
   the standard-cell area).
 - Three mutants survive the present draw: the first stage of the `clk_dsp`
   reset synchronizer never reset (the lanes then leave reset one edge earlier,
@@ -92,7 +132,7 @@ committed.
   value of the datapath's first-slot register inverted, and the input-slot
   flush of a disabled channel stuck off. They have no covering test yet.
 - Stepping B (changes (a) and (b)) is not built; the spare groups for change
-  (a) are placed.
+  (a) are placed, and the change (a) stage keeps 5.02 ns of routed slack.
 - The settings bridge raises no request until the acknowledge has read 0 on
   two consecutive `hclk` cycles after `hresetn`. That keeps a stale
   acknowledge out only while three `clk_dsp` cycles are shorter than about two
@@ -103,11 +143,8 @@ committed.
 - Icarus cannot compile `rtl/context_engine.sv` (variable bank indices in
   packed arrays), so the four-state reset check runs on the synthesized
   netlist, not on the RTL.
-- A trial global route of the detailed placement (run with a denser TopMetal1
-  strap pitch than the committed one) found 30 overflowing spots, 20 on Metal5
-  and 7 on Metal3, at both mouths of lane 0's north channel between `u_ctx0`
-  and `u_ibuf`, and read -1.77 ns of setup with global-route parasitics before
-  the clock tree. The flow has no soft blockages in channel mouths yet.
-- The core grid has Metal5 straps only over the SRAMs; the logic rows are fed
-  from Metal1 rails through stacked vias to the TopMetal1 straps. Its static
-  drop has not been analysed.
+- The scan shift check runs with a 0.1 ns delay on every flip-flop's output and
+  no other delays, so it shows the chains' order and connection, not their
+  hold timing, which sign-off's `shift` mode judges.
+- The hand-off views (LEF, Liberty for each corner, SPEF, SDC) are not built
+  by the Makefile yet; the GDS, the final netlist and the final DEF are.
