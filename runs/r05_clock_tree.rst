@@ -94,6 +94,7 @@ The same stage on the detailed placement with the channel-mouth blockages:
       hclk              2.051      0.000        0      565
 
 The hold buffers are more than the plan's budget of 1,200 delay cells, which
-was set for the SRAM inputs; almost all of them now sit on scan links between
-branches. A chain order that follows the tree's leaves would need fewer, and
-has not been tried.
+was set for the SRAM inputs. Of the endpoints that the run's repair log
+samples, 121 of 282 are scan inputs (``SCD``), 153 are data inputs and 8 are
+SRAM inputs. A chain order that follows the tree's leaves would need fewer
+buffers on the scan links, and has not been tried.

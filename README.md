@@ -20,7 +20,8 @@ lane 1 mirrored east. Run 07.
 **Status: not signed off.** The block has been taken through synthesis, placement, clock
 trees, routing and GDS (run 07), and every check of `signoff` has been run on
 it. The misses stand in `signoff/pending`, each with its figure; the largest
-are setup at the slow corner and two routing markers at the `clk_dsp` pin.
+are setup at the slow corner, slew and capacitance on long routed nets, and
+two antenna nets.
 The RTL is frozen at commit 20e8387 (see the plan, section RTL freeze).
 
 ## Targets and measured results
@@ -41,7 +42,7 @@ run record.
 | accepted rate of the slower lane | at least 120 MS/s | 121.88 MS/s (`FIGURE lane_msps`) | bench `workload`, sign-off `goals` |
 | starting utilization | 52% | 51.87% (cells after scan replacement and macros over the core, spares aside) | conformance script, run 07 floorplan |
 | outline | 4:1 | 4384.8 x 1096.2 um core, 4408.8 x 1120.2 um die | run 07 |
-| spare cells | at least 3% of cell area, every cell within 50 um of each kind | 6.00% of the other cells' area, farthest cell 41.7 um (routed); 6.88%, 41.7 um (detailed placement) | spare check, run 07 |
+| spare cells | at least 3% of cell area, every cell within 50 um of each kind | 6.00% of the other cells' area, farthest cell 41.7 um from a spare of each kind (routed and detailed placement) | spare check, run 07 |
 | change (a) stage slack (plan) | at least 4.5 ns | 5.02 ns lane 0, 5.36 ns lane 1 (routed, extracted) | change (a) slack script, run 07 |
 | static IR drop per rail | at most 3% (2% design target) | sign-off `ir` had not finished when this table was written; 1.48% `VDD`, 0.88% `VSS` vectorless at placement, fed at every TopMetal1 pin | sign-off `ir`; run 07 `3_dpl` |
 | routing | no marker | 2 Metal3 spacing markers at the `clk_dsp` pin; overflow 0 at global route | run 07 |
@@ -108,16 +109,19 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   stands in `signoff/pending` with its figure; closing them is the next work,
   by a scripted ECO stage on the routed database for the timing misses.
 - Sign-off's `rtl` check does not prove the final netlist against the RTL:
-  on the routed netlist of run 07 2,781 of 15,011 registers are not proved (2,360 without a matched partner, 421 whose next state differed in the random runs, 237 undecided), and 488 of 3,456 macro inputs. `equiv` (final netlist against the synthesized one) and
+  on the routed netlist of run 07, 2,781 of 15,011 registers are not proved
+  (2,360 without a matched partner, 421 whose next state differed in the
+  random runs, 237 undecided), and 488 of 3,456 macro inputs. `equiv` (final
+  netlist against the synthesized one) and
   `gatesim` (the bench on both netlists, 22 items) pass, so the gap lies
   between the RTL as sign-off reads it and the synthesized netlist, or in
   register matching; the cause has not been found.
 - The tree builder balances the gated branches only coarsely: registers behind
   some of the 74 clock gates are clocked up to about 0.7 ns before the free
   ones (run 05), which costs setup on paths into them and hold buffers on
-  scan links. 1,502 hold buffers sit in the routed design, nearly all on scan
-  links between branches; a chain order that follows the tree's leaves would
-  need fewer and has not been tried.
+  scan links. The tree stage added 1,502 hold buffers; of the endpoints that
+  its repair log samples, 190 of 237 are scan inputs (`SCD`). A chain order
+  that follows the tree's leaves would need fewer and has not been tried.
 - OpenROAD's setup repair strings long chains of `rebuffer` cells on side
   paths; the flow takes out every chain of more than three after each repair.
 - The synthesized size (75,577 cells, buffers and ties aside) is over twice the
@@ -146,5 +150,9 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 - The scan shift check runs with a 0.1 ns delay on every flip-flop's output and
   no other delays, so it shows the chains' order and connection, not their
   hold timing, which sign-off's `shift` mode judges.
+- The pin placer put `clk_dsp`, `hprot[1:0]`, `scan_in[0]` and a few other
+  west pins near the north end of the west edge, above the logic band that
+  their constraint names; the cause is not found. The router left two Metal3
+  spacing markers there, between `clk_dsp` and `hprot[1:0]`.
 - The hand-off views (LEF, Liberty for each corner, SPEF, SDC) are not built
   by the Makefile yet; the GDS, the final netlist and the final DEF are.
