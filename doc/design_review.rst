@@ -90,7 +90,10 @@ First review
      - medium
      - Capture flops are the first flops after ``DOUT``, placed within 150 um
        of the pin.
-     - conformance script on the placed design; ``electrical`` at sign-off
+     - conformance script, run 07: farthest capture flop 34.0 um;
+       ``electrical`` at sign-off fails on 40 outputs over 300 fF at slow, the
+       worst on ``cfg_d`` registers; the macro outputs have not been read out
+       of it separately
    * - 10
      - The flop, cell and area estimates were low, and the die was computed
        from the core area.
@@ -134,7 +137,9 @@ First review
      - Partly taken: the block keeps the 3% limit of the requirements, and the
        grid is designed for 2% with feed points at the assumed TopMetal2
        crossings, stated in the integration notes.
-     - ``ir`` at sign-off against the 2% design target
+     - ``ir`` at sign-off, run 07: 0.10% at the typical corner with the bench
+       workload, fed at the assumed TopMetal2 crossings, against the 2% design
+       target
 
 Second reading
 --------------

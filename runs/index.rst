@@ -80,7 +80,7 @@ DRC counts need routing and are not available before it.
      - -24.91 (sign-off)
      - -0.0011 (sign-off)
      - 0
-     - 2 router markers, 2 antenna nets
+     - 0 router markers at sign-off, 2 antenna nets
      - 2,156,438 (fill aside)
 
 Each run has a record of the same number and title in this folder.

@@ -118,9 +118,20 @@ record was written:
    * - goals
      - pass
      - in the ``bench,goals`` run
+   * - routing, ir
+     - pass
+     - no router marker, open or short; wire 6.49 m, 804,840 vias; drop 0.10% (1.2 mV) at typical with the bench workload, 197 mW
+   * - clocks, sdc, constrained, exceptions
+     - pass
+     - clock latency 3.51 ns, skew 0.99 ns, clock slew 104 ps, port skew 0.37 ns; 14 exceptions covering 750 endpoints
 
-Still running when this record was written: ``routing``, ``ir``, ``clocks``,
-``sdc``, ``constrained``, ``exceptions``, ``drc`` and ``lvs``.
+Setup slack by corner in ``func``: -1.218 ns slow, +1.538 ns typical,
++2.273 ns fast; ``shift`` has +18.3 ns at slow. Hold: +0.108 ns slow, +0.056 ns
+typical and -0.0011 ns fast, in both modes.
+
+Sign-off's router check found no marker where the flow's router had left two
+spacing markers at the ``clk_dsp`` pin. Still running when this record was
+written: ``drc`` and ``lvs``.
 
 ::
 

@@ -20,8 +20,8 @@ lane 1 mirrored east. Run 07.
 **Status: not signed off.** The block has been taken through synthesis, placement, clock
 trees, routing and GDS (run 07), and every check of `signoff` has been run on
 it. The misses stand in `signoff/pending`, each with its figure; the largest
-are setup at the slow corner, slew and capacitance on long routed nets, and
-two antenna nets.
+are setup at the slow corner, slew and capacitance on long routed nets, two
+antenna nets and the `rtl` proof.
 The RTL is frozen at commit 20e8387 (see the plan, section RTL freeze).
 
 ## Targets and measured results
@@ -34,18 +34,18 @@ run record.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns | -0.684 ns, 22 endpoints, TNS -5.58 ns (flow); sign-off: -1.218 ns, 55 of 32,050 endpoints, TNS -24.91 ns | run 07 |
+| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns | -0.684 ns, 22 endpoints, TNS -5.58 ns (flow); sign-off: -1.218 ns, 55 of 32,050 endpoints, TNS -24.91 ns (+1.54 ns typical, +2.27 ns fast) | run 07 |
 | hold, fast and slow corners | 0 ns | +0.003 ns fast, +0.120 ns slow (flow); sign-off: -0.0011 ns on one endpoint at fast, met at slow and typical | run 07 |
 | hclk setup, `func`, slow corner | 0 ns | +2.59 ns (flow) | run 07 |
-| `shift` mode timing (25 MHz) | 0 ns | setup met at every corner; hold -0.0011 ns on one endpoint at fast (sign-off) | run 07 |
+| `shift` mode timing (25 MHz) | 0 ns | setup +18.3 ns at slow; hold -0.0011 ns on one endpoint at fast (sign-off) | run 07 |
 | burst length including the context swap | at most 18 cycles | 18 (`FIGURE burst_cycles`) | bench `workload`, sign-off `goals` |
 | accepted rate of the slower lane | at least 120 MS/s | 121.88 MS/s (`FIGURE lane_msps`) | bench `workload`, sign-off `goals` |
 | starting utilization | 52% | 51.87% (cells after scan replacement and macros over the core, spares aside) | conformance script, run 07 floorplan |
 | outline | 4:1 | 4384.8 x 1096.2 um core, 4408.8 x 1120.2 um die | run 07 |
 | spare cells | at least 3% of cell area, every cell within 50 um of each kind | 6.00% of the other cells' area, farthest cell 41.7 um from a spare of each kind (routed and detailed placement) | spare check, run 07 |
 | change (a) stage slack (plan) | at least 4.5 ns | 5.02 ns lane 0, 5.36 ns lane 1 (routed, extracted) | change (a) slack script, run 07 |
-| static IR drop per rail | at most 3% (2% design target) | sign-off `ir` had not finished when this table was written; 1.48% `VDD`, 0.88% `VSS` vectorless at placement, fed at every TopMetal1 pin | sign-off `ir`; run 07 `3_dpl` |
-| routing | no marker | 2 Metal3 spacing markers at the `clk_dsp` pin; overflow 0 at global route | run 07 |
+| static IR drop per rail | at most 3% (2% design target) | 0.10% (1.2 mV) at the typical corner with the bench workload (197 mW), fed at the 1,265 assumed TopMetal2 crossings a net; 1.48% `VDD`, 0.88% `VSS` vectorless at slow at placement, fed at every TopMetal1 pin | sign-off `ir`; run 07 `3_dpl` |
+| routing | no marker | sign-off `routing` passes (no marker, no open or short); the flow's router had left 2 Metal3 spacing markers at the `clk_dsp` pin; overflow 0 at global route | run 07 |
 | antennas | none | 2 nets after two repair rounds (flow's check); sign-off `antenna`: the same 2 nets, ratios 211.8 and 259.5 against 200 | run 07 |
 | DRC and LVS | clean | not finished when this table was written | sign-off `drc`, `lvs` |
 | cells (synthesized, buffers and ties aside) | at most 1.5 x 66,000 | 75,577 (60,751 logic, 14,826 flops) | sign-off `size` |
@@ -152,7 +152,8 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   hold timing, which sign-off's `shift` mode judges.
 - The pin placer put `clk_dsp`, `hprot[1:0]`, `scan_in[0]` and a few other
   west pins near the north end of the west edge, above the logic band that
-  their constraint names; the cause is not found. The router left two Metal3
-  spacing markers there, between `clk_dsp` and `hprot[1:0]`.
+  their constraint names; the cause is not found. The flow's router reported
+  two Metal3 spacing markers there, between `clk_dsp` and `hprot[1:0]`, which
+  sign-off's own router check does not report.
 - The hand-off views (LEF, Liberty for each corner, SPEF, SDC) are not built
   by the Makefile yet; the GDS, the final netlist and the final DEF are.
