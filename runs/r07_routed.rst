@@ -118,6 +118,9 @@ record was written:
    * - goals
      - pass
      - in the ``bench,goals`` run
+   * - lvs
+     - pass
+     - 11 of 11 items, 2,656 s
    * - routing, ir
      - pass
      - no router marker, open or short; wire 6.49 m, 804,840 vias; drop 0.10% (1.2 mV) at typical with the bench workload, 197 mW
@@ -131,7 +134,7 @@ typical and -0.0011 ns fast, in both modes.
 
 Sign-off's router check found no marker where the flow's router had left two
 spacing markers at the ``clk_dsp`` pin. Still running when this record was
-written: ``drc`` and ``lvs``.
+written: ``drc``.
 
 ::
 

@@ -19,7 +19,7 @@ lane 1 mirrored east. Run 07.
 
 **Status: not signed off.** The block has been taken through synthesis, placement, clock
 trees, routing and GDS (run 07), and every check of `signoff` was started on
-it; all but `drc` and `lvs` have reported. The misses stand in `signoff/pending`, each with its figure; the largest
+it; all but `drc` have reported. The misses stand in `signoff/pending`, each with its figure; the largest
 are setup at the slow corner, slew and capacitance on long routed nets, two
 antenna nets and the `rtl` proof.
 The RTL is frozen at commit 20e8387 (see the plan, section RTL freeze).
@@ -47,7 +47,7 @@ run record.
 | static IR drop per rail | at most 3% (2% design target) | 0.10% (1.2 mV) at the typical corner with the bench workload (197 mW), fed at the 1,265 assumed TopMetal2 crossings a net; 1.48% `VDD`, 0.88% `VSS` vectorless at slow at placement, fed at every TopMetal1 pin | sign-off `ir`; run 07 `3_dpl` |
 | routing | no marker | sign-off `routing` passes (no marker, no open or short); the flow's router had left 2 Metal3 spacing markers at the `clk_dsp` pin; overflow 0 at global route | run 07 |
 | antennas | none | 2 nets after two repair rounds (flow's check); sign-off `antenna`: the same 2 nets, ratios 211.8 and 259.5 against 200 | run 07 |
-| DRC and LVS | clean | not reported yet: both runs were still going when this table was written | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | LVS clean (11 of 11 items); DRC still running when this table was written | sign-off `drc`, `lvs` |
 | cells (synthesized, buffers and ties aside) | at most 1.5 x 66,000 | 75,577 (60,751 logic, 14,826 flops) | sign-off `size` |
 | bench, gate simulation, coverage, mutants | pass | pass: 11 runs; coverage 90% lines and branches met; mutants 29 of 30 and 18 of 20 caught; gate simulation of the synthesized and final netlists passes | sign-off `function` group |
 | equivalence, final netlist against synthesis | proved | proved (6 of 6 items) | sign-off `equiv` |
