@@ -92,7 +92,7 @@ spare-coverage-routed: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory spare-coverage SPARE_DB=$<
 
 eco-slack-routed: $(FLOW_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory eco-slack ECO_DB=$< ECO_SPEF=$(FLOW_BUILD)/6_final.spef
+	$(MAKE) --no-print-directory eco-slack ECO_DB=$< ECO_SPEF=$(FLOW_BUILD)/6_final.slow.spef
 
 scan-shift-routed: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$<

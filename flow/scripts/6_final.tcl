@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 set ::clock_tree_built 1
 load_stage
@@ -31,9 +32,28 @@ write_sdc -no_timestamp $final.sdc
 save_stage
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [setting PLATFORM_DIR]/IHP_rcx_patterns.rules
-write_spef $final.spef
-read_spef -corner slow $final.spef
-read_spef -corner fast $final.spef
+extract_routed $final.spef
+report_electrical 6_final
 report_stage 6_final
+
+# MACRO OUTPUTS
+# The SRAM outputs may drive only 64 fF, so their largest load at the slow corner is reported on its own.
+set scene [sta::find_scene slow]
+set loads {}
+dict for {role macro} [memories] {
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
+    lappend loads [list [expr {1e15 * [sta::Net_capacitance [$pin net] $scene max]}] $role/[[$iterm getMTerm] getName]]
+  }
+}
+set loads [lsort -real -decreasing -index 0 $loads]
+set out [open [setting REPORT_DIR]/6_final.macro_outputs w]
+puts $out "[llength $loads] SRAM outputs; largest loads at slow (fF, wire and pins):"
+foreach load [lrange $loads 0 9] {
+  puts $out [format "  %-28s %6.1f" [lindex $load 1] [lindex $load 0]]
+}
+close $out
+puts [format "6_final: largest SRAM output load %.1f fF (%s)" {*}[lindex $loads 0]]
