@@ -14,7 +14,12 @@ corners (each written in an OpenROAD session of its own, so that no view takes
 another corner's delays), the final netlist, SPEF for each corner, and the SDC
 of each mode. Stepping B adds the two ECO scripts that turn stepping A's routed
 database into stepping B. ``make views`` builds them from a clean checkout.
-At the present state of the block the views are not built yet (see the README).
+At the present state of the block only the GDS, the final netlist, the DEF,
+the SDC and the SPEF are written (by the flow's final stage); LEF and Liberty
+are not built yet (see the README). The SPEF comes as one nominal extraction
+with the kit's pattern rules and two copies whose capacitance unit is scaled,
+by 1.12 for the slow corner (max RC) and by 0.88 for the fast one (min RC),
+as the block's timing was judged.
 
 Clocks and resets
 -----------------

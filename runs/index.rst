@@ -82,5 +82,14 @@ DRC counts need routing and are not available before it.
      - 0
      - 0 router markers at sign-off, 2 antenna nets
      - 2,156,438 (fill aside)
+   * - 08 repair on the routed design
+     - as run 07
+     - repair against extracted routing, second detailed route, GDS, sign-off groups
+     - -0.866 (sign-off and flow)
+     - -2.06
+     - met at every corner (sign-off)
+     - 0
+     - 0 router markers, 2 antenna nets; sign-off drc not ended
+     - 2,157,808 (fill aside)
 
 Each run has a record of the same number and title in this folder.
