@@ -10,8 +10,9 @@ Extraction as sign-off extracts
 -------------------------------
 
 The flow's own extraction of run 07 read -0.684 ns of setup where sign-off read
--1.218 ns, on the same wires. The two SPEF files were identical but for one
-line: sign-off writes a copy for each corner with the capacitance unit scaled,
+-1.218 ns, on the same wires. The two SPEF files were identical but for the
+date and one line: sign-off writes a copy for each corner with the capacitance
+unit scaled,
 ``*C_UNIT 1.12 PF`` at the slow corner (max RC) and ``0.88 PF`` at the fast one
 (min RC). Every wire load at slow is 12% higher than the flow had it, and on the
 long nets whose slew already ran past 2 ns that was 0.5 ns of delay. The flow's
