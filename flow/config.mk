@@ -39,5 +39,8 @@ export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
+# Register arrays keep their element names
+export SYNTH_CANONICALIZE_TCL = $(QB_ROOT)/flow/scripts/synth_registers.tcl
+
 # Scan twins are swapped in after the floorplan, so ABC must not pick them for plain registers.
 export DONT_USE_CELLS += sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1

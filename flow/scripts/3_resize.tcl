@@ -9,7 +9,7 @@ buffer_ports -inputs -outputs
 # Functional mode holds scan_en at 0, and repair_design leaves a constant net alone, so the case is lifted
 # here to give its 16,000 loads a buffer tree within Liberty's fanout limit of 8.
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
+repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 set_case_analysis 0 [get_ports scan_en]
 
 # Timing is repaired on a legal placement, so that legalizing afterwards moves only the cells it adds.

@@ -23,7 +23,9 @@ filler_placement [setting FILL_CELLS]
 detailed_route -output_drc [setting REPORT_DIR]/5_eco_drt.drc -droute_end_iter [setting DRT_END_ITERATION] -verbose 1
 
 # ANTENNAS
-if {[check_antennas -report_file [setting REPORT_DIR]/5_eco_drt.antenna]} {
+# One round of diodes left two nets over the ratio on run 08, so up to three rounds are made.
+set round 0
+while {[incr round] <= [setting ANTENNA_ROUNDS] && [check_antennas -report_file [setting REPORT_DIR]/5_eco_drt.antenna]} {
   set before_diodes [dict create]
   foreach inst [[block] getInsts] {
     dict set before_diodes [$inst getName] [cell_state $inst]
@@ -34,8 +36,8 @@ if {[check_antennas -report_file [setting REPORT_DIR]/5_eco_drt.antenna]} {
   filler_placement [setting FILL_CELLS]
   detailed_route -output_drc [setting REPORT_DIR]/5_eco_drt_antenna.drc -droute_end_iter [setting DRT_END_ITERATION] \
     -verbose 1
-  check_antennas -report_file [setting REPORT_DIR]/5_eco_drt.antenna
 }
+check_antennas -report_file [setting REPORT_DIR]/5_eco_drt.antenna
 
 save_stage
 

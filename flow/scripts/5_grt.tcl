@@ -17,7 +17,9 @@ estimate_parasitics -global_routing
 report_stage 5_grt_before_repair
 
 # REPAIR ON ROUTED WIRES
-repair_design -verbose
+# The margins cover the long nets whose detailed route comes out longer than their guides. On run 08,
+# 28 slew and 38 capacitance misses were found only in the extraction.
+repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [setting REPORT_DIR]/5_grt_design.congestion

@@ -25,6 +25,24 @@ proc read_constraints {} {
   set_timing_derate -late [setting OCV_LATE]
 
   source [setting PLATFORM_DIR]/setRC.tcl
+  scale_wire_capacitance
+}
+
+# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88
+# times it, so the estimates of each corner are scaled the same way.
+proc scale_wire_capacitance {} {
+  set rc [open [setting PLATFORM_DIR]/setRC.tcl]
+  set lines [split [read $rc] "\n"]
+  close $rc
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+        set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
+        set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+      }
+    }
+  }
 }
 
 proc load_stage {} {
@@ -151,12 +169,16 @@ proc constrain_pins {} {
   }
 
   # Logic band between the north and south macro rows
+  set middle [expr {($core_bottom + $core_top) / 2.0}]
   set north_low $die_top
   set south_high $die_bottom
   dict for {role inst} $mems {
     lassign [inst_box $inst] left bottom right top
-    set north_low [expr {min($north_low, $bottom)}]
-    set south_high [expr {max($south_high, $top)}]
+    if {$bottom > $middle} {
+      set north_low [expr {min($north_low, $bottom)}]
+    } else {
+      set south_high [expr {max($south_high, $top)}]
+    }
   }
   set west [bterm_names {^(h[a-z]+|clk_dsp|dsp_rst_n|scan_en|test_mode|scan_in|scan_out)}]
   set_io_pin_constraint -pin_names $west -region left:$south_high-$north_low
