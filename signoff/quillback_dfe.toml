@@ -15,6 +15,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The kit's extra rule decks are left out, as at a release. On the routed design of run 07 four of
+# them ended clean and two had not ended after more than two hours.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
