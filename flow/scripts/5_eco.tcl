@@ -37,12 +37,15 @@ foreach net [[block] getNets] {
 # A net that the repairs create has no extracted wire, so the resizer would take the smallest buffer for
 # it. On run 08 such a buf_1 came to drive 233 fF of routed wire on the worst path, so buffers below
 # buf_4 are kept out here. The second route takes every wire afresh from its guides, hence the margins.
-set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2]
+# With those out, run 09's repair took delay cells as fanout buffers, and one put 0.97 ns on the worst
+# path, so delay cells are kept for hold repair alone.
+set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
 global_route -start_incremental
 repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
 remove_rebuffer_chains
 repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT] -skip_buffering
+unset_dont_use sg13g2_dlygate*
 repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
 
 # LEGALIZATION
