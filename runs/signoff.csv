@@ -1,16 +1,16 @@
 name,figure,value
 quillback_dfe,bench_burst_cycles,18
 quillback_dfe,bench_lane_msps,121.88
-quillback_dfe,cell_area_um2,2.15959e+06
+quillback_dfe,cell_area_um2,2.18543e+06
 quillback_dfe,core_area_um2,4.80662e+06
 quillback_dfe,die_area_um2,4.93874e+06
 quillback_dfe,excepted_endpoints,750
 quillback_dfe,exceptions,14
-quillback_dfe,hold_slack_ns,0.042468
+quillback_dfe,hold_slack_ns,-0.022194
 quillback_dfe,max_delays_ns,47.293
 quillback_dfe,period_ns,7.293
-quillback_dfe,power_mw,197.012
-quillback_dfe,setup_slack_ns,-0.866478
-quillback_dfe,synth_cells,174564
-quillback_dfe,timed_endpoints,64673
-quillback_dfe,wire_length_um,6.49294e+06
+quillback_dfe,power_mw,198.022
+quillback_dfe,setup_slack_ns,-0.443501
+quillback_dfe,synth_cells,175452
+quillback_dfe,timed_endpoints,64653
+quillback_dfe,wire_length_um,6.5138e+06
