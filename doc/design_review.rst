@@ -90,10 +90,10 @@ First review
      - medium
      - Capture flops are the first flops after ``DOUT``, placed within 150 um
        of the pin.
-     - conformance script, run 07: farthest capture flop 34.0 um; run 08:
-       largest load on any of the 768 SRAM outputs 10.0 fF at slow, against
-       64 fF (``6_final`` report); ``electrical`` at sign-off still fails on
-       other nets (38 outputs over 300 fF, the worst on ``cfg_d`` registers)
+     - conformance script, run 09: farthest of 632 capture flops 32.3 um;
+       largest load on any of the 768 SRAM outputs 10.9 fF at slow, against
+       64 fF (``6_final`` report, run 09); ``electrical`` at sign-off still
+       fails on other nets (8 outputs over 300 fF in ``func``, run 09)
    * - 10
      - The flop, cell and area estimates were low, and the die was computed
        from the core area.
@@ -109,18 +109,18 @@ First review
      - Every SRAM is clocked about 1 ns ahead of the mean register arrival,
        through a buffer of its own fed from an early net of the tree; hold
        buffers repair the rest, and hold is judged at every corner.
-     - runs 05, 07 and 08: SRAM lead 0.93 to 1.17 ns, no SRAM hold miss;
-       hold buffers 1,502 after the tree, 921 at global route and 59 in the
-       repair on the routed design; sign-off ``slack`` meets hold at every
-       corner in both modes (run 08)
+     - runs 05, 07, 08 and 09: no SRAM hold miss; on run 09 an SRAM lead of
+       0.64 to 1.07 ns at slow, hold buffers 1,130 after the tree, 774 at
+       global route and 114 in the repair on the routed design, and sign-off
+       ``slack`` meets hold at every corner in both modes (+0.036 ns worst)
    * - 12
      - A 74 um spare grid leaves points 52.5 um from a spare, and the macro
        channels need their own clusters.
      - medium
      - Grid of at most 70 um plus a row of clusters in every macro channel and
        gap.
-     - spare coverage script, runs 07 and 08: worst cell 41.7 um from a spare
-       of each kind on the placed and on the routed design
+     - spare coverage script, runs 07, 08 and 09: worst cell 41.7 um from a
+       spare of each kind on the placed and on the routed design
    * - 13
      - The round-half-even increment of change (a) does not fit in half a
        period on a 3.6 ns base stage.
@@ -129,7 +129,7 @@ First review
        from it to the proportional register holds no logic and keeps at least
        4.5 ns of routed slack; a spare group sits beside each proportional
        register.
-     - slack script, run 08: 5.00 and 5.33 ns routed, with the slow corner's
+     - slack script, run 09: 4.89 and 4.82 ns routed, with the slow corner's
        extracted parasitics; trial stepping B not built yet
    * - 14
      - The block claimed the whole 3% IR-drop limit although the top level's
@@ -138,9 +138,9 @@ First review
      - Partly taken: the block keeps the 3% limit of the requirements, and the
        grid is designed for 2% with feed points at the assumed TopMetal2
        crossings, stated in the integration notes.
-     - ``ir`` at sign-off, run 07: 0.10% at the typical corner with the bench
-       workload, fed at the assumed TopMetal2 crossings, against the 2% design
-       target
+     - ``ir`` at sign-off, runs 07 and 09: 0.10% at the typical corner with
+       the bench workload, fed at the assumed TopMetal2 crossings, against the
+       2% design target
 
 Second reading
 --------------

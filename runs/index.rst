@@ -89,7 +89,16 @@ DRC counts need routing and are not available before it.
      - -2.06
      - met at every corner (sign-off)
      - 0
-     - 0 router markers, 2 antenna nets; sign-off drc not ended
+     - 0 router markers, 2 antenna nets; drc result not kept (see its record)
      - 2,157,808 (fill aside)
+   * - 09 register arrays kept, corner-scaled estimates
+     - as run 07
+     - GDS and a whole recorded sign-off run
+     - -0.444 (sign-off and flow)
+     - -1.24
+     - met at every corner (sign-off, +0.036)
+     - 0
+     - 0 router markers, no antenna net; sign-off drc clean (main deck)
+     - 2,183,464 (fill aside)
 
 Each run has a record of the same number and title in this folder.

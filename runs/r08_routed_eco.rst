@@ -175,3 +175,9 @@ flops in chains), and the change (a) stage slack with the slow-corner SPEF
 Not done in this run: a repair that can buffer on routed wires, a whole and
 recorded sign-off run, and ``drc`` on run 08, which had not ended when this
 record was written.
+
+A whole sign-off run on run 08, with the kit's extra rule decks left out, was
+made after this record and wrote ``runs/signoff.csv`` with ``--record`` (setup
+-0.866 ns, hold +0.042 ns, 197 mW, 6.49 m of wire). Its log and report were
+not kept, so its verdict and its ``drc`` result were never read. Run 09's
+whole run replaced that file.
