@@ -113,8 +113,8 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   SIGNOFF FAIL: besides the misses above, three rows of the pending list
   (the antenna nets and the two `rtl` rows of run 08) no longer had anything
   failing under them, and the removal and clock slew misses were not yet
-  listed. The list was corrected and those groups judged again by a run of
-  their own (see the run 09 record).
+  listed. The list was corrected, and a run of those groups alone then found
+  every failing item under a row of it (see the run 09 record).
 - The repair stage on the routed design (`5_eco`) reads the routed parasitics
   from SPEF, so the resizer has no wire estimate for a net that it creates
   (`EST-0027`) and sizes new buffers for their pins alone. Run 08 showed a
