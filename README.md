@@ -123,7 +123,7 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   on the worst setup path (0.97 ns) and another drives the largest
   capacitance miss. The stage now keeps delay cells for hold repair alone;
   that change has not been through a layout yet.
-- The flow repairs hold and removal in `func` only. In `shift` the port
+- The flow's repairs read the `func` constraints only. In `shift` the port
   budget of `dsp_rst_n` is taken from a reference register whose clock leaf
   arrives 0.14 ns before that of the reset synchronizer, and removal misses
   by 0.022 ns at the fast corner. The repair on the routed design should
