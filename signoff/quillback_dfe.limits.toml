@@ -1,7 +1,7 @@
 # Quillback-DFE: the specification's limits for the block, in every stepping.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000                      # a ceiling: twice the planned 33,000 cells
+cells = 66000                      # a ceiling: twice the requirements' estimate of 33,000 cells
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
@@ -85,3 +85,8 @@ max = 18
 [[goal]]
 figure = "bench_lane_msps"         # FIGURE lane_msps: the slower lane's accepted input rate under a saturating channelizer
 min = 120
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # the 4:1 die that 52% starting utilization gives the frozen RTL (4408.8 x 1120.2 um)
+max = 4.94e6
