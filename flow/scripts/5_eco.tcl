@@ -1,12 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 # ECO ON THE ROUTED DESIGN
 # Slew, capacitance, setup and hold are repaired against the routed wires, extracted as sign-off extracts
 # them. Only new and resized cells move, and the nets that they change get new guides.
 set ::clock_tree_built 1
-load_stage
+load_stage_both_modes
 set_dont_use [setting DONT_USE_CELLS]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} [setting GRT_ADJUSTMENTS] {
@@ -32,6 +33,60 @@ foreach net [[block] getNets] {
   }
   dict set before_nets [$net getName] [net_signature $net]
 }
+
+# CLOCK SINKS ON BRANCH NETS
+# The tree builder left a few registers on branch nets, which also feed leaf buffers and run for hundreds of
+# microns. On run 09 one such flop, 190 um from its buf_16, saw 157.8 ps of clock slew at typical against
+# 150. Each is moved to the nearest leaf buffer of the same branch that has room for it.
+set moved 0
+foreach driver [[block] getInsts] {
+  if {![regexp {^clkbuf_} [$driver getName]] || [regexp {^clkbuf_leaf_} [$driver getName]]} {
+    continue
+  }
+  set branch [[$driver findITerm X] getNet]
+  if {$branch eq "NULL"} {
+    continue
+  }
+  set leaves {}
+  set registers {}
+  foreach iterm [$branch getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^clkbuf_leaf_} [$inst getName]]} {
+      lappend leaves [[$inst findITerm X] getNet]
+    } elseif {[is_scan_flop [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best NULL
+    set best_distance 1e30
+    foreach leaf $leaves {
+      if {[llength [$leaf getITerms]] > [setting CTS_CLUSTER_SIZE]} {
+        continue
+      }
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      puts "clock sinks: no leaf of [$branch getName] has room for [[$iterm getInst] getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "clock sinks: %s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+      [$branch getName] [$best getName] [um $best_distance]]
+  }
+}
+puts "clock sinks: $moved registers moved from branch nets to leaf nets"
 
 # REPAIRS
 # A net that the repairs create has no extracted wire, so the resizer would take the smallest buffer for

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 set ::clock_tree_built 1
-load_stage
+load_stage_both_modes
 
 set violations [check_placement -verbose -report_file_name [setting REPORT_DIR]/6_final.placement]
 if {$violations ne "" && $violations != 0} {
@@ -57,3 +58,13 @@ foreach load [lrange $loads 0 9] {
 }
 close $out
 puts [format "6_final: largest SRAM output load %.1f fF (%s)" {*}[lindex $loads 0]]
+
+# ELECTRICAL
+# Slew, capacitance and fanout must be met in both modes on the extracted wires before the GDS is written.
+set electrical [electrical_by_mode 6_final]
+set total [sta::max_slew_violation_count]
+incr total [sta::max_capacitance_violation_count]
+incr total [sta::max_fanout_violation_count]
+if {[tcl::mathop::+ {*}[dict values $electrical]] || $total} {
+  error "6_final: electrical violations left (func [dict get $electrical func], shift [dict get $electrical shift], $total pins in all scenes)"
+}
