@@ -1,13 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] eco.tcl]
-source [file join [file dirname [info script]] modes.tcl]
 
 # ECO ON THE ROUTED DESIGN
 # Slew, capacitance, setup and hold are repaired against the routed wires, extracted as sign-off extracts
 # them. Only new and resized cells move, and the nets that they change get new guides.
 set ::clock_tree_built 1
-load_stage_both_modes
+load_stage
 set_dont_use [setting DONT_USE_CELLS]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} [setting GRT_ADJUSTMENTS] {
@@ -22,17 +21,7 @@ report_stage 5_eco_before
 
 # Cell placement and the pins of every net before the repairs
 remove_fillers
-set before_cells [dict create]
-foreach inst [[block] getInsts] {
-  dict set before_cells [$inst getName] [cell_state $inst]
-}
-set before_nets [dict create]
-foreach net [[block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set before_nets [$net getName] [net_signature $net]
-}
+set snapshot [eco_snapshot]
 
 # CLOCK SINKS ON BRANCH NETS
 # The tree builder left a few registers on branch nets, which also feed leaf buffers and run for hundreds of
@@ -104,40 +93,8 @@ unset_dont_use sg13g2_dlygate*
 repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
 
 # LEGALIZATION
-legalize_changed $before_cells "ECO repairs"
+legalize_changed [lindex $snapshot 0] "ECO repairs"
 
-# Every net whose pins changed, or whose cells moved or changed, loses its wires and gets new guides.
-set dirty [dict create]
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_state $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-foreach net [[block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
-    dict set dirty $name $net
-  }
-}
-set rewired 0
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-puts "ECO: [dict size $dirty] nets changed, $rewired of them lost their wires"
-global_route -end_incremental -congestion_report_file [setting REPORT_DIR]/5_eco.congestion
+eco_reroute_changed $snapshot 5_eco
 save_stage
 report_stage 5_eco

@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extract.tcl]
-source [file join [file dirname [info script]] modes.tcl]
 
 set ::clock_tree_built 1
-load_stage_both_modes
+load_stage
 
 set violations [check_placement -verbose -report_file_name [setting REPORT_DIR]/6_final.placement]
 if {$violations ne "" && $violations != 0} {
@@ -60,11 +59,12 @@ close $out
 puts [format "6_final: largest SRAM output load %.1f fF (%s)" {*}[lindex $loads 0]]
 
 # ELECTRICAL
-# Slew, capacitance and fanout must be met in both modes on the extracted wires before the GDS is written.
-set electrical [electrical_by_mode 6_final]
-set total [sta::max_slew_violation_count]
-incr total [sta::max_capacitance_violation_count]
-incr total [sta::max_fanout_violation_count]
-if {[tcl::mathop::+ {*}[dict values $electrical]] || $total} {
-  error "6_final: electrical violations left (func [dict get $electrical func], shift [dict get $electrical shift], $total pins in all scenes)"
+# Slew, capacitance and fanout must be met on the extracted wires before the GDS is written; the shift
+# mode is checked in a session of its own.
+report_check_types -violators -max_slew -max_capacitance -max_fanout -max_count 1000 \
+  > [setting REPORT_DIR]/6_final.electrical
+set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+  [sta::max_fanout_violation_count]}]
+if {$left} {
+  error "6_final: $left slew, capacitance or fanout violations left in func, listed in 6_final.electrical"
 }

@@ -44,3 +44,56 @@ proc legalize_changed {before label} {
     error "$violations placement violations"
   }
 }
+
+# Placement of every cell and the pins of every net, before a repair
+proc eco_snapshot {} {
+  set cells [dict create]
+  foreach inst [[block] getInsts] {
+    dict set cells [$inst getName] [cell_state $inst]
+  }
+  set nets [dict create]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets [$net getName] [net_signature $net]
+  }
+  return [list $cells $nets]
+}
+
+# Every net whose pins changed, or whose cells moved or changed, loses its wires and gets new guides.
+proc eco_reroute_changed {snapshot label} {
+  lassign $snapshot before_cells before_nets
+  set dirty [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+      dict set dirty $name $net
+    }
+  }
+  set rewired 0
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rewired
+    }
+  }
+  puts "$label: [dict size $dirty] nets changed, $rewired of them lost their wires"
+  global_route -end_incremental -congestion_report_file [setting REPORT_DIR]/$label.congestion
+}

@@ -29,9 +29,6 @@ proc extract_routed {spef} {
       error "the capacitance unit of $spef could not be scaled for the $corner corner"
     }
     read_spef -corner $corner $scaled
-    if {[info exists ::shift_scenes]} {
-      read_spef -corner shift_$corner $scaled
-    }
   }
 }
 

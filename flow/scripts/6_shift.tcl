@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# SHIFT MODE ON THE FINAL DESIGN
+# The final database with the shift constraints and the extracted wires of the final stage: slew,
+# capacitance and fanout must be met, and hold and removal at both corners.
+set ::clock_tree_built 1
+set ::env(FLOW_SDC) [setting SHIFT_SDC]
+load_stage
+set final [file rootname [setting STAGE_IN]]
+foreach corner {slow fast} {
+  read_spef -corner $corner $final.$corner.spef
+}
+
+set report [setting REPORT_DIR]/6_shift.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout -max_count 1000 > $report
+report_check_types -violators -min_delay -removal -max_count 1000 >> $report
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+  [sta::max_fanout_violation_count]}]
+set hold {}
+foreach corner {slow fast} {
+  foreach group {clk_dsp hclk} {
+    set result [group_slack $group $corner min]
+    if {$result eq ""} {
+      error "6_shift: no hold paths in $group at $corner"
+    }
+    lassign $result worst total failing count
+    lappend hold [format "%s %s %.3f ns, %d of %d failing" $group $corner $worst $failing $count]
+    if {$failing} {
+      lappend misses "$group at $corner"
+    }
+  }
+}
+puts "6_shift: $electrical slew, capacitance or fanout violations; hold and removal [join $hold {; }]"
+if {$electrical || [info exists misses]} {
+  error "6_shift: shift mode not met, see $report"
+}
