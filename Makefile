@@ -97,5 +97,14 @@ eco-slack-routed: $(FLOW_BUILD)/6_final.odb
 scan-shift-routed: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$<
 
+# ROUTED PICTURE
+.PHONY: routed-picture
+PICTURE_GDS ?= build/$(DESIGN)/6_final.gds
+PICTURE ?= doc/routed.png
+
+routed-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_GDS) $(PICTURE) --def $(PICTURE_GDS:.gds=.def) \
+	  --layer-properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
+
 clean:
 	rm -rf build/$(DESIGN) build/signoff
