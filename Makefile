@@ -97,6 +97,16 @@ eco-slack-routed: $(FLOW_BUILD)/6_final.odb
 scan-shift-routed: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$<
 
+# FRONT-END XOR
+# Stepping B is a metal-only respin, so every layer below Metal1 must be as stepping A drew it.
+.PHONY: front-end-xor
+XOR_A ?= build/$(DESIGN)/6_final.gds
+XOR_B ?= build/$(DESIGN)_b/6_final.gds
+XOR_WORK ?= build/front_end_xor
+
+front-end-xor:
+	$(PYTHON_EXE) scripts/front_end_xor.py $(XOR_A) $(XOR_B)
+
 # ROUTED PICTURE
 .PHONY: routed-picture
 PICTURE_GDS ?= build/$(DESIGN)/6_final.gds
