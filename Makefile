@@ -99,13 +99,23 @@ scan-shift-routed: $(FLOW_BUILD)/6_final.odb
 
 # FRONT-END XOR
 # Stepping B is a metal-only respin, so every layer below Metal1 must be as stepping A drew it.
-.PHONY: front-end-xor
+.PHONY: front-end-xor front-end-xor-bad
 XOR_A ?= build/$(DESIGN)/6_final.gds
 XOR_B ?= build/$(DESIGN)_b/6_final.gds
 XOR_WORK ?= build/front_end_xor
 
 front-end-xor:
 	$(PYTHON_EXE) scripts/front_end_xor.py $(XOR_A) $(XOR_B)
+
+# The XOR must refuse stepping A with one cell moved, and name exactly the layers the move changed.
+front-end-xor-bad:
+	@mkdir -p $(XOR_WORK)
+	$(PYTHON_EXE) tests/cases/xor_bad/move_instance.py $(XOR_A) $(XOR_WORK)/moved.gds
+	@! $(PYTHON_EXE) scripts/front_end_xor.py $(XOR_A) $(XOR_WORK)/moved.gds > $(XOR_WORK)/bad.log 2>&1 \
+	  || { cat $(XOR_WORK)/bad.log; echo "front-end XOR passed a moved cell"; exit 1; }
+	@cat $(XOR_WORK)/bad.log
+	@grep -qF "layers differ ($$(cat tests/cases/xor_bad/expected.txt))" $(XOR_WORK)/bad.log \
+	  || { echo "front-end XOR did not name the layers the move changed"; exit 1; }
 
 # ROUTED PICTURE
 .PHONY: routed-picture
