@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # SHIFT MODE ON THE FINAL DESIGN
 # The final database with the shift constraints and the extracted wires of the final stage: slew,
-# capacitance and fanout must be met, and hold and removal at both corners.
+# capacitance and fanout must be met, and hold and removal (the asynchronous group) at both corners.
 set ::clock_tree_built 1
 set ::env(FLOW_SDC) [setting SHIFT_SDC]
 load_stage
@@ -18,7 +18,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
   [sta::max_fanout_violation_count]}]
 set hold {}
 foreach corner {slow fast} {
-  foreach group {clk_dsp hclk} {
+  foreach group {clk_dsp hclk asynchronous} {
     set result [group_slack $group $corner min]
     if {$result eq ""} {
       error "6_shift: no hold paths in $group at $corner"
