@@ -469,11 +469,19 @@ class RegisterFile:
     def dsp_release(self):
         self.dsp_ready = 1
 
-    def update_lock(self, lane, bits):
+    def update_lock(self, lane, bits, clearing=False):
+        """One hclk cycle in which the lane's synchronized lock bits are bits.
+
+        clearing is a write of 1 to the lane's loss flag in the same cycle; a loss
+        in that cycle leaves the flag set.
+        """
         enables = (self.control >> (8 * lane)) & 0x3F
         falling = enables & self.lock_held[lane] & ~bits & 0x3F
-        if self.stepping == "B" and falling:
-            self.loss[lane] = 1
+        if self.stepping == "B":
+            if clearing:
+                self.loss[lane] = 0
+            if falling:
+                self.loss[lane] = 1
         self.lock_held[lane] = bits & 0x3F
 
     # register contents

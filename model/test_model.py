@@ -2,6 +2,7 @@ import cmath
 import math
 import os
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dfe_model as dfe
@@ -195,6 +196,71 @@ def test_stepping_b_rounds_half_even():
         assert loop_a.pt == truncated and loop_b.pt == rounded, (timing, loop_a.pt, loop_b.pt)
 
 
+def proportional_terms(stepping, shift, timing_errors):
+    settings = dfe.Settings(dfe.settings_words(gains=(shift, 15, 15, 15)))
+    loop = dfe.LoopFilter(stepping)
+    loop.load(settings)
+    terms = []
+    for timing in timing_errors:
+        loop.apply(dfe.pack_error(0, timing, 0))
+        terms.append(loop.pt)
+    return terms
+
+
+def test_stepping_b_rounding_every_shift():
+    errors = range(-8192, 8192)
+    for shift in range(15):
+        truncated = proportional_terms("A", shift, errors)
+        rounded = proportional_terms("B", shift, errors)
+        for timing, term_a, term_b in zip(errors, truncated, rounded):
+            exact = Fraction(timing << 10, 1 << shift)
+            assert term_a == math.floor(exact), (shift, timing, term_a)
+            assert term_b == round(exact), (shift, timing, term_b)
+        # Below 11 the scaled error has no nonzero bit to discard.
+        assert (truncated == rounded) == (shift <= 10), shift
+    for stepping in ("A", "B"):
+        assert proportional_terms(stepping, 15, (8191, -8192, 1, -1)) == [0, 0, 0, 0]
+
+
+def test_stepping_b_ties_to_even_on_both_signs():
+    # (KP_T, timing error, term): every tie goes to the even neighbour, and -x gives the negated term.
+    cases = [
+        (11, 1, 0), (11, 3, 2), (11, 5, 2), (11, 7, 4),
+        (12, 2, 0), (12, 6, 2), (12, 10, 2), (12, 1, 0), (12, 3, 1),
+        (13, 4, 0), (13, 12, 2), (13, 20, 2), (13, 5, 1), (13, 3, 0),
+        (14, 8, 0), (14, 24, 2), (14, 40, 2), (14, 9, 1), (14, 7, 0),
+    ]
+    for shift, timing, term in cases:
+        assert proportional_terms("B", shift, [timing, -timing]) == [term, -term], (shift, timing)
+    # The largest magnitudes need no saturation.
+    assert proportional_terms("B", 11, [8191, -8192]) == [4096, -4096]
+    assert proportional_terms("B", 14, [8191, -8192]) == [512, -512]
+    assert proportional_terms("B", 0, [8191, -8192]) == [8191 << 10, -8192 << 10]
+
+
+def test_stepping_b_reproduces_stepping_a_cases():
+    # The generated cases use KP_T of 10 or less, or 15, so stepping B gives the same streams.
+    for case in ("workload", "repeat", "alternate", "short", "disabled", "halfband_lsb"):
+        files = case_files(case)
+        settings, control = files["settings"], files["control"][0]
+        assert all(dfe.Settings(settings[8 * n:8 * n + 8]).kp_t in (*range(11), 15) for n in range(12)), case
+        for lane in range(2):
+            lane_settings = [settings[48 * lane + 8 * channel:48 * lane + 8 * channel + 8] for channel in range(6)]
+            sources = []
+            offset = 0
+            counts = files["counts"]
+            for other_lane in range(2):
+                for channel in range(6):
+                    count = counts[14 + 6 * other_lane + channel]
+                    if other_lane == lane:
+                        sources.append(files["err"][offset:offset + count] if count else None)
+                    offset += count
+            enables = (control >> (8 * lane)) & 0x3F
+            results_a = dfe.run_lane(lane_settings, enables, files["in%d" % lane], sources)
+            results_b = dfe.run_lane(lane_settings, enables, files["in%d" % lane], sources, stepping="B")
+            assert [r[0] for r in results_a] == [r[0] for r in results_b], (case, lane)
+
+
 def test_lock_detector():
     settings = dfe.Settings(dfe.settings_words(lock_window=50))
     loop = dfe.LoopFilter()
@@ -293,6 +359,93 @@ def test_lock_loss_flag():
         assert registers.loss[0] == expected
         registers.access(0x00A, 0, True, 0x00010000)
         assert registers.loss[0] == 0
+
+
+def loss_bits(registers):
+    return (registers.access(0x008, 2, False)[1] >> 16) & 3
+
+
+def locked_lanes(stepping, enables=0x3F3F, locks=(0b000011, 0b110000)):
+    registers = dfe.RegisterFile(stepping)
+    registers.access(0x004, 2, True, enables)
+    for lane in range(2):
+        registers.update_lock(lane, locks[lane])
+    assert loss_bits(registers) == 0
+    return registers
+
+
+def test_lock_loss_sets_on_enabled_falls_only():
+    registers = locked_lanes("B", enables=0x0001 | 0x2000)
+    registers.update_lock(0, 0b000001)
+    registers.update_lock(1, 0b100000)
+    assert loss_bits(registers) == 0, "a disabled channel's loss"
+    registers.update_lock(0, 0b000000)
+    assert loss_bits(registers) == 1
+    registers.update_lock(1, 0b000000)
+    assert loss_bits(registers) == 3
+
+    # Enabling an unlocked channel is no loss, and a loss counts while another channel is unlocked.
+    registers = locked_lanes("B", enables=0x0000, locks=(0b000001, 0))
+    registers.access(0x004, 2, True, 0x3F3F)
+    registers.update_lock(0, 0b000001)
+    registers.update_lock(1, 0)
+    assert loss_bits(registers) == 0
+    registers.update_lock(0, 0b000000)
+    assert loss_bits(registers) == 1
+
+    # A rise never sets the flag, and stepping A never shows it.
+    registers = locked_lanes("B", locks=(0, 0))
+    registers.update_lock(0, 0b111111)
+    assert loss_bits(registers) == 0
+    registers = locked_lanes("A")
+    registers.update_lock(0, 0)
+    registers.update_lock(1, 0)
+    assert loss_bits(registers) == 0 and registers.status >> 16 == 0x100
+
+
+def test_lock_loss_write_one_to_clear():
+    registers = locked_lanes("B")
+    registers.update_lock(0, 0)
+    registers.update_lock(1, 0)
+    assert loss_bits(registers) == 3
+    registers.access(0x008, 2, True, 0xFFFCFFFF)
+    assert loss_bits(registers) == 3, "a write of 0 leaves the flags"
+    registers.access(0x008, 0, True, 0xFFFFFFFF)
+    registers.access(0x00B, 0, True, 0xFFFFFFFF)
+    assert loss_bits(registers) == 3, "bytes 0 and 3 do not hold the flags"
+    registers.access(0x00A, 0, True, 0x00020000)
+    assert loss_bits(registers) == 1, "each lane clears alone"
+    registers.access(0x00A, 1, True, 0x00010000)
+    assert loss_bits(registers) == 0
+    assert registers.lock_held == [0, 0] and registers.control == 0x3F3F
+
+
+def test_lock_loss_set_wins_over_clear():
+    registers = locked_lanes("B")
+    registers.update_lock(0, 0b000001, clearing=True)
+    assert loss_bits(registers) == 1
+    registers.update_lock(0, 0b000001, clearing=True)
+    assert loss_bits(registers) == 0
+
+
+def test_lock_loss_resets():
+    # hresetn alone clears the flags, the held bits and CONTROL, so the next fall is no loss.
+    registers = locked_lanes("B")
+    registers.update_lock(0, 0)
+    registers.hreset()
+    assert loss_bits(registers) == 0
+    registers.update_lock(1, 0)
+    assert loss_bits(registers) == 0
+
+    # dsp_rst_n alone clears the lock detectors, which is a loss on an enabled locked channel.
+    registers = locked_lanes("B", locks=(0b000001, 0))
+    registers.dsp_reset()
+    registers.dsp_release()
+    assert registers.status == 1 << 24 | 1 << 16
+    registers = locked_lanes("B", enables=0x0000)
+    registers.dsp_reset()
+    registers.dsp_release()
+    assert loss_bits(registers) == 0
 
 
 # GENERATED CASES
