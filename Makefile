@@ -10,7 +10,8 @@ SRAM_MODELS := $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_DIR)/RM_IHPS
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
 .PHONY: all ci vectors model-test lint bench function xcheck signoff own-checks spare-coverage-routed eco-slack-routed \
-  scan-shift-routed scan-shift scan-shift-bad clean
+  scan-shift-routed scan-shift scan-shift-bad stepping-b-rtl stepping-b-lint stepping-b-smoke stepping-b-synth \
+  eco-cells eco-cells-bad clean
 
 all: ci
 
@@ -53,6 +54,7 @@ scan-shift-bad:
 
 # CONTINUOUS INTEGRATION
 ci: model-test
+	$(MAKE) stepping-b-rtl eco-cells eco-cells-bad
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) ci-flow
 	signoff run $(CONFIG) --early build/$(DESIGN)/3_scan_stitch.odb --out build/signoff/ci_early
@@ -97,5 +99,79 @@ eco-slack-routed: $(FLOW_BUILD)/6_final.odb
 scan-shift-routed: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$<
 
+# STEPPING B
+# The change patches are applied to a copy of rtl/ and tb/, which stay as stepping A. A patch must apply
+# with neither fuzz nor offset, because each maps onto spare cells for exactly the lines it names.
+STEPB_BUILD := build/$(DESIGN)_b
+STEPB_SRC := $(STEPB_BUILD)/src
+STEPB_PATCHES := eco/change_a_rounding.patch eco/change_b_lock_loss.patch
+STEPB_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design_b.json'))['files']))")
+
+# $(call patched_copy,FOLDER,PATCHES) copies rtl/ and tb/ into FOLDER and applies PATCHES there.
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	@for change in $(2); do \
+	  patch -d $(1) -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch < $$change > $(1)/patch.log 2>&1; \
+	  status=$$?; cat $(1)/patch.log; \
+	  if [ $$status -ne 0 ] || grep -qiE 'offset|fuzz|reject|reversed' $(1)/patch.log; then \
+	    rm -rf $(1); echo "$$change does not apply cleanly to rtl/"; exit 1; \
+	  fi; \
+	done
+endef
+
+stepping-b-rtl:
+	$(call patched_copy,$(STEPB_SRC),$(STEPB_PATCHES))
+	@python3 -c "import json, sys; a = json.load(open('design.json')); b = json.load(open('design_b.json')); \
+	  sys.exit(0 if b['files'] == ['$(STEPB_SRC)/' + name for name in a['files']] else 'design_b.json lists other files than design.json')"
+	@for name in $(STEPB_RTL); do test -f $$name || { echo "$$name missing"; exit 1; }; done
+
+# The patched RTL must lint with exactly stepping A's warnings, file paths and line numbers aside.
+LINT_MESSAGES = grep -E "%(Error|Warning)" $(1) | sed -E -e 's\#$(STEPB_SRC)/\#\#' -e 's\#build/[a-z_]*/?lint/\#\#' -e 's/:[0-9]+:[0-9]+:/:/' | sort
+
+stepping-b-lint: stepping-b-rtl lint
+	mkdir -p $(STEPB_BUILD)/lint
+	echo 'module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE); endmodule' > $(STEPB_BUILD)/lint/sg13g2_slgcp_1.v
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module $(DESIGN) $(STEPB_RTL) $(SRAM_MODELS) \
+	  $(STEPB_BUILD)/lint/sg13g2_slgcp_1.v > $(STEPB_BUILD)/lint/lint.log 2>&1 || { tail -20 $(STEPB_BUILD)/lint/lint.log; exit 1; }
+	@diff <($(call LINT_MESSAGES,build/lint/lint.log)) <($(call LINT_MESSAGES,$(STEPB_BUILD)/lint/lint.log)) \
+	  || { echo "stepping B lints with other warnings than stepping A"; exit 1; }
+	@echo "stepping B lint: $$(grep -c '%Warning' $(STEPB_BUILD)/lint/lint.log) warnings, the same as stepping A's"
+
+# The stepping A bench on the patched RTL, about 15 minutes at two threads. Its vectors use KP_T of 10 or
+# less, where both steppings compute the same terms, so the rounding patch alone must pass every test.
+# With both patches a test may stop only at a STATUS read that differs in bits 16 and 17.
+STEPB_SMOKE_TESTS ?= workload reset_dsp reset_hclk repeat alternate settings_in_reset byte_lanes reset_writeback \
+  lock_status disabled_channels back_to_back
+STEPB_ROUNDING_SRC := $(STEPB_BUILD)/rounding_only
+
+stepping-b-smoke: stepping-b-rtl
+	$(call patched_copy,$(STEPB_ROUNDING_SRC),eco/change_a_rounding.patch)
+	python3 scripts/stepping_b_smoke.py --src $(STEPB_ROUNDING_SRC) --workdir $(STEPB_BUILD)/smoke_rounding \
+	  --files $(SRAM_MODELS) $(patsubst $(STEPB_SRC)/%,$(STEPB_ROUNDING_SRC)/%,$(STEPB_RTL)) --tests $(STEPB_SMOKE_TESTS)
+	python3 scripts/stepping_b_smoke.py --src $(STEPB_SRC) --workdir $(STEPB_BUILD)/smoke --flags \
+	  --files $(SRAM_MODELS) $(STEPB_RTL) --tests $(STEPB_SMOKE_TESTS)
+
+# Each change's spare-cell list computes the model's stepping B function; each bad list must fail.
+eco-cells:
+	python3 scripts/eco_cells.py rounding eco/change_a_rounding.cells
+	python3 scripts/eco_cells.py lock_loss eco/change_b_lock_loss.cells
+
+eco-cells-bad:
+	@mkdir -p build
+	@for change in rounding lock_loss; do \
+	  if python3 scripts/eco_cells.py $$change tests/cases/eco_cells_bad/$$change.cells > build/eco_cells_$$change.log 2>&1; then \
+	    cat build/eco_cells_$$change.log; echo "eco cells passed the bad $$change list"; exit 1; \
+	  fi; \
+	  grep -E '^(FAIL|ECO)' build/eco_cells_$$change.log | head -4; \
+	  grep -q "^FAIL $$(grep "^$$change:" tests/cases/eco_cells_bad/expected.txt | cut -d' ' -f2-)" build/eco_cells_$$change.log \
+	    || { echo "eco cells failed the bad $$change list for another reason"; exit 1; }; \
+	done
+
+# Flow synthesis of the patched RTL in a build folder of its own.
+stepping-b-synth: stepping-b-rtl
+	$(MAKE) flow-synth FLOW_BUILD=$(abspath $(STEPB_BUILD)) VERILOG_FILES="$(abspath $(STEPB_RTL))"
+
 clean:
-	rm -rf build/$(DESIGN) build/signoff
+	rm -rf build/$(DESIGN) build/$(DESIGN)_b build/signoff
