@@ -186,7 +186,7 @@ Error returns. ``errN_ready`` is 1 except during ``dsp_rst_n`` and the sweep.
 Error words are applied in order of arrival, one a cycle. Counting the edge that
 accepts a word as edge 0, it reaches its channel's proportional terms at edge 2,
 the integrators and the lock detector at edge 3, and the corrections and the
-lock output of the lane at edge 4.
+lock output of the lane at edge 4. Both steppings have this timing.
 
 Register map
 ------------
@@ -280,14 +280,8 @@ state. This includes 0x580 to 0x5FF and 0x780 to 0x7FF (channels 6 and 7).
 The lock bits are each channel's lock detector output, passed through a
 two-flop synchronizer into ``hclk`` and then held in one more register (the
 held bit). ``STATUS`` reads the held bits. A lock bit reaches ``STATUS`` within
-four ``hclk`` cycles of changing.
-
-Stepping B sets ``LANEn_LOSS`` in a cycle in which, for some channel c of the
-lane, the ``CONTROL`` enable of c is 1, the held lock bit of c is 1 and the
-synchronized lock bit of c is 0. Enabling a channel that is not locked never
-sets it, and a loss of one channel sets it while another channel of the lane is
-unlocked. Writing 1 to the bit clears it. A clear and a set in the same cycle
-leave it set.
+four ``hclk`` cycles of changing. The loss flags of stepping B are described
+under Steppings.
 
 Settings window
 ---------------
@@ -383,6 +377,12 @@ Where requests meet
        word is kept
    * - ``dsp_rst_n`` asserted during a state write-back or in mid-traffic
      - every settings word is kept; state words are cleared by the sweep
+   * - a lock loss and a write of 1 to its ``LANEn_LOSS`` in the same ``hclk``
+       cycle (stepping B)
+     - the flag is set after that cycle, so that no loss is missed
+   * - a ``CONTROL`` write and a lock loss of the channel it enables or
+       disables in the same ``hclk`` cycle (stepping B)
+     - the enable before the write decides whether the flag is set
    * - ``hresetn`` asserted during a settings access
      - the access ends with the reset; a write may or may not take effect;
        the next access after the reset is served normally
@@ -403,11 +403,129 @@ state words (CIC, halfband, timing, Farrow and carrier state), the input and
 output buffers' pointers and the loop filters (integrators, proportional terms,
 lock detectors, gains off). Settings are kept. ``inN_ready`` and ``errN_ready``
 rise, and ``DSP_READY`` reads 1, once the sweep has ended (80 ``clk_dsp`` cycles
-at most after release). ``CONTROL`` and the AHB side are not affected.
+at most after release). ``CONTROL`` and the AHB side are not affected. In
+stepping B the reset of the lock detectors is a lock loss like any other (see
+Steppings).
 
 ``hresetn`` alone. ``CONTROL`` and ``STATUS`` return to 0, so every channel is
 disabled and the lanes discard their input until software enables channels
-again. An access in flight ends. The lanes keep running, and settings and loop
-state are kept.
+again. In stepping B this clears both loss flags. An access in flight ends. The
+lanes keep running, and settings and loop state are kept.
 
 Both resets may be asserted and released in any order.
+
+Steppings
+---------
+
+Stepping B is a metal-only respin of stepping A with two changes. Everything
+not listed here is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - stepping A
+     - stepping B
+   * - proportional timing term PT
+     - the scaled error shifted right by ``KP_T``, truncated toward minus infinity
+     - the same shift, rounded to nearest with ties to even
+   * - ``STATUS`` [17:16]
+     - read 0, writes ignored
+     - ``LANE1_LOSS`` and ``LANE0_LOSS``, sticky, write 1 to clear
+   * - ``ID``
+     - 0x51DF_E001
+     - 0x51DF_E001
+
+The carrier term, both integrator increments and the lock detectors are the
+same in both steppings, and so is every latency.
+
+Proportional timing term
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With et the 14-bit timing error and k = ``KP_T``, the scaled error is
+s = et x 2^10 (24 bits). For k of 15 the term is 0 in both steppings. For k of
+0 to 10 the shift drops only zero bits, so PT = et x 2^(10-k) exactly and the
+two steppings agree; at k = 0 the term is s itself. For k of 11 to 14 the shift
+drops the k - 10 low bits of et, and stepping B rounds::
+
+    q = floor(et / 2^(k-10))
+    PT = q + (r AND (t OR lsb))
+
+where r is the round bit (the highest bit dropped), t the OR of the bits below
+it (the sticky bits) and lsb bit 0 of q. A value exactly halfway between two
+integers therefore goes to the even one, on either sign, and PT(-et) = -PT(et).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``KP_T``
+     - lsb
+     - round bit
+     - sticky bits
+     - et at a tie
+     - PT
+   * - 11
+     - et[1]
+     - et[0]
+     - none
+     - 1, 3, 5, -1, -3
+     - 0, 2, 2, 0, -2
+   * - 12
+     - et[2]
+     - et[1]
+     - et[0]
+     - 2, 6, 10, -2, -6
+     - 0, 2, 2, 0, -2
+   * - 13
+     - et[3]
+     - et[2]
+     - et[1:0]
+     - 4, 12, 20, -4, -12
+     - 0, 2, 2, 0, -2
+   * - 14
+     - et[4]
+     - et[3]
+     - et[2:0]
+     - 8, 24, 40, -8, -24
+     - 0, 2, 2, 0, -2
+
+Rounding never saturates. The largest magnitude is 4096, at ``KP_T`` 11, where
+et = 8191 gives 4095.5 and rounds to 4096 and et = -8192 gives -4096 exactly.
+The timing correction is still sat24(PT + IT).
+
+Lock-loss flags
+~~~~~~~~~~~~~~~
+
+``LANEn_LOSS`` (bit 16 + n) records that an enabled channel of lane n lost
+lock. It is set at an ``hclk`` edge at which, for some channel c of the lane,
+the ``CONTROL`` enable of c is 1, the held lock bit of c is 1 and the
+synchronized lock bit of c is 0, which is the edge at which the held bit falls.
+The flag therefore reads 1 from the same ``STATUS`` read in which the lost
+channel's lock bit first reads 0. Enabling a channel that is not locked never
+sets the flag, a rising lock bit never sets it, and a loss of one channel sets
+it while other channels of the lane are unlocked or disabled. A disabled
+channel's loss does not set it, although its detector still runs on error
+words.
+
+The flag stays set until one of these clears it:
+
+- a ``STATUS`` write with 1 in the flag's bit, in a byte lane that the write
+  selects (byte 2, so a byte write to 0x00A, a halfword write to 0x00A or a
+  word write to 0x008), clears it at the end of the data phase; a 0 in that bit
+  leaves it, and each lane's flag is cleared alone;
+- ``hresetn`` clears both flags at once, together with ``CONTROL`` and the held
+  lock bits.
+
+``dsp_rst_n`` does not clear the flags. It clears the lock detectors, so the
+lock bit of each locked channel falls and, where that channel is enabled (a
+``dsp_rst_n`` leaves ``CONTROL`` as it is), sets its lane's flag once the 0
+reaches ``STATUS``. This is intended: the flag reports every fall of an enabled
+channel's lock whatever its cause, and after ``dsp_rst_n`` the loops start again
+from zero. Software that resets the lanes on purpose can clear the flags once
+``DSP_READY`` reads 1, because by then every such loss has reached them.
+
+A ``STATUS`` read whose address phase is the data phase of a clearing write
+returns the flag cleared, even when a loss sets it again in that cycle. The
+next read then shows the flag set, together with the lock bit that fell. The
+other ``STATUS`` bits ignore writes, in both steppings.
+
