@@ -394,6 +394,337 @@ change (a), a ripple chain of spare gates, takes about 3.8 ns there. The round
 and sticky bits that the increment needs are formed from the error word and
 ``KP_T`` in the stage before it and held in two spare flip-flops.
 
+Stepping B's RTL is stepping A's with the two patches applied to a copy
+(``make stepping-b-rtl``), so the RTL and benches of stepping A stay as they
+are. What the changes do at the ports and registers is in the Quillback-DFE
+interface, section Steppings. Each patch has a cell list, one spare cell a
+line, and ``make eco-cells`` evaluates both lists against the reference model:
+change (a) on every ``KP_T``, timing error and state of ``srst`` (524,288
+cases), change (b) on 1,048,576 random cycles with the rare inputs made likely.
+``make eco-cells-bad`` must refuse a list whose tie decision ignores the LSB and
+one in which channel 3 ignores its enable.
+
+Change (a) on spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only ``KP_T`` of 11 to 14 drops nonzero bits, and these four values differ in
+``KP_T[1:0]`` (3, 0, 1 and 2). The round bit is therefore a 4-way mux on
+``KP_T[1:0]`` over error bits 0 to 3, and the sticky bit a 4-way mux over bit
+0, the OR of bits 0 and 1, the OR of bits 0 to 2, and 0. One mux2 on the
+shifter's own decodes (``KP_T`` div 4 and ``KP_T`` mod 4) tells 11 to 14 from
+the other values, and a nand2 with the inverse of ``srst`` then clears both
+bits in reset, as ``word_pt`` is cleared. The selected ``KP_T`` bits, the
+shifter's decodes, both polarities of ``srst`` and error bits 0 to 3 are all
+nets of run 09's routed netlist, so the select needs no copy of the gains
+multiplexer. These cells sit beside the shifter, and the two bits go to two
+spare flip-flops beside the PT register.
+
+After the flip-flops, the increment is the round bit with its carry-in forced
+to zero on an exact tie with an even result (a nor2 of the sticky bit and
+``word_pt[0]`` selecting a mux2). The plain form, ``word_pt`` plus the
+increment, is a 24-bit ripple. We use a 13-bit one instead. When bits are
+dropped, the term lies between -4096 and 4095, so a carry out of bit 12 comes
+only from -1 and then clears bits 13 to 23. Each of those bits is therefore the
+bit AND NOT the carry, which is a mux2 with one input left on its tie cell
+(bit 23 takes a nand2 and an inverter, because lane 0 has no twelfth mux2 within
+reach of its PT register). The patch writes the RTL in exactly this form, so that the netlist and the RTL
+compare register by register. The carry chain alternates nand2 and nor2, and
+the inverted word bit of each odd stage serves both its carry and its sum.
+
+.. list-table:: Change (a), cells per lane
+   :header-rows: 1
+
+   * - function
+     - inv
+     - nand2
+     - nor2
+     - xor2
+     - mux2
+     - flop
+   * - 11 to 14 and ``srst`` (beside the shifter)
+     - 
+     - 1
+     - 
+     - 
+     - 1
+     - 
+   * - round bit select (beside the shifter)
+     - 1
+     - 
+     - 1
+     - 
+     - 3
+     - 
+   * - sticky OR and select (beside the shifter)
+     - 2
+     - 
+     - 4
+     - 
+     - 2
+     - 
+   * - round and sticky flip-flops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2
+   * - tie to even
+     - 
+     - 
+     - 1
+     - 
+     - 1
+     - 
+   * - increment of bits 0 to 12
+     - 6
+     - 7
+     - 6
+     - 13
+     - 
+     - 
+   * - bits 13 to 23
+     - 1
+     - 1
+     - 
+     - 
+     - 10
+     - 
+   * - total, 61 gates
+     - 10
+     - 9
+     - 12
+     - 13
+     - 17
+     - 2
+
+The change does not fit the group alone. It needs 61 gates a lane against the
+group's 40, and 12 of them are nor2, which the group lacks. With the cluster
+spares nearby it fits, as the spare dump of run 09 shows:
+
+.. list-table:: Change (a) against the spares within 100 um, run 09
+   :header-rows: 1
+
+   * - kind
+     - needed beside PT
+     - group
+     - clusters near PT, lane 0 and lane 1
+     - needed beside the shifter
+     - clusters near the ``KP_T`` decode, lane 0 and lane 1
+   * - inv
+     - 7
+     - 4
+     - 7 and 7
+     - 3
+     - 9 and 7
+   * - nand2
+     - 8
+     - 16
+     - 7 and 8
+     - 1
+     - 9 and 7
+   * - nor2
+     - 7
+     - 0
+     - 7 and 8
+     - 5
+     - 9 and 7
+   * - xor2
+     - 13
+     - 16
+     - 7 and 8
+     - 0
+     - 8 and 7
+   * - mux2
+     - 11
+     - 4
+     - 7 and 8
+     - 6
+     - 8 and 7
+   * - flop
+     - 2
+     - 0
+     - 7 and 8
+     - 0
+     - 8 and 7
+
+Reach is measured from the centre of each lane's PT register and from the
+centre of the cells that drive the selected ``KP_T`` and its decodes, which
+lie about 140 um from it, so one or two clusters are within reach of both. With
+those counted once, the change fits, but it leaves one mux2 in lane 0 and none
+in lane 1, and lane 0 uses every cluster nor2 near its PT register. A mux2 left
+over elsewhere can stand in for an AND, and a nand2 with its inputs joined for
+an inverter. The plain 24-bit increment would need about 60 gates after the
+flip-flops instead of 46, with 24 xor2 against the 23 within reach of lane 0's
+PT register, so it does not fit.
+
+The ripple runs from the round and sticky flip-flops through the tie decision,
+13 carry stages and the last sum or the mux2 of bits 13 to 23, each of which
+drives its bit of the six PT registers. Run 09 leaves at least 4.82 ns of
+routed setup slack on this stage (4.89 ns in lane 0), against the 3.8 ns
+estimate. The patched stage has not been timed.
+
+Change (b) on spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel's fall is a nand2 of its enable and held bit and a nor2 with its
+synchronized bit. The six falls are ORed in three nor2, a nand2, an inverter
+and a nor2, which give the lane's set term inverted. Three nand2 then clear and
+keep the flag and add the set, so that a set in the cycle of a clearing write
+wins. The flag is one of the four spare ``hclk`` flip-flops, 25.9 to 67.6 um
+from the centre of the ``ahb_regs`` flip-flops, with its ``RESET_B`` moved from
+its tie cell to ``hresetn``.
+
+Each flag reaches ``hrdata`` through a mux2 in front of the D pin of its
+``hrdata`` flip-flop, selected by a ``STATUS`` read. For such a read that D is
+0 in stepping A, because bits 16 and 17 read 0. The clearing write uses the
+existing net of byte lane 2 (``strobe[2]``). We found no net for the
+``STATUS`` read itself in run 09's routed netlist, so it is formed from the
+nets of the transfer taken, the register page and ``haddr[3:2]``, and from the
+state and ``hsize`` bits.
+
+.. list-table:: Change (b), cells
+   :header-rows: 1
+
+   * - function
+     - inv
+     - nand2
+     - nor2
+     - mux2
+     - flop
+   * - falls of six channels, per lane
+     - 
+     - 6
+     - 6
+     - 
+     - 
+   * - OR of the falls, per lane
+     - 1
+     - 1
+     - 4
+     - 
+     - 
+   * - clear, keep and set, per lane
+     - 
+     - 3
+     - 
+     - 
+     - 
+   * - flag, per lane
+     - 
+     - 
+     - 
+     - 
+     - 1
+   * - read path, per lane
+     - 1
+     - 
+     - 
+     - 1
+     - 
+   * - clearing write, shared
+     - 1
+     - 2
+     - 1
+     - 
+     - 
+   * - ``STATUS`` read, shared
+     - 
+     - 2
+     - 4
+     - 4
+     - 
+   * - total, 60 gates
+     - 5
+     - 24
+     - 25
+     - 6
+     - 2
+
+The flip-flops involved (enables, held and synchronized lock bits, the
+data-phase and state registers, ``hrdata[17:16]``) spread over 1.5 mm of the
+west band, and lane 1's channels sit about 700 um east of the spare ``hclk``
+flip-flops, so that lane's flag nets are long, which the 20 ns ``hclk`` period
+allows. Within 50 um of those flip-flops there are 19 to 21 cluster spares of
+each kind, short of the 24 nand2 and 25 nor2 unless some channels use two mux2
+(an AND and an AND NOT with tied inputs) in place of their nand2 and nor2.
+Within 75 um there are 28 to 31 of each kind, enough for the list as it is.
+
+Both changes together take few of the spares placed:
+
+.. list-table:: Spares of run 09 and what stepping B takes
+   :header-rows: 1
+
+   * - kind
+     - placed (clusters and groups)
+     - change (a), two lanes
+     - change (b)
+     - left
+   * - ``inv_1``
+     - 1,040
+     - 20
+     - 5
+     - 1,015
+   * - ``nand2_1``
+     - 1,064
+     - 18
+     - 24
+     - 1,022
+   * - ``nor2_1``
+     - 1,032
+     - 24
+     - 25
+     - 983
+   * - ``xor2_1``
+     - 1,064
+     - 26
+     - 0
+     - 1,038
+   * - ``mux2_1``
+     - 1,040
+     - 34
+     - 6
+     - 1,000
+   * - ``sdfrbpq_1`` on ``clk_dsp``
+     - 1,028
+     - 4
+     - 0
+     - 1,024
+   * - ``sdfrbpq_1`` on ``hclk``
+     - 4
+     - 0
+     - 2
+     - 2
+
+Stepping B's RTL so far
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lint (``make stepping-b-lint``)
+     - 34 warnings, exactly those of stepping A
+   * - stepping A bench, rounding patch alone (``make stepping-b-smoke``)
+     - 11 of 11 tests pass
+   * - stepping A bench, both patches
+     - 8 tests pass; ``workload``, ``reset_dsp`` and ``lock_status`` stop at
+       their first ``STATUS`` read after a lock loss, which differs in bits 16
+       and 17 alone
+   * - spare-cell lists (``make eco-cells``)
+     - both compute the model's function; both bad lists are refused
+   * - flow synthesis (``make stepping-b-synth``, 191 s at two threads)
+     - 84,320 cells, buffers, ties and delay cells aside (run 09: 84,188)
+
+The bench's vectors use ``KP_T`` of 10 or less, where both steppings give the
+same terms, so the rounding itself is not exercised by it. The three tests
+that stop do not run to their end on stepping B. Of the 132 cells that
+synthesis adds, six are the new flip-flops; the rest is the mapping of the new
+logic together with restructuring elsewhere, which the count cannot separate.
+The ECO scripts on the routed database, the timing of the patched stages and
+the stepping B bench are still to come.
+
 Size
 ----
 
@@ -503,13 +834,9 @@ there are 1,032 clusters, and the spare check measures the routed design. Spare 
 are kept from optimization; spare flip-flops are clocked by ``clk_dsp``, or by
 ``hclk`` for those nearest ``ahb_regs``, and sit in the scan chains.
 
-Change (a) needs, beside each lane's proportional timing registers, a 4-way
-select of the round bit and of the result's low bit (the shift discards
-nonzero bits only for ``KP_T`` of 11 to 14, since the error is scaled by 2^10
-first), a sticky OR of at most three bits, two flip-flops for the round and
-sticky bits and a 14-bit increment. Each lane gets a group of 16 ``xor2_1``,
-16 ``nand2_1``, inverters and ``mux2_1`` cells in the rows next to those
-registers for it. The two flip-flops come from the nearest spare clusters.
+Each lane also gets a group of 16 ``xor2_1``, 16 ``nand2_1``, four ``inv_1``
+and four ``mux2_1`` in the rows next to its proportional timing registers, for
+change (a). The cells that each change takes are listed under Steppings.
 
 RTL freeze
 ----------
@@ -517,4 +844,5 @@ RTL freeze
 The RTL was frozen at commit 20e8387, after the ``KP_T`` shift was moved
 ahead of the error register for the change (a) slack. Any later RTL change
 needs a reason from a report, a review finding or a failing test, and is
-listed here with it.
+listed here with it. Stepping B's two changes are patches on the frozen RTL,
+applied to a copy, and leave it as it is.
