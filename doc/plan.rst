@@ -714,14 +714,15 @@ Stepping B's RTL so far
        and 17 alone
    * - spare-cell lists (``make eco-cells``)
      - both compute the model's function; both bad lists are refused
-   * - flow synthesis (``make stepping-b-synth``, 191 s at two threads)
-     - 84,320 cells, buffers, ties and delay cells aside (run 09: 84,188)
+   * - flow synthesis (``make stepping-b-synth``, 172 s at two threads)
+     - 84,204 cells, buffers, ties and delay cells aside (run 09: 84,188)
 
 The bench's vectors use ``KP_T`` of 10 or less, where both steppings give the
 same terms, so the rounding itself is not exercised by it. The three tests
-that stop do not run to their end on stepping B. Of the 132 cells that
+that stop do not run to their end on stepping B. Of the 16 cells that
 synthesis adds, six are the new flip-flops; the rest is the mapping of the new
-logic together with restructuring elsewhere, which the count cannot separate.
+logic net of restructuring elsewhere, which the count cannot separate. A first
+draft of the patch with the plain 24-bit increment synthesized to 84,320.
 The ECO scripts on the routed database, the timing of the patched stages and
 the stepping B bench are still to come.
 
