@@ -26,8 +26,11 @@ set snapshot [eco_snapshot]
 # CLOCK SINKS ON BRANCH NETS
 # The tree builder left a few registers on branch nets, which also feed leaf buffers and run for hundreds of
 # microns. On run 09 one such flop, 190 um from its buf_16, saw 157.8 ps of clock slew at typical against
-# 150. Each is moved to the nearest leaf buffer of the same branch that has room for it.
+# 150. Each is moved to the nearest leaf of the same branch that has room, or else gets a leaf buffer of
+# its own beside it, so that it is clocked through one buffer as its neighbours are.
 set moved 0
+set buffered 0
+set sink_buffer [[ord::get_db] findMaster [setting CLOCK_SINK_BUFFER]]
 foreach driver [[block] getInsts] {
   if {![regexp {^clkbuf_} [$driver getName]] || [regexp {^clkbuf_leaf_} [$driver getName]]} {
     continue
@@ -49,8 +52,12 @@ foreach driver [[block] getInsts] {
       lappend registers $iterm
     }
   }
+  if {![llength $leaves]} {
+    continue
+  }
   foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
+    set register [$iterm getInst]
+    lassign [$register getLocation] x y
     set best NULL
     set best_distance 1e30
     foreach leaf $leaves {
@@ -64,18 +71,27 @@ foreach driver [[block] getInsts] {
         set best_distance $distance
       }
     }
-    if {$best eq "NULL"} {
-      puts "clock sinks: no leaf of [$branch getName] has room for [[$iterm getInst] getName]"
+    $iterm disconnect
+    if {$best ne "NULL"} {
+      $iterm connect $best
+      incr moved
+      puts [format "clock sinks: %s moved from %s to %s, %.1f um from its buffer" [$register getName] \
+        [$branch getName] [$best getName] [um $best_distance]]
       continue
     }
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
-    puts [format "clock sinks: %s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-      [$branch getName] [$best getName] [um $best_distance]]
+    set name clkbuf_sink_[incr buffered]
+    set buffer [odb::dbInst_create [block] $sink_buffer $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    puts "clock sinks: [$register getName] on [$branch getName] gets leaf buffer $name"
   }
 }
-puts "clock sinks: $moved registers moved from branch nets to leaf nets"
+puts "clock sinks: $moved registers moved from branch nets to leaf nets, $buffered given leaf buffers of their own"
 
 # REPAIRS
 # A net that the repairs create has no extracted wire, so the resizer would take the smallest buffer for
