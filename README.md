@@ -6,16 +6,19 @@ from the channelizer, process six channels in 16-sample bursts (CIC and
 halfband decimation, a piecewise-parabolic Farrow interpolator driven by a
 timing NCO, carrier derotation, and a PI loop pair per channel closed by error
 words from the back end) and send the resampled samples south. Settings and
-lock status are on AHB-Lite. The block is closed flat in IHP SG13G2 at
-137.12 MHz with 12 SRAMs, taped out as stepping A with spare cells and respun
-metal-only as stepping B.
+lock status are on AHB-Lite. The block is built flat in IHP SG13G2 for
+137.12 MHz with 12 SRAMs, to be taped out as stepping A with spare cells and
+respun metal-only as stepping B. It is not yet signed off: the status below
+says which targets the last routed run meets and which stand open.
 
 ![Routed layout](doc/routed.png)
 
-The routed block (4408.8 x 1120.2 um die), drawn from its GDS with the kit's
-layer colours by `scripts/layout_picture.py`: the context banks against the
-north and south edges, the dual-port macros 60 um inside them, lane 0 west and
-lane 1 mirrored east. Run 09.
+The routed block (4408.8 x 1120.2 um die) of run 09, drawn by
+`make routed-picture`: the routed layers below Metal5, faded, under the SRAM
+macros (grey, labelled), the regions of the units by the placement of their
+named cells, and the spare clusters (red dots). The context banks lie against
+the north and south edges with the dual-port macros 60 um inside them, lane 0
+west and lane 1 mirrored east.
 
 **Status: not signed off.** The block has been taken through synthesis, placement, clock
 trees, routing, a repair against its extracted routing, a second route and GDS
