@@ -4,15 +4,19 @@ load_stage
 
 set density [setting GPL_DENSITY]
 
-# CHANNEL MOUTHS
+# CHANNELS
 # A bank's pins leave its channel at the two ends, beside the dual-port macro. A trial global route
-# overflowed there, with logic packed against both mouths, so soft blockages keep the global placer out of
-# them. Detailed placement may still put cells there.
+# overflowed at those mouths, with logic packed against them. On run 09 each channel still held 250 to 380
+# logic cells and 135 to 260 buffers besides the read captures, and nets that reached them routed 1.32
+# times their Steiner length (up to 3.7 times), around the macro ends that no north-south wire can cross.
+# The placement estimate was optimistic on those paths by 0.34 ns in the median. Soft blockages therefore
+# keep the global placer out of every channel from mouth to mouth. The read capture flops are placed in
+# them afterwards, and detailed placement may still use them.
 set mouth [setting GPL_MOUTH_REACH]
 set channel [setting FP_MACRO_CHANNEL]
 lassign [core_box] core_left core_bottom core_right core_top
 set middle [expr {($core_bottom + $core_top) / 2}]
-set mouths 0
+set channels 0
 dict for {role macro} [memories] {
   if {![regexp {ibuf|ofifo} $role]} {
     continue
@@ -25,14 +29,12 @@ dict for {role macro} [memories] {
     set low [expr {$bottom - $channel}]
     set high $bottom
   }
-  foreach edge [list $left $right] {
-    set blockage [odb::dbBlockage_create [block] [dbu [expr {$edge - $mouth}]] [dbu $low] \
-      [dbu [expr {$edge + $mouth}]] [dbu $high]]
-    $blockage setSoft
-    incr mouths
-  }
+  set blockage [odb::dbBlockage_create [block] [dbu [expr {$left - $mouth}]] [dbu $low] \
+    [dbu [expr {$right + $mouth}]] [dbu $high]]
+  $blockage setSoft
+  incr channels
 }
-puts "$mouths channel mouths blocked for global placement"
+puts "$channels channels blocked for global placement"
 
 # A first pass without the pins, so that the pins can follow the logic.
 global_placement -skip_io -density $density

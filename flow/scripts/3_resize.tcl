@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage
-set_dont_use [setting DONT_USE_CELLS]
+# Delay cells are kept for hold repair after the tree, since repairs took them as fanout buffers on run 09.
+set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_dlygate*]
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs

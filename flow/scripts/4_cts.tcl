@@ -121,9 +121,11 @@ report_clock_arrivals [setting REPORT_DIR]/4_cts.clock
 # TIMING REPAIR
 detailed_placement
 estimate_parasitics -placement
+set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_dlygate*]
 repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
 remove_rebuffer_chains
 repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT] -skip_buffering
+unset_dont_use sg13g2_dlygate*
 repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
 detailed_placement
 optimize_mirroring

@@ -19,15 +19,18 @@ report_stage 5_grt_before_repair
 # REPAIR ON ROUTED WIRES
 # The margins cover the long nets whose detailed route comes out longer than their guides. On run 08,
 # 28 slew and 38 capacitance misses were found only in the extraction.
+# Delay cells are kept for hold repair, since the repair took them as fanout buffers on run 09.
+set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_dlygate*]
 repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [setting REPORT_DIR]/5_grt_design.congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
+repair_timing -setup -verbose -setup_margin [setting GRT_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
 remove_rebuffer_chains
-repair_timing -setup -verbose -setup_margin [setting SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT] -skip_buffering
+repair_timing -setup -verbose -setup_margin [setting GRT_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT] -skip_buffering
+unset_dont_use sg13g2_dlygate*
 repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
 global_route -start_incremental
 detailed_placement

@@ -24,24 +24,43 @@ proc read_constraints {} {
   set_timing_derate -early [setting OCV_EARLY]
   set_timing_derate -late [setting OCV_LATE]
 
-  source [setting PLATFORM_DIR]/setRC.tcl
-  scale_wire_capacitance
+  set_wire_estimates
 }
+
+# WIRE ESTIMATES
+# Fitted on the extraction of run 09, over 116,854 nets that the repairs left unchanged from the tree to
+# the final design. Metal2 to Metal5 all extract at about 0.44 ohm/um and the vias at 20 ohm, where the
+# platform's table gives 0.63 to 2.54 ohm/um and 2 ohm, and Metal5 extracts at twice the platform's
+# capacitance. With these values the global-route estimate of the final netlist read -0.807 ns against
+# -0.444 ns extracted, where the platform's read -0.940 ns. The placement estimate keeps the platform's
+# capacitance, which the extraction matched within 1%, and takes the resistance per Steiner micron that
+# fits the same nets. Metal1, the top vias and the clock wires keep the platform's values, as they were
+# not measured. Values are nominal, in kohm and pF per micron.
+set ::wire_layers {
+  Metal1 8.54576e-03 1e-10
+  Metal2 4.45e-04 1.370e-04
+  Metal3 4.44e-04 1.605e-04
+  Metal4 4.42e-04 1.521e-04
+  Metal5 4.41e-04 1.666e-04
+}
+set ::wire_vias {Via1 2.0e-02 Via2 2.0e-02 Via3 2.0e-02 Via4 2.0e-02 TopVia1 0.4e-03 TopVia2 0.22e-03}
+set ::wire_signal {6.8e-04 1.73072e-04}
+set ::wire_clock {2.48603e-03 1.44812e-04}
 
 # Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88
 # times it, so the estimates of each corner are scaled the same way.
-proc scale_wire_capacitance {} {
-  set rc [open [setting PLATFORM_DIR]/setRC.tcl]
-  set lines [split [read $rc] "\n"]
-  close $rc
+proc set_wire_estimates {} {
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    foreach line $lines {
-      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
-        set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
-      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
-        set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
-      }
+    foreach {layer ohms farads} $::wire_layers {
+      set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
     }
+    foreach {via ohms} $::wire_vias {
+      set_layer_rc -via $via -resistance $ohms -corner $corner
+    }
+    lassign $::wire_signal ohms farads
+    set_wire_rc -signal -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+    lassign $::wire_clock ohms farads
+    set_wire_rc -clock -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
   }
 }
 
