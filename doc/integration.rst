@@ -9,17 +9,276 @@ function, floorplan and clocking are in the Quillback-DFE plan.
 Hand-off views
 --------------
 
-Each stepping is delivered with GDS, LEF, Liberty at the slow, typical and fast
-corners (each written in an OpenROAD session of its own, so that no view takes
-another corner's delays), the final netlist, SPEF for each corner, and the SDC
-of each mode. Stepping B adds the two ECO scripts that turn stepping A's routed
-database into stepping B. ``make views`` builds them from a clean checkout.
-At the present state of the block only the GDS, the final netlist, the DEF,
-the SDC and the SPEF are written (by the flow's final stage); LEF and Liberty
-are not built yet (see the README). The SPEF comes as one nominal extraction
-with the kit's pattern rules and two copies whose capacitance unit is scaled,
-by 1.12 for the slow corner (max RC) and by 0.88 for the fast one (min RC),
-as the block's timing was judged.
+Each stepping is delivered with GDS, an abstract LEF, Liberty at the slow,
+typical and fast corners, the final netlist with and without supply pins, SPEF
+for each corner, and the SDC of each mode. Stepping B adds the two ECO scripts
+that turn stepping A's routed database into stepping B.
+
+``make handoff`` writes the views of one stepping from the folder that holds
+its final database (``6_final.odb`` and the files the final stage writes beside
+it). ``HANDOFF_STEPPING`` is ``a`` or ``b``, and ``HANDOFF_SOURCE`` names the
+folder, by default ``build/quillback_dfe`` for A and ``build/quillback_dfe_b``
+for B. The views go to ``build/handoff/<stepping>/`` with a manifest of their
+checksums, the source folder and the flow's commit.
+
+The views delivered so far are stepping A's, written from the routed database
+of run 09. Stepping B has not been built. Its views will be written by the same
+target from B's own database once it exists, and no figure in these notes holds
+for B before then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - layout
+     - ``quillback_dfe.gds``
+     - copy of the final stage's GDS
+   * - abstract
+     - ``quillback_dfe.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, then the TopMetal1
+       obstruction cut around the supply pins (see Pins and layers)
+   * - netlist
+     - ``quillback_dfe.v``, ``quillback_dfe.pwr.v``
+     - copies of the final netlist, without and with supply pins
+   * - parasitics
+     - ``quillback_dfe_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - copies of the final extraction (see Corners)
+   * - constraints
+     - ``quillback_dfe.func.sdc``, ``quillback_dfe.shift.sdc``
+     - ``write_sdc`` after the mode's SDC is read on the final database, as the
+       final stage reads it
+   * - timing
+     - ``quillback_dfe_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``write_timing_model`` in ``func``, one OpenROAD session per corner
+
+``make handoff NUM_THREADS=2`` took 517 s on run 09's database, most of it in
+the six sessions for the Liberty models (about 2 minutes a corner) and the two
+for the constraints (1 minute each).
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - libraries
+     - SPEF
+   * - slow
+     - cells 1.08 V 125 C, SRAMs 1.08 V 125 C
+     - extraction with the capacitance scaled by 1.12 (max RC)
+   * - typ
+     - cells 1.20 V 25 C, SRAMs 1.20 V 25 C (``TYP_LIB_FILES``)
+     - the nominal extraction, unscaled
+   * - fast
+     - cells 1.32 V -40 C, SRAMs 1.32 V -55 C
+     - extraction with the capacitance scaled by 0.88 (min RC)
+
+The SPEF is one nominal extraction with the kit's pattern rules and two copies
+whose capacitance unit is scaled for the slow and fast corners, as the block's
+timing was judged. The extraction writes no typical copy, so the typical model
+and the typical SPEF use the nominal extraction.
+
+Constraints
+~~~~~~~~~~~
+
+The source constraints take each port budget from the mean clock arrival at
+the block's registers through a helper that the top level does not have. The
+written SDC gives every budget against the clock pin of one register instead
+(``spare_c1007_flop/CLK`` in both modes on run 09) and needs nothing else. The
+``func`` file is identical to the ``6_final.sdc`` of run 09. Because the budgets
+refer to an internal pin, the SDC serves an analysis of the block's netlist and
+SPEF inside the top level. An analysis with the Liberty models takes the
+models' arcs instead.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+The models are written in ``func`` (``scan_en`` and ``test_mode`` at 0), each
+corner in an OpenROAD session of its own. ``write_timing_model`` takes the
+latest arrival over every corner loaded, so a fast model written beside the
+slow corner would carry the slow clock-to-output delays and hide hold misses
+at the top level.
+
+``write_timing_model`` counts the delay of a port's driving cell into that
+port's arcs, and the delay of a clock port's driving cell into every arc of
+the clock. On run 09 at the slow corner the ``sg13g2_buf_4`` of the constraints
+moved every ``clk_dsp`` arc by 0.29 ns and every ``hclk`` arc by 0.25 ns. The
+top level times its own driver into the pin again, so the models are written
+without driving cells. Each input keeps the transition that its ``buf_4``
+gave it at sign-off instead (``clk_dsp`` 0.29 ns rising at slow), measured in
+a session of its own before the model.
+
+The models carry no derating and no clock uncertainty. Setup and hold are
+single values for each input edge, clock-to-output is a table over the output
+load, and each clock pin has its insertion delay as minimum and maximum clock
+tree path arcs. Clock-to-output holds, for each output edge, the latest
+arrival over every path to the output, so a hold check at the top level on an
+output reached by several paths would take the latest of them. Every output is
+driven by a register, and at the outputs checked below the model's earliest
+arrival matches the flat one within 1.2 ps. Inputs that are constant in
+``func`` (``scan_en``, ``test_mode``) and the unread inputs (``hprot``,
+``hburst``, ``htrans[0]`` and bit 31 of ``inN_data`` and ``errN_data``) have no
+arc. ``VDD`` and ``VSS`` appear as plain input pins without arcs, not as supply
+pins.
+
+Checks of the models
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` compares port arcs of each model with flat timing of
+the final netlist and the corner's SPEF in OpenSTA. Both sides get the clocks,
+loads and mode pins of ``func``, no derating or uncertainty, and every input at
+the transition the model was written with. The model is placed in a top
+module with the same ports. An arc fails if it is missing on either side or
+differs by more than 20 ps or 5% of the flat path's delay, whichever is
+larger. Setup is the period less the setup slack with the input at the clock
+edge, hold the negated hold slack, and late and early the latest and earliest
+arrival at the output after the clock edge. Run 09, all 33 arcs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow flat (ns)
+     - slow diff (ps)
+     - typ flat (ns)
+     - typ diff (ps)
+     - fast flat (ns)
+     - fast diff (ps)
+   * - ``in0_data[0]`` setup, ``clk_dsp``
+     - -1.600
+     - 0.0
+     - -1.150
+     - 0.0
+     - -0.918
+     - 0.0
+   * - ``in0_data[0]`` hold, ``clk_dsp``
+     - 1.773
+     - 0.0
+     - 1.271
+     - 0.0
+     - 0.989
+     - 0.0
+   * - ``err0_data[0]`` setup, ``clk_dsp``
+     - -1.997
+     - 0.0
+     - -1.346
+     - 0.0
+     - -0.996
+     - 0.1
+   * - ``err0_data[0]`` hold, ``clk_dsp``
+     - 2.106
+     - 0.0
+     - 1.409
+     - 0.0
+     - 1.033
+     - 0.0
+   * - ``out0_data[0]`` late, ``clk_dsp``
+     - 3.962
+     - -1.0
+     - 2.542
+     - -1.2
+     - 1.760
+     - -1.2
+   * - ``out0_data[0]`` early, ``clk_dsp``
+     - 3.936
+     - -0.8
+     - 2.523
+     - -1.0
+     - 1.751
+     - -1.1
+   * - ``err0_ready`` late, ``clk_dsp``
+     - 4.424
+     - -1.1
+     - 2.803
+     - -1.1
+     - 1.912
+     - -0.9
+   * - ``hwdata[0]`` setup, ``hclk``
+     - 0.069
+     - 0.0
+     - -0.005
+     - 0.0
+     - -0.054
+     - 0.0
+   * - ``hwdata[0]`` hold, ``hclk``
+     - 0.412
+     - 0.0
+     - 0.303
+     - 0.0
+     - 0.249
+     - 0.0
+   * - ``hrdata[0]`` late, ``hclk``
+     - 2.757
+     - -0.4
+     - 1.737
+     - -0.2
+     - 1.161
+     - -0.3
+   * - ``hrdata[0]`` early, ``hclk``
+     - 2.663
+     - -0.2
+     - 1.668
+     - 0.0
+     - 1.129
+     - -0.2
+
+With a ``buf_4`` driving every input on both sides instead
+(``HANDOFF_CHECK_CONTEXT=driven``), the model's clock arrives later than the
+flat one by 32 ps at slow, 26 ps at typical and 20 ps at fast on ``clk_dsp``,
+and by 35, 27 and 22 ps on ``hclk``. The top level sees the clock pin as one
+lumped capacitance (178 fF on ``clk_dsp`` at slow), where the flat driver sees
+the resistive net behind the pin. The model is optimistic by that amount for
+setup into the block and for hold out of it, and the top level should keep
+that margin. In this context two fast arcs exceed the limit (``err0_data[0]``
+setup and hold, 20.4 and 20.3 ps against 20 ps).
+
+``make handoff-check-bad`` compares the fast model with slow flat timing
+(``tests/cases/handoff_bad``) and must fail on every arc. On run 09 it failed
+all 11, by 0.12 to 2.5 ns.
+
+Pins and layers
+---------------
+
+Every signal pin is a 0.2 x 0.72 um rectangle on the die edge, upright Metal2
+on the north and south edges and Metal3 on the west edge. The east edge has no
+pin. Positions are from the die's lower left corner (run 09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports and position
+   * - north
+     - Metal2
+     - 68
+     - lane 0 channelizer ports at x = 1078.5 to 1138.2 um, lane 1 at x = 3314.3
+       to 3330.3 um
+   * - south
+     - Metal2
+     - 136
+     - lane 0 back-end ports (``out0_*``, ``err0_*``) at x = 1078.5 to 1138.2 um,
+       lane 1 at x = 3270.6 to 3330.3 um
+   * - west
+     - Metal3
+     - 131
+     - AHB, clocks, resets and scan at y = 272.9 to 846.0 um
+
+The abstract obstructs Metal1 to Metal5 over the whole block (4408.8 x 1120.2
+um). ``write_abstract_lef -bloat_occupied_layers`` covers each layer in use
+with the block's bounding box, which on run 09 ends 12 um short of the east
+edge and on TopMetal1 covers the supply pins. The flow therefore replaces its
+obstructions: Metal1 to Metal5 over the die, and TopMetal1 everywhere except
+the supply straps and a clearance of the layer's spacing (1.64 um) around them,
+as the kit's SRAM abstracts leave their supply pins open. Nothing of the block
+is on TopMetal2. The same step checks that every port of the netlist has
+exactly one pin, on its edge and layer, and that ``VDD`` and ``VSS`` are on
+TopMetal1 alone. ``write_abstract_lef`` writes the supply pins from the grid's
+own TopMetal1 pins, so none has to be added.
 
 Clocks and resets
 -----------------
@@ -40,6 +299,42 @@ Clocks and resets
    * - ``scan_en``, ``test_mode``
      - 0 in functional use; 1 in scan shift, where both clocks run at 25 MHz
 
+The insertion delays in the models run from the clock pin to the earliest and
+latest clock pin in the tree, rising edge (run 09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - ``clk_dsp``
+     - 2.06 to 3.61
+     - 1.36 to 2.36
+     - 0.97 to 1.68
+   * - ``hclk``
+     - 1.01 to 1.22
+     - 0.65 to 0.80
+     - 0.45 to 0.57
+
+In the models ``dsp_rst_n`` has a setup arc to ``clk_dsp`` and no hold arc,
+since ``func`` times no hold from it. ``hresetn`` has setup and hold arcs to
+``hclk``.
+
+Scan
+----
+
+The block has 16 chains, 0 to 14 on ``clk_dsp`` (1,038 or 1,039 flip-flops
+each) and 15 on ``hclk`` (275), with ``scan_in`` and ``scan_out`` on the west
+edge. In shift both clocks run at 40 ns and ``scan_en`` and ``test_mode`` are 1.
+Test mode routes ``dsp_rst_n`` around its synchronizer, so the tester controls
+every reset. Each scan port keeps a quarter of its chain's period as its
+budget, 10 ns in shift, and in ``func`` 1.823 ns on the ``clk_dsp`` chains and
+5 ns on chain 15. The ``shift`` SDC gives the shift budgets; the Liberty models
+are of ``func`` only, so shift timing at the top level uses the netlist and
+SPEF with that SDC.
+
 Port budgets
 ------------
 
@@ -56,26 +351,71 @@ Power
 -----
 
 The supply pins are the TopMetal1 vertical straps of the block's grid (nets
-``VDD`` and ``VSS``), 2.2 um wide, one pair every 37.8 um. TopMetal2 is left
-free for the top level. The block's static IR-drop limit is 3% per rail, and
-its grid is designed for 2%. The block's drop is judged with the supply fed
-only where the top level's TopMetal2 straps are assumed to cross the block's
-TopMetal1 straps:
+``VDD`` and ``VSS``), 2.2 um wide, one pair every 37.8 um. The abstract gives
+115 straps a net, ``VSS`` from x = 49.7 um and ``VDD`` from x = 54.1 um, each
+running from y = 11.1 um to 1107.8 um (31 of the ``VSS`` straps 0.4 um further
+at each end). TopMetal2 is left free for the top
+level. The block's static IR-drop limit is 3% per rail, and its grid is
+designed for 2%. The block's drop is judged with the supply fed only where the
+top level's TopMetal2 straps are assumed to cross the block's TopMetal1
+straps:
 
 - horizontal TopMetal2 straps, 100 um apart for each net, ``VDD`` and ``VSS``
   alternating 50 um apart;
 - the first ``VDD`` strap 25 um above the lower edge of the core (36.3 um above
   the die's lower edge), so 1,265 crossings a net.
 
-A top level whose straps are farther apart feeds the block through longer
-TopMetal1 runs and must report that extra drop with its own, since the two
-drops add.
+At these feed points sign-off measured a static drop of 0.10% on each rail at
+the typical corner with the bench workload (198 mW): 1.19 mV on ``VDD`` and
+1.17 mV on ``VSS`` (run 09). That is about 3% of the 36 mV limit, and leaves
+the rest to the top level's own grid. A top level whose straps are farther
+apart feeds the block through longer TopMetal1 runs and must report that extra
+drop with its own, since the two drops add.
+
+What the top level provides
+---------------------------
+
+- TopMetal2 straps over the block at least as dense as the assumed feed points,
+  with a TopVia2 connection at every crossing of a TopMetal1 strap of the same
+  net.
+- Clock drivers no weaker than a ``sg13g2_buf_4``. The ``clk_dsp`` pin loads
+  its driver with 178 fF in the slow model and 146 fF in the fast one, ``hclk``
+  with 155 fF and 127 fF.
+- Metal fill and density. The block's GDS holds no fill, and density was not
+  checked at sign-off (run 09). The top level fills every layer over the block
+  with the kit's fill and checks density on the whole chip. The TopMetal1 straps
+  alone cover 11.6% of the block (4.4 um in 37.8 um), below the kit's 25%
+  minimum, so TopMetal1 needs fill over the block at the layer's spacing from
+  the straps.
 
 Steppings
 ---------
 
 Stepping A and stepping B share every base layer: stepping B changes only
-metal and vias, using spare cells that stepping A already contains. Stepping B
-adds the rounding of change (a) in the loop filter and the lock-loss flags of
-change (b) at ``STATUS`` bits 16 and 17. Software that reads ``STATUS`` bits 16
-and 17 as 0 works with both steppings.
+metal and vias, using spare cells that stepping A already contains. The ports
+are identical. Software that reads ``STATUS`` bits 16 and 17 as 0 works with
+both steppings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - stepping A
+     - stepping B
+   * - ports, pins and supply straps
+     - as above
+     - identical
+   * - ``STATUS`` bits 16 and 17
+     - read 0
+     - ``LANE0_LOSS`` and ``LANE1_LOSS``, sticky lock-loss flags, write 1 to
+       clear
+   * - proportional timing term in the loop filter (change (a))
+     - truncates
+     - rounds to nearest, ties to even
+   * - views
+     - run 09
+     - from B's database, not built yet
+
+The changes reconnect spare cells inside the block, so B's port arcs, SPEF and
+netlist differ from A's even though no pin moves. The top level takes B's
+views from B's own ``make handoff``.
