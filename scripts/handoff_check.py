@@ -62,6 +62,9 @@ def session(side, context, corner, libs, arcs, views, model, workdir, wrapper):
     text = open(log).read()
     if run.returncode != 0 or re.search(r"^Error", text, re.M):
         raise RuntimeError(f"the {side} session at {corner} failed (exit {run.returncode}), log {log}")
+    warning = re.search(r"^Warning.*$", text, re.M)
+    if warning:
+        raise RuntimeError(f"the {side} session at {corner} warned, log {log}: {warning.group(0)}")
     figures = {}
     missing = {}
     for line in text.splitlines():
