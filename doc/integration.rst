@@ -53,9 +53,10 @@ for B before then.
      - ``quillback_dfe_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``write_timing_model`` in ``func``, one OpenROAD session per corner
 
-``make handoff NUM_THREADS=2`` took 517 s on run 09's database, most of it in
-the six sessions for the Liberty models (about 2 minutes a corner) and the two
-for the constraints (1 minute each).
+``make handoff NUM_THREADS=2`` took 484 s and 517 s in two runs on run 09's
+database, with the same checksums for every view. Most of it goes to the six
+sessions for the Liberty models (about 2 minutes a corner) and the two for the
+constraints (1 minute each).
 
 Corners
 ~~~~~~~
@@ -98,9 +99,10 @@ Liberty models
 
 The models are written in ``func`` (``scan_en`` and ``test_mode`` at 0), each
 corner in an OpenROAD session of its own. ``write_timing_model`` takes the
-latest arrival over every corner loaded, so a fast model written beside the
-slow corner would carry the slow clock-to-output delays and hide hold misses
-at the top level.
+clock-to-output delay as the latest arrival over every corner loaded. On run
+09 a fast model written with the slow corner loaded as well gave 3.79 ns from
+``clk_dsp`` to ``out0_data[0]`` instead of 1.70 ns, while its setup and hold
+values were the fast ones, which would hide hold misses at the top level.
 
 ``write_timing_model`` counts the delay of a port's driving cell into that
 port's arcs, and the delay of a clock port's driving cell into every arc of
@@ -111,7 +113,9 @@ without driving cells. Each input keeps the transition that its ``buf_4``
 gave it at sign-off instead (``clk_dsp`` 0.29 ns rising at slow), measured in
 a session of its own before the model.
 
-The models carry no derating and no clock uncertainty. Setup and hold are
+The models carry no derating and no clock uncertainty, so the 5% on-chip
+variation that sign-off applied inside the block is not in them, and the top
+level applies its own. Setup and hold are
 single values for each input edge, clock-to-output is a table over the output
 load, and each clock pin has its insertion delay as minimum and maximum clock
 tree path arcs. Clock-to-output holds, for each output edge, the latest
@@ -354,9 +358,8 @@ The supply pins are the TopMetal1 vertical straps of the block's grid (nets
 ``VDD`` and ``VSS``), 2.2 um wide, one pair every 37.8 um. The abstract gives
 115 straps a net, ``VSS`` from x = 49.7 um and ``VDD`` from x = 54.1 um, each
 running from y = 11.1 um to 1107.8 um (31 of the ``VSS`` straps 0.4 um further
-at each end). TopMetal2 is left free for the top
-level. The block's static IR-drop limit is 3% per rail, and its grid is
-designed for 2%. The block's drop is judged with the supply fed only where the
+at each end). TopMetal2 is left free for the top level. The block's static
+IR-drop limit is 3% per rail, and its grid is designed for 2%. The block's drop is judged with the supply fed only where the
 top level's TopMetal2 straps are assumed to cross the block's TopMetal1
 straps:
 
@@ -367,8 +370,8 @@ straps:
 
 At these feed points sign-off measured a static drop of 0.10% on each rail at
 the typical corner with the bench workload (198 mW): 1.19 mV on ``VDD`` and
-1.17 mV on ``VSS`` (run 09). That is about 3% of the 36 mV limit, and leaves
-the rest to the top level's own grid. A top level whose straps are farther
+1.17 mV on ``VSS`` (run 09). That is about 3% of the limit (36 mV at
+1.20 V). A top level whose straps are farther
 apart feeds the block through longer TopMetal1 runs and must report that extra
 drop with its own, since the two drops add.
 
@@ -381,9 +384,9 @@ What the top level provides
 - Clock drivers no weaker than a ``sg13g2_buf_4``. The ``clk_dsp`` pin loads
   its driver with 178 fF in the slow model and 146 fF in the fast one, ``hclk``
   with 155 fF and 127 fF.
-- Metal fill and density. The block's GDS holds no fill, and density was not
-  checked at sign-off (run 09). The top level fills every layer over the block
-  with the kit's fill and checks density on the whole chip. The TopMetal1 straps
+- Metal fill and density. The flow places filler cells but no metal or
+  active fill, and density was not checked at sign-off (run 09). The top level
+  runs the kit's fill over the block and checks density on the whole chip. The TopMetal1 straps
   alone cover 11.6% of the block (4.4 um in 37.8 um), below the kit's 25%
   minimum, so TopMetal1 needs fill over the block at the layer's spacing from
   the straps.
@@ -417,5 +420,5 @@ both steppings.
      - from B's database, not built yet
 
 The changes reconnect spare cells inside the block, so B's port arcs, SPEF and
-netlist differ from A's even though no pin moves. The top level takes B's
+netlist can differ from A's although no pin moves. The top level takes B's
 views from B's own ``make handoff``.
