@@ -401,9 +401,33 @@ Resets
 ``errN_ready`` fall asynchronously. On release the lanes clear every channel's
 state words (CIC, halfband, timing, Farrow and carrier state), the input and
 output buffers' pointers and the loop filters (integrators, proportional terms,
-lock detectors, gains off). Settings are kept. ``inN_ready`` and ``errN_ready``
-rise, and ``DSP_READY`` reads 1, once the sweep has ended (80 ``clk_dsp`` cycles
-at most after release). ``CONTROL`` and the AHB side are not affected.
+lock detectors, gains off). Settings are kept. ``CONTROL`` and the AHB side are
+not affected.
+
+``inN_ready`` and ``errN_ready`` of both lanes rise together when the sweep has
+ended, at the 28th rising edge of ``clk_dsp`` after ``dsp_rst_n`` rises (the
+first edge after the release is edge 1). ``DSP_READY`` reads 1 once the end of
+the sweep has crossed into ``hclk``. Every release takes the same 28 edges, also
+after a pulse shorter than a ``clk_dsp`` cycle or a reset asserted while the
+synchronizer is still releasing, because ``dsp_rst_n`` clears both synchronizer
+stages at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - stage
+   * - 2
+     - reset synchronizer
+   * - 1
+     - synchronous reset register of the lanes
+   * - 24
+     - sweep, 4 rows of state words on bank pair 0 for each of 6 channels
+   * - 1
+     - ready flip-flops of the ports
+
+With ``test_mode`` at 1 the port drives the reset around the synchronizer and
+the reset register, and the ready outputs rise at edge 25.
 
 ``hresetn`` alone. ``CONTROL`` and ``STATUS`` return to 0, so every channel is
 disabled and the lanes discard their input until software enables channels

@@ -436,6 +436,34 @@ def decision_errors(outputs, level=2400, timing_shift=13, carrier_shift=2):
     return sat(timing, 14), sat(carrier, 14)
 
 
+# RESET RELEASE
+# Counted in clk_dsp edges from the release of dsp_rst_n: the two-flop synchronizer, the lanes'
+# synchronous reset register, the sweep of the state words on the fuller bank pair, and the
+# ready port flip-flops. Test mode takes the reset from the port around the first two.
+
+SYNC_STAGES = 2
+BANK_PAIRS = 2
+WORD_BITS = 128
+
+
+def state_bits(taps=HB_TAPS):
+    return 110 + (32 * (taps - 1) + 1) + 24 + 96 + 24
+
+
+def state_words(taps=HB_TAPS):
+    return -(-state_bits(taps) // WORD_BITS)
+
+
+def sweep_cycles(taps=HB_TAPS):
+    return CHANNELS * -(-state_words(taps) // BANK_PAIRS)
+
+
+def release_edges(taps=HB_TAPS, test_mode=False):
+    """Edge after the release of dsp_rst_n (the first edge is 1) at which inN_ready and errN_ready rise."""
+    reset_stages = 0 if test_mode else SYNC_STAGES + 1
+    return reset_stages + sweep_cycles(taps) + 1
+
+
 # REGISTER FILE
 
 OKAY = 0

@@ -244,6 +244,15 @@ def test_lane_discards_tags_and_disabled_channels():
     assert all(not result[0] for index, result in enumerate(results) if index != 1)
 
 
+# RESET RELEASE
+
+def test_reset_release():
+    assert [dfe.state_words(taps) for taps in (19, 23, 27, 31)] == [7, 8, 9, 10]
+    assert dfe.state_bits() == 831 and dfe.sweep_cycles() == 24
+    assert dfe.release_edges() == 28
+    assert dfe.release_edges(test_mode=True) == 25
+
+
 # REGISTER FILE
 
 def test_register_file():

@@ -13,7 +13,8 @@ module quillback_dfe_tb;
   localparam int MAX_XFERS = 128;
   localparam int AHB_TIMEOUT = 400;           // hclk cycles in one data phase
   localparam int HANG_CYCLES = 2000;          // clk_dsp cycles without stream progress
-  localparam int SWEEP_LIMIT = 80;
+  localparam int RELEASE_EDGES = 28;          // clk_dsp edge after dsp_rst_n rises at which the ready ports rise
+  localparam int TEST_RELEASE_EDGES = 25;     // the same with test_mode at 1
   localparam int FRAME_CYCLES = 18;
   localparam int ROUND_CYCLES = CHANNELS * FRAME_CYCLES;
   localparam int TEST_RESET_OFFSET = 300;     // clk_dsp cycles of traffic before a test-mode reset
@@ -362,10 +363,11 @@ module quillback_dfe_tb;
   int      first_rise_accepted [LANES];
   int      last_rise_accepted [LANES];
 
-  // Reset sweep timing
+  // Reset release timing
   bit      sweep_watch = 1'b0;
   int      sweep_edges = 0;
-  int      sweep_result = 0;
+  int      sweep_first = -1;                 // edge at which the first ready port rose
+  int      sweep_result = 0;                 // edge at which the last one rose
 
   function automatic void error_push(input int lane, input logic [31:0] word);
     if (err_tail[lane] - err_head[lane] >= ERR_DEPTH) fail($sformatf("error return queue of lane %0d overflows", lane));
@@ -407,6 +409,7 @@ module quillback_dfe_tb;
     progress = 1'b0;
     if (sweep_watch) begin
       sweep_edges++;
+      if (sweep_first < 0 && (|in_ready || |err_ready)) sweep_first = sweep_edges - 1;
       if (&in_ready && &err_ready) begin
         sweep_watch = 1'b0;
         sweep_result = sweep_edges - 1;
@@ -899,6 +902,7 @@ module quillback_dfe_tb;
     @(posedge clk_dsp);
     #(offset_ns);
     sweep_edges = 0;
+    sweep_first = -1;
     sweep_watch = 1'b1;
     dsp_rst_n = 1'b1;
   endtask
@@ -913,15 +917,24 @@ module quillback_dfe_tb;
     check_dsp_ports_low("during a dsp_rst_n pulse shorter than a clk_dsp cycle");
     #(width_ns - 0.2);
     sweep_edges = 0;
+    sweep_first = -1;
     sweep_watch = 1'b1;
     dsp_rst_n = 1'b1;
   endtask
 
-  task automatic wait_sweep(input bit report = 1'b1);
-    for (int i = 0; i < 4 * SWEEP_LIMIT && sweep_watch; i++) @(posedge clk_dsp);
-    if (sweep_watch) fail($sformatf("in_ready and err_ready still 0 %0d clk_dsp cycles after dsp_rst_n rose", 4 * SWEEP_LIMIT));
-    if (sweep_result > SWEEP_LIMIT) fail($sformatf("in_ready and err_ready rose %0d clk_dsp cycles after dsp_rst_n, limit %0d", sweep_result, SWEEP_LIMIT));
-    if (report) $display("INFO in_ready and err_ready rose %0d clk_dsp cycles after dsp_rst_n", sweep_result);
+  // The edges are counted from the release, the first edge after it being edge 1. Every release
+  // counts alike, also after a pulse shorter than a cycle, because the reset clears the whole
+  // synchronizer.
+  task automatic wait_sweep(input int expected = RELEASE_EDGES, input bit report = 1'b1);
+    for (int i = 0; i < 4 * expected && sweep_watch; i++) @(posedge clk_dsp);
+    if (sweep_watch) fail($sformatf("in_ready and err_ready still 0 %0d clk_dsp edges after dsp_rst_n rose", 4 * expected));
+    if (sweep_first != sweep_result) begin
+      fail($sformatf("ready ports rose apart: the first at clk_dsp edge %0d, the last at %0d after dsp_rst_n rose", sweep_first, sweep_result));
+    end
+    if (sweep_result != expected) begin
+      fail($sformatf("in_ready and err_ready rose at clk_dsp edge %0d after dsp_rst_n rose, expected %0d", sweep_result, expected));
+    end
+    if (report) $display("INFO in_ready and err_ready rose at clk_dsp edge %0d after dsp_rst_n rose", sweep_result);
   endtask
 
   // Pairs a STATUS read with a settings write in the next cycle until DSP_READY reads 1. The write
@@ -1206,9 +1219,10 @@ module quillback_dfe_tb;
     @(posedge clk_dsp);
     #(0.3 * dsp_period);
     sweep_edges = 0;
+    sweep_first = -1;
     sweep_watch = 1'b1;
     dsp_rst_n = 1'b1;
-    wait_sweep(report);
+    wait_sweep(TEST_RELEASE_EDGES, report);
     test_mode = 1'b0;
   endtask
 
