@@ -172,6 +172,13 @@ Channels are 0 to 5 in each lane. An input sample or error word tagged 6 or 7
 is accepted and discarded. An input sample of a disabled channel is accepted
 and discarded. An error word is applied whether or not its channel is enabled.
 
+When ``CONTROL`` disables a channel, the samples that it has buffered and that
+no burst has taken are discarded as well, a partly filled burst included, within
+three frames (54 ``clk_dsp`` cycles) after the write. A burst already picked
+runs to its end. Once the channel is enabled again, its next burst starts with the
+first sample accepted after the enable, and its state carries on from its last
+burst.
+
 Input. ``inN_ready`` is 0 during ``dsp_rst_n`` and the context sweep that follows
 it. After that it falls only when a sample may find its channel's burst slot
 full, and it rises again in the cycle after a slot is freed. The samples of one

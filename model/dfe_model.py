@@ -396,17 +396,29 @@ def run_channel(settings, samples, channel=None, error_source=None, trace=None):
     return output_words, error_words, channel
 
 
-def run_lane(channel_settings, enables, input_words, error_sources=None, taps=HB_TAPS, stepping="A"):
+def run_lane(channel_settings, enables, input_words, error_sources=None, taps=HB_TAPS, stepping="A",
+             changes=None):
     """Run one lane from its input stream.
 
     channel_settings holds six lists of settings words, enables is the lane's
     six-bit enable field and error_sources an optional list of six error
     sources as in run_channel. Words tagged 6 or 7 and words of disabled
-    channels are discarded. Returns a list of six (output words, error words,
+    channels are discarded. changes maps a word index to the enable field
+    that holds from that word on. A channel that is disabled loses the
+    samples of its unfinished burst; its whole bursts are taken to have run
+    before the change. Returns a list of six (output words, error words,
     channel) tuples.
     """
     streams = [[] for _ in range(CHANNELS)]
-    for word in input_words:
+    changes = changes or {}
+    for index, word in enumerate(input_words):
+        if index in changes:
+            disabled = enables & ~changes[index]
+            enables = changes[index]
+            for channel in range(CHANNELS):
+                if (disabled >> channel) & 1:
+                    stream = streams[channel]
+                    del stream[len(stream) - len(stream) % BURST_LENGTH:]
         channel, in_phase, quadrature = unpack_sample(word)
         if channel < CHANNELS and (enables >> channel) & 1:
             streams[channel].append((in_phase, quadrature))

@@ -324,6 +324,65 @@ def settings_change():
                {"change.hex": change, "exp_late.hex": flatten(late)})
 
 
+# FLUSH CASE
+# In each lane one channel is disabled with part of a burst buffered, once all its whole bursts have
+# left, gets more words while disabled and is then enabled again. Another channel keeps running and
+# holds a part of a burst of its own over the disable.
+FLUSH_TARGETS = (
+    (2, Plan(hb_bypass=1, step=ANNEX_B_STEP, offset=0.0031, seed=81), (3 * 16 + 9, 24, 4 * 16)),
+    (3, Plan(hb_bypass=1, step=ANNEX_B_STEP, offset=-0.0024, tone=(0.29, 800.0), seed=91), (3 * 16 + 5, 24, 4 * 16)),
+)
+FLUSH_RUNNING = (
+    (5, Plan(step=DVB_C2_STEP, offset=-0.0012, seed=82), (3 * 16 + 7, 2 * 16 + 9)),
+    (0, Plan(step=DVB_C2_STEP, offset=0.0017, seed=92), (3 * 16 + 11, 2 * 16 + 5)),
+)
+
+
+def split(samples, counts):
+    parts = []
+    for count in counts:
+        parts.append(samples[:count])
+        samples = samples[count:]
+    return parts
+
+
+def flush():
+    settings = []
+    control = 0
+    inputs = []
+    results = []
+    disable_at = []
+    enable_at = []
+    before = []
+    for lane in range(2):
+        target, target_plan, target_counts = FLUSH_TARGETS[lane]
+        running, running_plan, running_counts = FLUSH_RUNNING[lane]
+        for plan, counts in ((target_plan, target_counts), (running_plan, running_counts)):
+            plan.bursts, plan.extra = divmod(sum(counts), dfe.BURST_LENGTH)
+        first, during, after = split(channel_samples(target_plan), target_counts)
+        running_first, running_after = split(channel_samples(running_plan), running_counts)
+
+        words = interleave({target: first, running: running_first}, 7000 + 10 * lane)
+        disable_at.append(len(words))
+        words += interleave({target: during}, 7001 + 10 * lane)
+        enable_at.append(len(words))
+        words += interleave({target: after, running: running_after}, 7002 + 10 * lane)
+
+        enables = 1 << target | 1 << running
+        lane_settings = [(target_plan if channel == target else running_plan if channel == running else IDLE).words()
+                         for channel in range(dfe.CHANNELS)]
+        whole = first[:len(first) - len(first) % dfe.BURST_LENGTH]
+        before.append(len(dfe.run_channel(lane_settings[target], whole)[0]))
+        control |= enables << (8 * lane)
+        settings.extend(word for channel_words in lane_settings for word in channel_words)
+        inputs.append(words)
+        results.append(dfe.run_lane(lane_settings, enables, words,
+                                    changes={disable_at[-1]: 1 << running, enable_at[-1]: enables}))
+    targets = [target for target, _, _ in FLUSH_TARGETS]
+    write_case("flush", settings, control, inputs, results, 7000,
+               {"change.hex": disable_at + enable_at + targets + before})
+
+
 # HALFBAND ROUNDING CASE
 # Every input at an odd tap holds one level, so a steady-state halfband output is half its centre
 # input plus a constant. The level puts the sum within the outer tap (170) of a rounding step,
@@ -404,6 +463,7 @@ def main():
     alternate()
     disabled()
     settings_change()
+    flush()
     halfband_lsb()
 
 

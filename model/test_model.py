@@ -244,6 +244,15 @@ def test_lane_discards_tags_and_disabled_channels():
     assert all(not result[0] for index, result in enumerate(results) if index != 1)
 
 
+def test_disable_drops_unfinished_burst():
+    words = dfe.settings_words(hb_bypass=1, step=0.5)
+    samples = [(40 * n - 900, 700 - 30 * n) for n in range(60)]
+    stream = [dfe.pack_sample(4, *sample) for sample in samples]
+    results = dfe.run_lane([words] * 6, 0b010000, stream, changes={20: 0, 30: 0b010000})
+    direct, _, _ = dfe.run_channel(words, samples[:16] + samples[30:], dfe.Channel(4))
+    assert results[4][0] == direct and len(direct) == 16
+
+
 # RESET RELEASE
 
 def test_reset_release():
@@ -374,6 +383,35 @@ def test_settings_change_case():
         assert outputs == files[name], name
         assert files["counts"][2] == len(outputs)
     assert files["exp"] != files["exp_late"]
+
+
+def test_flush_case():
+    files = case_files("flush")
+    change, counts, settings = files["change"], files["counts"], files["settings"]
+    offset = 0
+    for lane in range(2):
+        inputs = files["in%d" % lane]
+        lane_settings = [settings[48 * lane + 8 * channel:48 * lane + 8 * channel + 8] for channel in range(6)]
+        enables = (files["control"][0] >> (8 * lane)) & 0x3F
+        disable_at, enable_at, target, before = change[lane], change[2 + lane], change[4 + lane], change[6 + lane]
+        assert (enables >> target) & 1 and enables != 1 << target
+        tags = [dfe.unpack_sample(word)[0] for word in inputs]
+        assert tags[:disable_at].count(target) % 16 != 0
+        assert set(tags[disable_at:enable_at]) == {target}
+
+        flushed = dfe.run_lane(lane_settings, enables, inputs,
+                               changes={disable_at: enables & ~(1 << target), enable_at: enables})
+        kept = dfe.run_lane(lane_settings, enables, inputs[:disable_at] + inputs[enable_at:])
+        for channel in range(6):
+            outputs = flushed[channel][0]
+            assert outputs == files["exp"][offset:offset + len(outputs)], (lane, channel)
+            assert counts[2 + 6 * lane + channel] == len(outputs)
+            offset += len(outputs)
+            if channel == target:
+                assert outputs[:before] == kept[channel][0][:before]
+                assert outputs[before] != kept[channel][0][before]
+            else:
+                assert outputs == kept[channel][0]
 
 
 def main():

@@ -17,6 +17,7 @@ module quillback_dfe_tb;
   localparam int TEST_RELEASE_EDGES = 25;     // the same with test_mode at 1
   localparam int FRAME_CYCLES = 18;
   localparam int ROUND_CYCLES = CHANNELS * FRAME_CYCLES;
+  localparam int DISABLE_CYCLES = 3 * FRAME_CYCLES;  // a disabled channel's buffered samples are gone after this
   localparam int TEST_RESET_OFFSET = 300;     // clk_dsp cycles of traffic before a test-mode reset
 
   // Lock bit timing. The lane's lock output changes LOCK_FILTER_CYCLES clk_dsp edges after the
@@ -1861,6 +1862,49 @@ module quillback_dfe_tb;
     wait_traffic_done("disabled");
     if (got[1][3] <= taken) fail("lane 1 ch 3 gave no output after it was enabled again");
     $display("INFO lane 1 ch 3 gave %0d outputs after it was enabled again", got[1][3] - taken);
+
+    fresh_lanes("before flush");
+    disable_with_part_burst();
+  endtask
+
+  // In each lane one channel is disabled with part of a burst buffered, once its whole bursts have
+  // left, and enabled again after the words offered meanwhile are gone. Its next burst must start
+  // with the first word after the enable, while the other channel keeps its own part burst.
+  task automatic disable_with_part_burst();
+    logic [31:0] control;
+    logic [31:0] targets;
+    int          target [LANES];
+    prepare_case("flush", 1'b0);
+    if (!change_loaded) fail("flush: change.hex missing");
+    control = control_file[0];
+    targets = 32'h0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      target[lane] = int'(change_file[4 + lane]);
+      targets |= 32'h1 << (8 * lane + target[lane]);
+      in_stop[lane] = int'(change_file[lane]);
+    end
+    start_traffic();
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait (in_next[lane] >= in_stop[lane] && got[lane][target[lane]] >= int'(change_file[6 + lane]));
+    end
+    wait_cycles(4 * FRAME_CYCLES);
+
+    write_control(control & ~targets);
+    wait_cycles(DISABLE_CYCLES);
+    for (int lane = 0; lane < LANES; lane++) in_stop[lane] = int'(change_file[2 + lane]);
+    for (int lane = 0; lane < LANES; lane++) wait (in_next[lane] >= in_stop[lane]);
+    wait_cycles(4 * FRAME_CYCLES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (got[lane][target[lane]] != int'(change_file[6 + lane])) begin
+        fail($sformatf("flush: lane %0d ch %0d gave %0d outputs while its part burst waited, %0d expected", lane,
+                       target[lane], got[lane][target[lane]], change_file[6 + lane]));
+      end
+    end
+
+    write_control(control);
+    for (int lane = 0; lane < LANES; lane++) in_stop[lane] = in_total[lane];
+    wait_traffic_done("flush");
+    $display("INFO flush: lane 0 ch %0d and lane 1 ch %0d dropped their part bursts while disabled", target[0], target[1]);
   endtask
 
   // BACK-TO-BACK TRANSFERS
