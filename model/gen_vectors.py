@@ -123,6 +123,14 @@ def insert_discarded(words, tags, seed, every):
     return result
 
 
+def split(samples, counts):
+    parts = []
+    for count in counts:
+        parts.append(samples[:count])
+        samples = samples[count:]
+    return parts
+
+
 def mark_errors(words, seed):
     rng = random.Random(seed)
     return [word | (1 << 31) if rng.random() < 0.25 else word for word in words]
@@ -325,62 +333,69 @@ def settings_change():
 
 
 # FLUSH CASE
-# In each lane one channel is disabled with part of a burst buffered, once all its whole bursts have
-# left, gets more words while disabled and is then enabled again. Another channel keeps running and
-# holds a part of a burst of its own over the disable.
-FLUSH_TARGETS = (
-    (2, Plan(hb_bypass=1, step=ANNEX_B_STEP, offset=0.0031, seed=81), (3 * 16 + 9, 24, 4 * 16)),
-    (3, Plan(hb_bypass=1, step=ANNEX_B_STEP, offset=-0.0024, tone=(0.29, 800.0), seed=91), (3 * 16 + 5, 24, 4 * 16)),
-)
-FLUSH_RUNNING = (
-    (5, Plan(step=DVB_C2_STEP, offset=-0.0012, seed=82), (3 * 16 + 7, 2 * 16 + 9)),
-    (0, Plan(step=DVB_C2_STEP, offset=0.0017, seed=92), (3 * 16 + 11, 2 * 16 + 5)),
-)
+# Every channel is disabled once with part of a burst buffered, after its whole bursts have left,
+# gets words while disabled and is enabled again. Each lane disables half its channels at a time,
+# so the other half hold part bursts of their own over the disable. A step lists the input stop of
+# each lane, the CONTROL value written there and the output count of every channel by then.
+FLUSH_PARTS = ((9, 3, 14, 6, 11, 1), (5, 12, 2, 15, 7, 10))   # part burst of each channel first
+FLUSH_GROUPS = ((0b010101, 0b101010), (0b101010, 0b010101))    # channels disabled first, then second
+FLUSH_DISABLED_WORDS = 8
 
 
-def split(samples, counts):
-    parts = []
-    for count in counts:
-        parts.append(samples[:count])
-        samples = samples[count:]
-    return parts
+def flush_plan(lane, channel):
+    annex_b = (channel + lane) % 2
+    return Plan(hb_bypass=annex_b, step=ANNEX_B_STEP if annex_b else DVB_C2_STEP,
+                offset=0.0009 * (channel - 2.5) * (1 - 2 * lane), seed=80 + 10 * lane + channel)
 
 
 def flush():
+    all_channels = (1 << dfe.CHANNELS) - 1
     settings = []
-    control = 0
     inputs = []
     results = []
-    disable_at = []
-    enable_at = []
-    before = []
+    stops = []
+    changes = []
     for lane in range(2):
-        target, target_plan, target_counts = FLUSH_TARGETS[lane]
-        running, running_plan, running_counts = FLUSH_RUNNING[lane]
-        for plan, counts in ((target_plan, target_counts), (running_plan, running_counts)):
-            plan.bursts, plan.extra = divmod(sum(counts), dfe.BURST_LENGTH)
-        first, during, after = split(channel_samples(target_plan), target_counts)
-        running_first, running_after = split(channel_samples(running_plan), running_counts)
+        first, second = FLUSH_GROUPS[lane]
+        counts = {}
+        for channel in range(dfe.CHANNELS):
+            disabled_first = (first >> channel) & 1
+            counts[channel] = (16 + FLUSH_PARTS[lane][channel], FLUSH_DISABLED_WORDS * disabled_first, 40,
+                               FLUSH_DISABLED_WORDS * (1 - disabled_first), 32)
+        plans = {channel: flush_plan(lane, channel) for channel in range(dfe.CHANNELS)}
+        phases = [{} for _ in range(5)]
+        for channel, plan in plans.items():
+            plan.bursts, plan.extra = divmod(sum(counts[channel]), dfe.BURST_LENGTH)
+            for phase, part in enumerate(split(channel_samples(plan), counts[channel])):
+                if part:
+                    phases[phase][channel] = part
 
-        words = interleave({target: first, running: running_first}, 7000 + 10 * lane)
-        disable_at.append(len(words))
-        words += interleave({target: during}, 7001 + 10 * lane)
-        enable_at.append(len(words))
-        words += interleave({target: after, running: running_after}, 7002 + 10 * lane)
-
-        enables = 1 << target | 1 << running
-        lane_settings = [(target_plan if channel == target else running_plan if channel == running else IDLE).words()
-                         for channel in range(dfe.CHANNELS)]
-        whole = first[:len(first) - len(first) % dfe.BURST_LENGTH]
-        before.append(len(dfe.run_channel(lane_settings[target], whole)[0]))
-        control |= enables << (8 * lane)
-        settings.extend(word for channel_words in lane_settings for word in channel_words)
+        words = []
+        lane_stops = []
+        for phase, streams in enumerate(phases):
+            words += interleave(streams, 7000 + 10 * lane + phase)
+            lane_stops.append(len(words))
+        lane_changes = dict(zip(lane_stops[:4], (all_channels & ~first, all_channels,
+                                                 all_channels & ~second, all_channels)))
+        lane_settings = [plans[channel].words() for channel in range(dfe.CHANNELS)]
+        settings.append(lane_settings)
         inputs.append(words)
-        results.append(dfe.run_lane(lane_settings, enables, words,
-                                    changes={disable_at[-1]: 1 << running, enable_at[-1]: enables}))
-    targets = [target for target, _, _ in FLUSH_TARGETS]
-    write_case("flush", settings, control, inputs, results, 7000,
-               {"change.hex": disable_at + enable_at + targets + before})
+        results.append(dfe.run_lane(lane_settings, all_channels, words, changes=lane_changes))
+        stops.append(lane_stops[:4])
+        changes.append(lane_changes)
+
+    steps = [4]
+    for step in range(4):
+        control = 0
+        output_counts = []
+        for lane in range(2):
+            stop = stops[lane][step]
+            control |= changes[lane][stop] << (8 * lane)
+            partial = dfe.run_lane(settings[lane], all_channels, inputs[lane][:stop], changes=changes[lane])
+            output_counts += [len(outputs) for outputs, _, _ in partial]
+        steps += [stops[0][step], stops[1][step], control] + output_counts
+    settings = [word for lane_settings in settings for channel_words in lane_settings for word in channel_words]
+    write_case("flush", settings, all_channels * 0x101, inputs, results, 7000, {"change.hex": steps})
 
 
 # HALFBAND ROUNDING CASE

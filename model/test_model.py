@@ -388,30 +388,31 @@ def test_settings_change_case():
 def test_flush_case():
     files = case_files("flush")
     change, counts, settings = files["change"], files["counts"], files["settings"]
+    assert files["control"] == [0x3F3F] and len(change) == 1 + 15 * change[0]
+    steps = [change[1 + 15 * step:16 + 15 * step] for step in range(change[0])]
     offset = 0
     for lane in range(2):
         inputs = files["in%d" % lane]
         lane_settings = [settings[48 * lane + 8 * channel:48 * lane + 8 * channel + 8] for channel in range(6)]
-        enables = (files["control"][0] >> (8 * lane)) & 0x3F
-        disable_at, enable_at, target, before = change[lane], change[2 + lane], change[4 + lane], change[6 + lane]
-        assert (enables >> target) & 1 and enables != 1 << target
+        changes = {step[lane]: (step[2] >> (8 * lane)) & 0x3F for step in steps}
+        results = dfe.run_lane(lane_settings, 0x3F, inputs, changes=changes)
+        for step in steps:
+            partial = dfe.run_lane(lane_settings, 0x3F, inputs[:step[lane]], changes=changes)
+            assert [len(outputs) for outputs, _, _ in partial] == step[3 + 6 * lane:9 + 6 * lane]
         tags = [dfe.unpack_sample(word)[0] for word in inputs]
-        assert tags[:disable_at].count(target) % 16 != 0
-        assert set(tags[disable_at:enable_at]) == {target}
-
-        flushed = dfe.run_lane(lane_settings, enables, inputs,
-                               changes={disable_at: enables & ~(1 << target), enable_at: enables})
-        kept = dfe.run_lane(lane_settings, enables, inputs[:disable_at] + inputs[enable_at:])
-        for channel in range(6):
-            outputs = flushed[channel][0]
+        for channel, (outputs, _, _) in enumerate(results):
             assert outputs == files["exp"][offset:offset + len(outputs)], (lane, channel)
             assert counts[2 + 6 * lane + channel] == len(outputs)
             offset += len(outputs)
-            if channel == target:
-                assert outputs[:before] == kept[channel][0][:before]
-                assert outputs[before] != kept[channel][0][before]
-            else:
-                assert outputs == kept[channel][0]
+
+            # Each channel's outputs differ if it kept its part burst over its disable
+            start = next(index for index, enables in sorted(changes.items()) if not (enables >> channel) & 1)
+            end = min(index for index in changes if index > start)
+            assert tags[:start].count(channel) % 16 != 0
+            kept_inputs = [word for index, word in enumerate(inputs)
+                           if not start <= index < end or tags[index] != channel]
+            kept = dfe.run_lane(lane_settings, 0x3F, kept_inputs)
+            assert kept[channel][0] != outputs, (lane, channel)
 
 
 def main():

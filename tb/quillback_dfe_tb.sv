@@ -1867,44 +1867,39 @@ module quillback_dfe_tb;
     disable_with_part_burst();
   endtask
 
-  // In each lane one channel is disabled with part of a burst buffered, once its whole bursts have
-  // left, and enabled again after the words offered meanwhile are gone. Its next burst must start
-  // with the first word after the enable, while the other channel keeps its own part burst.
+  // Every channel is disabled once with part of a burst buffered, after its whole bursts have left,
+  // and enabled again after the words offered meanwhile are gone. Half of each lane is disabled at a
+  // time, so the other half keeps part bursts over it. A channel's next burst after the enable must
+  // start with its first word after the enable. change.hex holds the count of steps, then for each
+  // the input stop of both lanes, the CONTROL value written there and the outputs of every channel
+  // up to then.
   task automatic disable_with_part_burst();
-    logic [31:0] control;
-    logic [31:0] targets;
-    int          target [LANES];
     prepare_case("flush", 1'b0);
     if (!change_loaded) fail("flush: change.hex missing");
-    control = control_file[0];
-    targets = 32'h0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      target[lane] = int'(change_file[4 + lane]);
-      targets |= 32'h1 << (8 * lane + target[lane]);
-      in_stop[lane] = int'(change_file[lane]);
-    end
     start_traffic();
-    for (int lane = 0; lane < LANES; lane++) begin
-      wait (in_next[lane] >= in_stop[lane] && got[lane][target[lane]] >= int'(change_file[6 + lane]));
-    end
-    wait_cycles(4 * FRAME_CYCLES);
-
-    write_control(control & ~targets);
-    wait_cycles(DISABLE_CYCLES);
-    for (int lane = 0; lane < LANES; lane++) in_stop[lane] = int'(change_file[2 + lane]);
-    for (int lane = 0; lane < LANES; lane++) wait (in_next[lane] >= in_stop[lane]);
-    wait_cycles(4 * FRAME_CYCLES);
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (got[lane][target[lane]] != int'(change_file[6 + lane])) begin
-        fail($sformatf("flush: lane %0d ch %0d gave %0d outputs while its part burst waited, %0d expected", lane,
-                       target[lane], got[lane][target[lane]], change_file[6 + lane]));
+    for (int step = 0; step < int'(change_file[0]); step++) begin
+      int base;
+      base = 1 + 15 * step;
+      for (int lane = 0; lane < LANES; lane++) in_stop[lane] = int'(change_file[base + lane]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        wait (in_next[lane] >= in_stop[lane]);
+        for (int ch = 0; ch < CHANNELS; ch++) wait (got[lane][ch] >= int'(change_file[base + 3 + 6 * lane + ch]));
       end
+      wait_cycles(4 * FRAME_CYCLES);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+          if (got[lane][ch] != int'(change_file[base + 3 + 6 * lane + ch])) begin
+            fail($sformatf("flush step %0d: lane %0d ch %0d gave %0d outputs, %0d expected with its part burst waiting", step,
+                           lane, ch, got[lane][ch], change_file[base + 3 + 6 * lane + ch]));
+          end
+        end
+      end
+      write_control(change_file[base + 2]);
+      wait_cycles(DISABLE_CYCLES);
     end
-
-    write_control(control);
     for (int lane = 0; lane < LANES; lane++) in_stop[lane] = in_total[lane];
     wait_traffic_done("flush");
-    $display("INFO flush: lane 0 ch %0d and lane 1 ch %0d dropped their part bursts while disabled", target[0], target[1]);
+    $display("INFO flush: every channel dropped its part burst while disabled, %0d CONTROL steps", change_file[0]);
   endtask
 
   // BACK-TO-BACK TRANSFERS
