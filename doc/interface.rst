@@ -172,6 +172,13 @@ Channels are 0 to 5 in each lane. An input sample or error word tagged 6 or 7
 is accepted and discarded. An input sample of a disabled channel is accepted
 and discarded. An error word is applied whether or not its channel is enabled.
 
+When ``CONTROL`` disables a channel, the samples that it has buffered and that
+no burst has taken are discarded as well, a partly filled burst included, within
+three frames (54 ``clk_dsp`` cycles) after the write. A burst already picked
+runs to its end. Once the channel is enabled again, its next burst starts with the
+first sample accepted after the enable, and its state carries on from its last
+burst.
+
 Input. ``inN_ready`` is 0 during ``dsp_rst_n`` and the context sweep that follows
 it. After that it falls only when a sample may find its channel's burst slot
 full, and it rises again in the cycle after a slot is freed. The samples of one
@@ -401,11 +408,34 @@ Resets
 ``errN_ready`` fall asynchronously. On release the lanes clear every channel's
 state words (CIC, halfband, timing, Farrow and carrier state), the input and
 output buffers' pointers and the loop filters (integrators, proportional terms,
-lock detectors, gains off). Settings are kept. ``inN_ready`` and ``errN_ready``
-rise, and ``DSP_READY`` reads 1, once the sweep has ended (80 ``clk_dsp`` cycles
-at most after release). ``CONTROL`` and the AHB side are not affected. In
-stepping B the reset of the lock detectors is a lock loss like any other (see
-Steppings).
+lock detectors, gains off). Settings are kept. ``CONTROL`` and the AHB side are
+not affected. In stepping B the reset of the lock detectors is a lock loss like
+any other (see Steppings).
+
+``inN_ready`` and ``errN_ready`` of both lanes rise together when the sweep has
+ended, at the 28th rising edge of ``clk_dsp`` after ``dsp_rst_n`` rises (the
+first edge after the release is edge 1). ``DSP_READY`` reads 1 once the end of
+the sweep has crossed into ``hclk``. Every release takes the same 28 edges, also
+after a pulse shorter than a ``clk_dsp`` cycle or a reset asserted while the
+synchronizer is still releasing, because ``dsp_rst_n`` clears both synchronizer
+stages at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - stage
+   * - 2
+     - reset synchronizer
+   * - 1
+     - synchronous reset register of the lanes
+   * - 24
+     - sweep, 4 rows of state words on bank pair 0 for each of 6 channels
+   * - 1
+     - ready flip-flops of the ports
+
+With ``test_mode`` at 1 the port drives the reset around the synchronizer and
+the reset register, and the ready outputs rise at edge 25.
 
 ``hresetn`` alone. ``CONTROL`` and ``STATUS`` return to 0, so every channel is
 disabled and the lanes discard their input until software enables channels

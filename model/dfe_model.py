@@ -396,17 +396,29 @@ def run_channel(settings, samples, channel=None, error_source=None, trace=None):
     return output_words, error_words, channel
 
 
-def run_lane(channel_settings, enables, input_words, error_sources=None, taps=HB_TAPS, stepping="A"):
+def run_lane(channel_settings, enables, input_words, error_sources=None, taps=HB_TAPS, stepping="A",
+             changes=None):
     """Run one lane from its input stream.
 
     channel_settings holds six lists of settings words, enables is the lane's
     six-bit enable field and error_sources an optional list of six error
     sources as in run_channel. Words tagged 6 or 7 and words of disabled
-    channels are discarded. Returns a list of six (output words, error words,
+    channels are discarded. changes maps a word index to the enable field
+    that holds from that word on. A channel that is disabled loses the
+    samples of its unfinished burst; its whole bursts are taken to have run
+    before the change. Returns a list of six (output words, error words,
     channel) tuples.
     """
     streams = [[] for _ in range(CHANNELS)]
-    for word in input_words:
+    changes = changes or {}
+    for index, word in enumerate(input_words):
+        if index in changes:
+            disabled = enables & ~changes[index]
+            enables = changes[index]
+            for channel in range(CHANNELS):
+                if (disabled >> channel) & 1:
+                    stream = streams[channel]
+                    del stream[len(stream) - len(stream) % BURST_LENGTH:]
         channel, in_phase, quadrature = unpack_sample(word)
         if channel < CHANNELS and (enables >> channel) & 1:
             streams[channel].append((in_phase, quadrature))
@@ -434,6 +446,34 @@ def decision_errors(outputs, level=2400, timing_shift=13, carrier_shift=2):
     decided_q = level if quadrature >= 0 else -level
     carrier = (quadrature * decided_i - in_phase * decided_q) >> (11 + carrier_shift)
     return sat(timing, 14), sat(carrier, 14)
+
+
+# RESET RELEASE
+# Counted in clk_dsp edges from the release of dsp_rst_n: the two-flop synchronizer, the lanes'
+# synchronous reset register, the sweep of the state words on the fuller bank pair, and the
+# ready port flip-flops. Test mode takes the reset from the port around the first two.
+
+SYNC_STAGES = 2
+BANK_PAIRS = 2
+WORD_BITS = 128
+
+
+def state_bits(taps=HB_TAPS):
+    return 110 + (32 * (taps - 1) + 1) + 24 + 96 + 24
+
+
+def state_words(taps=HB_TAPS):
+    return -(-state_bits(taps) // WORD_BITS)
+
+
+def sweep_cycles(taps=HB_TAPS):
+    return CHANNELS * -(-state_words(taps) // BANK_PAIRS)
+
+
+def release_edges(taps=HB_TAPS, test_mode=False):
+    """Edge after the release of dsp_rst_n (the first edge is 1) at which inN_ready and errN_ready rise."""
+    reset_stages = 0 if test_mode else SYNC_STAGES + 1
+    return reset_stages + sweep_cycles(taps) + 1
 
 
 # REGISTER FILE

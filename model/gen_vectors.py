@@ -123,6 +123,14 @@ def insert_discarded(words, tags, seed, every):
     return result
 
 
+def split(samples, counts):
+    parts = []
+    for count in counts:
+        parts.append(samples[:count])
+        samples = samples[count:]
+    return parts
+
+
 def mark_errors(words, seed):
     rng = random.Random(seed)
     return [word | (1 << 31) if rng.random() < 0.25 else word for word in words]
@@ -324,6 +332,72 @@ def settings_change():
                {"change.hex": change, "exp_late.hex": flatten(late)})
 
 
+# FLUSH CASE
+# Every channel is disabled once with part of a burst buffered, after its whole bursts have left,
+# gets words while disabled and is enabled again. Each lane disables half its channels at a time,
+# so the other half hold part bursts of their own over the disable. A step lists the input stop of
+# each lane, the CONTROL value written there and the output count of every channel by then.
+FLUSH_PARTS = ((9, 3, 14, 6, 11, 1), (5, 12, 2, 15, 7, 10))   # part burst of each channel first
+FLUSH_GROUPS = ((0b010101, 0b101010), (0b101010, 0b010101))    # channels disabled first, then second
+FLUSH_DISABLED_WORDS = 8
+
+
+def flush_plan(lane, channel):
+    annex_b = (channel + lane) % 2
+    return Plan(hb_bypass=annex_b, step=ANNEX_B_STEP if annex_b else DVB_C2_STEP,
+                offset=0.0009 * (channel - 2.5) * (1 - 2 * lane), seed=80 + 10 * lane + channel)
+
+
+def flush():
+    all_channels = (1 << dfe.CHANNELS) - 1
+    settings = []
+    inputs = []
+    results = []
+    stops = []
+    changes = []
+    for lane in range(2):
+        first, second = FLUSH_GROUPS[lane]
+        counts = {}
+        for channel in range(dfe.CHANNELS):
+            disabled_first = (first >> channel) & 1
+            counts[channel] = (16 + FLUSH_PARTS[lane][channel], FLUSH_DISABLED_WORDS * disabled_first, 40,
+                               FLUSH_DISABLED_WORDS * (1 - disabled_first), 32)
+        plans = {channel: flush_plan(lane, channel) for channel in range(dfe.CHANNELS)}
+        phases = [{} for _ in range(5)]
+        for channel, plan in plans.items():
+            plan.bursts, plan.extra = divmod(sum(counts[channel]), dfe.BURST_LENGTH)
+            for phase, part in enumerate(split(channel_samples(plan), counts[channel])):
+                if part:
+                    phases[phase][channel] = part
+
+        words = []
+        lane_stops = []
+        for phase, streams in enumerate(phases):
+            words += interleave(streams, 7000 + 10 * lane + phase)
+            lane_stops.append(len(words))
+        lane_changes = dict(zip(lane_stops[:4], (all_channels & ~first, all_channels,
+                                                 all_channels & ~second, all_channels)))
+        lane_settings = [plans[channel].words() for channel in range(dfe.CHANNELS)]
+        settings.append(lane_settings)
+        inputs.append(words)
+        results.append(dfe.run_lane(lane_settings, all_channels, words, changes=lane_changes))
+        stops.append(lane_stops[:4])
+        changes.append(lane_changes)
+
+    steps = [4]
+    for step in range(4):
+        control = 0
+        output_counts = []
+        for lane in range(2):
+            stop = stops[lane][step]
+            control |= changes[lane][stop] << (8 * lane)
+            partial = dfe.run_lane(settings[lane], all_channels, inputs[lane][:stop], changes=changes[lane])
+            output_counts += [len(outputs) for outputs, _, _ in partial]
+        steps += [stops[0][step], stops[1][step], control] + output_counts
+    settings = [word for lane_settings in settings for channel_words in lane_settings for word in channel_words]
+    write_case("flush", settings, all_channels * 0x101, inputs, results, 7000, {"change.hex": steps})
+
+
 # HALFBAND ROUNDING CASE
 # Every input at an odd tap holds one level, so a steady-state halfband output is half its centre
 # input plus a constant. The level puts the sum within the outer tap (170) of a rounding step,
@@ -404,6 +478,7 @@ def main():
     alternate()
     disabled()
     settings_change()
+    flush()
     halfband_lsb()
 
 

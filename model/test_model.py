@@ -310,6 +310,24 @@ def test_lane_discards_tags_and_disabled_channels():
     assert all(not result[0] for index, result in enumerate(results) if index != 1)
 
 
+def test_disable_drops_unfinished_burst():
+    words = dfe.settings_words(hb_bypass=1, step=0.5)
+    samples = [(40 * n - 900, 700 - 30 * n) for n in range(60)]
+    stream = [dfe.pack_sample(4, *sample) for sample in samples]
+    results = dfe.run_lane([words] * 6, 0b010000, stream, changes={20: 0, 30: 0b010000})
+    direct, _, _ = dfe.run_channel(words, samples[:16] + samples[30:], dfe.Channel(4))
+    assert results[4][0] == direct and len(direct) == 16
+
+
+# RESET RELEASE
+
+def test_reset_release():
+    assert [dfe.state_words(taps) for taps in (19, 23, 27, 31)] == [7, 8, 9, 10]
+    assert dfe.state_bits() == 831 and dfe.sweep_cycles() == 24
+    assert dfe.release_edges() == 28
+    assert dfe.release_edges(test_mode=True) == 25
+
+
 # REGISTER FILE
 
 def test_register_file():
@@ -518,6 +536,36 @@ def test_settings_change_case():
         assert outputs == files[name], name
         assert files["counts"][2] == len(outputs)
     assert files["exp"] != files["exp_late"]
+
+
+def test_flush_case():
+    files = case_files("flush")
+    change, counts, settings = files["change"], files["counts"], files["settings"]
+    assert files["control"] == [0x3F3F] and len(change) == 1 + 15 * change[0]
+    steps = [change[1 + 15 * step:16 + 15 * step] for step in range(change[0])]
+    offset = 0
+    for lane in range(2):
+        inputs = files["in%d" % lane]
+        lane_settings = [settings[48 * lane + 8 * channel:48 * lane + 8 * channel + 8] for channel in range(6)]
+        changes = {step[lane]: (step[2] >> (8 * lane)) & 0x3F for step in steps}
+        results = dfe.run_lane(lane_settings, 0x3F, inputs, changes=changes)
+        for step in steps:
+            partial = dfe.run_lane(lane_settings, 0x3F, inputs[:step[lane]], changes=changes)
+            assert [len(outputs) for outputs, _, _ in partial] == step[3 + 6 * lane:9 + 6 * lane]
+        tags = [dfe.unpack_sample(word)[0] for word in inputs]
+        for channel, (outputs, _, _) in enumerate(results):
+            assert outputs == files["exp"][offset:offset + len(outputs)], (lane, channel)
+            assert counts[2 + 6 * lane + channel] == len(outputs)
+            offset += len(outputs)
+
+            # Each channel's outputs differ if it kept its part burst over its disable
+            start = next(index for index, enables in sorted(changes.items()) if not (enables >> channel) & 1)
+            end = min(index for index in changes if index > start)
+            assert tags[:start].count(channel) % 16 != 0
+            kept_inputs = [word for index, word in enumerate(inputs)
+                           if not start <= index < end or tags[index] != channel]
+            kept = dfe.run_lane(lane_settings, 0x3F, kept_inputs)
+            assert kept[channel][0] != outputs, (lane, channel)
 
 
 def main():
