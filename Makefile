@@ -16,8 +16,10 @@ SRAM_MODELS := $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_DIR)/RM_IHPS
 all: ci
 
 # REFERENCE MODEL AND VECTORS
+# Stepping B's cases are written after stepping A's, because their loss flags are read from them.
 vectors:
 	python3 model/gen_vectors.py
+	python3 model/gen_vectors.py --stepping B
 
 model-test:
 	python3 model/test_model.py

@@ -520,6 +520,88 @@ def test_settings_change_case():
     assert files["exp"] != files["exp_late"]
 
 
+# STEPPING B CASES
+
+def lane_channels(files):
+    """Settings, samples, error words and expected outputs of each (lane, channel) of a case."""
+    settings, counts = files["settings"], files["counts"]
+    output_offset = error_offset = 0
+    for lane in range(2):
+        for channel in range(6):
+            outputs = counts[2 + 6 * lane + channel]
+            errors = counts[14 + 6 * lane + channel]
+            samples = [dfe.unpack_sample(word)[1:] for word in files["in%d" % lane] if (word >> 28) & 7 == channel]
+            yield (lane, channel, settings[48 * lane + 8 * channel:48 * lane + 8 * channel + 8], samples,
+                   files["err"][error_offset:error_offset + errors], files["exp"][output_offset:output_offset + outputs])
+            output_offset += outputs
+            error_offset += errors
+
+
+def rounding_kinds(timing, shift):
+    """What the KP_T shift makes of a timing error: a tie to an even or odd floor, or a fraction beside a half."""
+    exact = Fraction(timing, 1 << (shift - 10))
+    fraction = exact - math.floor(exact)
+    sign = "+" if timing >= 0 else "-"
+    step = Fraction(1, 1 << (shift - 10))
+    kinds = set()
+    if fraction == Fraction(1, 2):
+        kinds.add(sign + ("tie, odd floor" if math.floor(exact) % 2 else "tie, even floor"))
+    if fraction == Fraction(1, 2) + step:
+        kinds.add(sign + "just above a half")
+    if fraction == Fraction(1, 2) - step and fraction > 0:
+        kinds.add(sign + "just below a half")
+    return kinds
+
+
+def test_stepping_b_rounding_cases():
+    needed = {sign + kind for sign in "+-" for kind in ("tie, odd floor", "tie, even floor")}
+    beside = {sign + kind for sign in "+-" for kind in ("just above a half", "just below a half")}
+    seen = {(lane, shift): set() for lane in range(2) for shift in range(11, 15)}
+    extremes = {(lane, shift): set() for lane in range(2) for shift in range(11, 15)}
+    for case in ("b_rounding", "b_rounding_swap"):
+        files = case_files(case)
+        assert files["control"] == [0x3F3F]
+        differs = [0, 0]
+        lock = 0
+        for lane, channel, words, samples, errors, expected in lane_channels(files):
+            settings = dfe.Settings(words)
+            assert 11 <= settings.kp_t <= 14 and (settings.ki_t, settings.kp_c, settings.ki_c) == (15, 15, 15)
+            assert settings.hb_bypass == 1 and settings.cic_ratio == 1
+            outputs_b, _, state = dfe.run_channel(words, samples, dfe.Channel(channel, stepping="B"), errors)
+            outputs_a, _, _ = dfe.run_channel(words, samples, dfe.Channel(channel, stepping="A"), errors)
+            assert outputs_b == expected, (case, lane, channel)
+            differs[lane] += outputs_a != outputs_b
+            lock |= state.loop.lock << (8 * lane + channel)
+            for word in errors:
+                timing = dfe.unpack_error(word)[1]
+                seen[lane, settings.kp_t] |= rounding_kinds(timing, settings.kp_t)
+                if timing in (8191, -8192):
+                    extremes[lane, settings.kp_t].add(timing)
+        assert files["lock"] == [lock], case
+        # Truncation gives other outputs in both lanes, so stepping A fails the case.
+        assert min(differs) > 0, (case, differs)
+    for (lane, shift), kinds in seen.items():
+        assert needed <= kinds, (lane, shift, needed - kinds)
+        assert shift == 11 or beside <= kinds, (lane, shift, beside - kinds)
+        assert extremes[lane, shift] == {8191, -8192}, (lane, shift)
+
+
+def test_stepping_b_loss_flag_files():
+    # A lane's flag is set by a fall of lock on one of its enabled channels.
+    for case in ("workload", "short", "halfband_lsb", "b_rounding", "b_rounding_swap"):
+        files = case_files(case)
+        flags = 0
+        for lane, channel, words, _, errors, _ in lane_channels(files):
+            loop = dfe.LoopFilter("B")
+            loop.load(dfe.Settings(words))
+            for word in errors:
+                locked = loop.lock
+                loop.apply(word)
+                if locked and not loop.lock and (files["control"][0] >> (8 * lane + channel)) & 1:
+                    flags |= 1 << (16 + lane)
+        assert case_files("b_loss_flags")[case] == [flags], case
+
+
 def main():
     tests = [(name, function) for name, function in sorted(globals().items())
              if name.startswith("test_") and callable(function)]
