@@ -10,7 +10,8 @@ SRAM_MODELS := $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_DIR)/RM_IHPS
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
 .PHONY: all ci vectors model-test lint bench function xcheck signoff own-checks spare-coverage-routed eco-slack-routed \
-  scan-shift-routed scan-shift scan-shift-bad stepping-b-rtl stepping-b-lint stepping-b-smoke stepping-b-synth \
+  scan-shift-routed scan-shift scan-shift-bad stepping-b-rtl stepping-b-lint stepping-b-smoke stepping-b-bench \
+  stepping-b-bench-on-a stepping-b-synth \
   eco-cells eco-cells-bad clean
 
 all: ci
@@ -56,7 +57,7 @@ scan-shift-bad:
 
 # CONTINUOUS INTEGRATION
 ci: model-test
-	$(MAKE) stepping-b-rtl eco-cells eco-cells-bad
+	$(MAKE) stepping-b-rtl eco-cells eco-cells-bad stepping-b-bench stepping-b-bench-on-a
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) ci-flow
 	signoff run $(CONFIG) --early build/$(DESIGN)/3_scan_stitch.odb --out build/signoff/ci_early
@@ -136,6 +137,7 @@ routed-picture:
 STEPB_BUILD := build/$(DESIGN)_b
 STEPB_SRC := $(STEPB_BUILD)/src
 STEPB_PATCHES := eco/change_a_rounding.patch eco/change_b_lock_loss.patch
+STEPB_BENCH_PATCH := eco/bench_b.patch
 STEPB_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design_b.json'))['files']))")
 
 # $(call patched_copy,FOLDER,PATCHES) copies rtl/ and tb/ into FOLDER and applies PATCHES there.
@@ -153,7 +155,7 @@ define patched_copy
 endef
 
 stepping-b-rtl:
-	$(call patched_copy,$(STEPB_SRC),$(STEPB_PATCHES))
+	$(call patched_copy,$(STEPB_SRC),$(STEPB_PATCHES) $(STEPB_BENCH_PATCH))
 	@python3 -c "import json, sys; a = json.load(open('design.json')); b = json.load(open('design_b.json')); \
 	  sys.exit(0 if b['files'] == ['$(STEPB_SRC)/' + name for name in a['files']] else 'design_b.json lists other files than design.json')"
 	@for name in $(STEPB_RTL); do test -f $$name || { echo "$$name missing"; exit 1; }; done
@@ -172,7 +174,8 @@ stepping-b-lint: stepping-b-rtl lint
 
 # The stepping A bench on the patched RTL, about 15 minutes at two threads. Its vectors use KP_T of 10 or
 # less, where both steppings compute the same terms, so the rounding patch alone must pass every test.
-# With both patches a test may stop only at a STATUS read that differs in bits 16 and 17.
+# With both patches a test may stop only at a STATUS read that differs in bits 16 and 17. The bench comes
+# from tb/, because the patched copy holds stepping B's bench.
 STEPB_SMOKE_TESTS ?= workload reset_dsp reset_hclk repeat alternate settings_in_reset byte_lanes reset_writeback \
   lock_status disabled_channels back_to_back
 STEPB_ROUNDING_SRC := $(STEPB_BUILD)/rounding_only
@@ -181,8 +184,25 @@ stepping-b-smoke: stepping-b-rtl
 	$(call patched_copy,$(STEPB_ROUNDING_SRC),eco/change_a_rounding.patch)
 	python3 scripts/stepping_b_smoke.py --src $(STEPB_ROUNDING_SRC) --workdir $(STEPB_BUILD)/smoke_rounding \
 	  --files $(SRAM_MODELS) $(patsubst $(STEPB_SRC)/%,$(STEPB_ROUNDING_SRC)/%,$(STEPB_RTL)) --tests $(STEPB_SMOKE_TESTS)
-	python3 scripts/stepping_b_smoke.py --src $(STEPB_SRC) --workdir $(STEPB_BUILD)/smoke --flags \
+	python3 scripts/stepping_b_smoke.py --src . --workdir $(STEPB_BUILD)/smoke --flags \
 	  --files $(SRAM_MODELS) $(STEPB_RTL) --tests $(STEPB_SMOKE_TESTS)
+
+# Stepping B's own bench on the patched RTL: the stepping A tests, adapted where STATUS bits 16 and 17
+# differ, and the tests of both changes. About two minutes at two threads.
+STEPB_NEW_TESTS := rounding lock_loss loss_same_cycle loss_resets
+STEPB_BENCH_TESTS ?= $(STEPB_SMOKE_TESTS) $(STEPB_NEW_TESTS)
+STEPB_ON_A := $(STEPB_BUILD)/bench_on_a
+
+stepping-b-bench: stepping-b-rtl
+	python3 scripts/stepping_b_bench.py --src $(STEPB_SRC) --workdir $(STEPB_BUILD)/bench \
+	  --files $(SRAM_MODELS) $(STEPB_RTL) --tests $(STEPB_BENCH_TESTS)
+
+# The same bench on stepping A's RTL, where each test of the changes must fail for the reason listed.
+stepping-b-bench-on-a:
+	$(call patched_copy,$(STEPB_ON_A),$(STEPB_BENCH_PATCH))
+	python3 scripts/stepping_b_bench.py --src $(STEPB_ON_A) --workdir $(STEPB_BUILD)/bench_on_a_run \
+	  --files $(SRAM_MODELS) $(patsubst $(STEPB_SRC)/%,$(STEPB_ON_A)/%,$(STEPB_RTL)) --tests $(STEPB_NEW_TESTS) \
+	  --expect-fail tests/cases/b_on_a/expected.txt
 
 # Each change's spare-cell list computes the model's stepping B function; each bad list must fail.
 eco-cells:
