@@ -716,15 +716,114 @@ Stepping B's RTL so far
      - both compute the model's function; both bad lists are refused
    * - flow synthesis (``make stepping-b-synth``, 172 s at two threads)
      - 84,204 cells, buffers, ties and delay cells aside (run 09: 84,188)
+   * - stepping B bench, both patches (``make stepping-b-bench``, 129 s at
+       two threads)
+     - 15 of 15 tests pass
+   * - stepping B bench on stepping A's RTL (``make stepping-b-bench-on-a``)
+     - ``rounding``, ``lock_loss``, ``loss_same_cycle`` and ``loss_resets``
+       each fail at their first stepping B value
 
-The bench's vectors use ``KP_T`` of 10 or less, where both steppings give the
-same terms, so the rounding itself is not exercised by it. The three tests
-that stop do not run to their end on stepping B. Of the 16 cells that
+Stepping A's vectors use ``KP_T`` of 10 or less, where both steppings give the
+same terms, so the rounding itself is not exercised by them. The stepping B
+bench below covers it. Of the 16 cells that
 synthesis adds, six are the new flip-flops; the rest is the mapping of the new
 logic net of restructuring elsewhere, which the count cannot separate. A first
 draft of the patch with the plain 24-bit increment synthesized to 84,320.
-The ECO scripts on the routed database, the timing of the patched stages and
-the stepping B bench are still to come.
+The ECO scripts on the routed database and the timing of the patched stages
+are still to come.
+
+Stepping B bench
+~~~~~~~~~~~~~~~~
+
+Stepping B's bench is stepping A's with a bench patch, which
+``make stepping-b-rtl`` applies to the copy together with the two RTL patches.
+The bench is built with Verilator at ``-O0``, because its one large initial
+block takes about eight minutes to compile at ``-O1`` and about a minute at
+``-O0``. The runs together take about 35 s of simulation.
+
+.. list-table:: Runs added for stepping B
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``rounding``
+     - two cases, each with KP_T of 11 and 12 in one lane and 13 and 14 in
+       the other, compared bit-exact with the model's stepping B streams
+   * - ``lock_loss``
+     - Every channel of both lanes sets its lane's flag when enabled and
+       leaves it when disabled. The flag changes in the same ``STATUS`` read
+       as the lock bit, holds over 4 us of reads and through writes of 0 or to
+       bytes 0, 1 and 3, and each lane's flag clears alone by a byte, halfword
+       or word write. Enabling a locked or unlocked channel and disabling a
+       locked one set nothing.
+   * - ``loss_same_cycle``
+     - a clearing write, a ``CONTROL`` write that disables the channel and one
+       that enables it, each moved over the loss edge in both lanes until the
+       loss has landed twice in the cycle in which the write acts, and once
+       just before and once one cycle after it
+   * - ``loss_resets``
+     - ``dsp_rst_n`` alone in traffic, twice, and ``hresetn`` alone in traffic,
+       twice, each with an access in the first ``hclk`` cycle after it ends
+
+In the rounding cases each channel holds its timing error at one value for 12
+bursts, with the integrator and the carrier loop off, so the proportional term
+alone moves W. A term one LSB off moves eta by one LSB on every Farrow input,
+which reaches mu only when W is far from a simple fraction. The channels
+therefore bypass the halfband and use W between 0.53 and 0.87, and the
+generator simulates every run with its term one LSB off either way and rejects
+a channel where the outputs of that run do not change. Across the two cases
+every KP_T of 11 to 14 is taken in both lanes, with ties to an even and to an
+odd floor on both signs, the values just above and just below a half, each
+sticky bit alone, exact values and the extremes 8191 and -8192. The model tests
+check this coverage, and that truncation changes the outputs of both lanes.
+
+The flag runs use lock windows of 0, so a zero error word is inside and a
+timing error of 1 is outside. In ``loss_resets`` the repeat case runs open loop
+with windows of 0 beside these words, so its outputs are still compared.
+
+Stepping A's runs that read ``STATUS`` were treated as follows:
+
+- ``workload``, ``alternate`` (``halfband_lsb``) and the final reads of
+  ``reset_dsp`` and ``reset_writeback`` expect the flags that the model gives
+  for the case;
+- after a ``dsp_rst_n`` in traffic, where the loops may or may not be locked,
+  ``reset_dsp`` and ``reset_writeback`` clear the flags once ``DSP_READY``
+  reads 1 and check that they read 0;
+- the short ``dsp_rst_n`` pulse with all twelve channels locked and enabled
+  must set both flags;
+- ``lock_status`` expects each enabled channel's fall to set its lane's flag in
+  the same read as the lock bit, and ``hresetn`` to clear both;
+- ``reset_hclk``, ``repeat``, ``settings_in_reset``, ``byte_lanes``,
+  ``disabled_channels`` and ``back_to_back`` are unchanged, because stepping
+  B's ``STATUS`` equals stepping A's where they read it.
+
+We also ran eight mutants of the patched RTL, none of which is kept in the
+repository. Each was caught by the run listed.
+
+.. list-table:: Mutants of the stepping B RTL
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - a clearing write wins over a loss in the same cycle
+     - ``loss_same_cycle``
+   * - the flag takes the enable after a ``CONTROL`` write
+     - ``loss_same_cycle``
+   * - lane 0 channel 3 ignores its enable
+     - ``lock_loss``
+   * - a read in a clearing write's data phase shows the flag before the clear
+     - ``lock_loss``, ``loss_same_cycle``
+   * - ``hresetn`` leaves the flags
+     - ``loss_resets``
+   * - the tie decision ignores the LSB
+     - ``rounding``
+   * - the sticky bits are ignored
+     - ``rounding``
+   * - a carry out of bit 12 leaves bits 13 to 23
+     - ``rounding``
+
+The four runs are not in the bench list of the stepping B design file, which
+already holds stepping A's eleven runs against the sign-off limit of twelve.
 
 Size
 ----
