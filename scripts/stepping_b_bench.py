@@ -36,7 +36,8 @@ def build(arguments):
 
 def run(arguments, test, period):
     log = os.path.join(arguments.workdir, test + ".log")
-    command = [os.path.join(arguments.workdir, "obj", "bench"), "+test=" + test, "+period_ns=%g" % period]
+    command = [os.path.join(arguments.workdir, "obj", "bench"), "+verilator+seed+%d" % arguments.seed, "+test=" + test,
+               "+period_ns=%g" % period]
     with open(log, "w") as handle:
         try:
             status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT, timeout=RUN_SECONDS)
@@ -60,6 +61,7 @@ def main():
     parser.add_argument("--files", required=True, nargs="+", help="RTL files in compile order, then the models")
     parser.add_argument("--workdir", required=True)
     parser.add_argument("--tests", required=True, nargs="+")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the unknown initial values, 1 or more")
     parser.add_argument("--expect-fail", metavar="FILE",
                         help="lines 'test: text'; each test must stop at a BENCH FAIL whose message holds its text")
     arguments = parser.parse_args()
