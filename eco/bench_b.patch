@@ -1,6 +1,6 @@
 --- a/tb/quillback_dfe_tb.sv
 +++ b/tb/quillback_dfe_tb.sv
-@@ -34,6 +34,8 @@
+@@ -36,6 +36,8 @@
    localparam logic [31:0] CONTROL_FIELDS = 32'h0000_3F3F;
    localparam logic [31:0] STATUS_LOCKS = 32'h0000_3F3F;
    localparam int DSP_READY_BIT = 24;
@@ -9,7 +9,7 @@
  
    localparam logic [2:0] SIZE_BYTE = 3'd0;
    localparam logic [2:0] SIZE_HALF = 3'd1;
-@@ -179,6 +181,7 @@
+@@ -181,6 +183,7 @@
    logic [31:0] control_file [1];
    logic [31:0] counts_file [26];
    logic [31:0] lock_file [1];
@@ -17,7 +17,7 @@
    logic [31:0] change_file [64];
    logic [31:0] in0_file [MAX_INPUT];
    logic [31:0] in1_file [MAX_INPUT];
-@@ -763,9 +766,14 @@
+@@ -767,9 +770,14 @@
      if ((value & mask) != (expected & mask)) fail($sformatf("%s: %03h reads %08h, expected %08h under mask %08h", what, addr, value, expected, mask));
    endtask
  
@@ -32,7 +32,7 @@
      reg_expect(ADDR_CONTROL, value & CONTROL_FIELDS, 32'hFFFF_FFFF, "CONTROL after write");
      wait_cycles(8);
    endtask
-@@ -1020,14 +1028,33 @@
+@@ -1034,14 +1042,33 @@
      write_control(control_file[0]);
    endtask
  
@@ -68,7 +68,7 @@
    endtask
  
    // WORKLOAD
-@@ -1138,6 +1165,7 @@
+@@ -1152,6 +1179,7 @@
      release_dsp_reset(0.05 * dsp_period);
      start_traffic();
      await_dsp_ready(0, "after the dsp_rst_n during a settings write");
@@ -76,7 +76,7 @@
  
      // From cleared state to the end, reading back every settings word meanwhile
      forked_done = 1'b0;
-@@ -1187,6 +1215,7 @@
+@@ -1201,6 +1229,7 @@
        free_outputs = 1'b0;
      end
      $display("INFO %0d one-cycle resets in test mode, %0d outputs between them compared bit-exact", ROUND_CYCLES, compared);
@@ -84,7 +84,7 @@
      restart_from_cleared_loops(CHECK_EXACT);
      wait_traffic_done("short from cleared loops after one-cycle dsp_rst_n in test mode");
      check_final_locks("short after one-cycle dsp_rst_n in test mode");
-@@ -1251,6 +1280,7 @@
+@@ -1266,6 +1295,7 @@
      end
      wait (err_head[0] == err_tail[0] && err_head[1] == err_tail[1]);
      wait_cycles(40);
@@ -92,7 +92,7 @@
      reg_expect(ADDR_STATUS, 32'h0100_3F3F, 32'hFFFF_FFFF, "every channel locked before a short dsp_rst_n pulse");
      if (got[0][0] + got[1][0] == 0 || in_next[0] >= in_total[0]) fail("short reset: the pulse would not land in mid-traffic");
  
-@@ -1264,12 +1294,13 @@
+@@ -1279,12 +1309,13 @@
      push_first_burst_errors();
      wait (err_head[0] == err_tail[0] && err_head[1] == err_tail[1]);
      wait_cycles(10);
@@ -108,7 +108,7 @@
      readback_settings("settings after a short dsp_rst_n pulse");
    endtask
  
-@@ -1639,6 +1670,7 @@
+@@ -1654,6 +1685,7 @@
        start_traffic();
        wait_sweep();
      end
@@ -116,7 +116,7 @@
      forked_done = 1'b0;
      fork
        begin
-@@ -1660,16 +1692,20 @@
+@@ -1675,16 +1707,20 @@
      return 8 * lane + ch;
    endfunction
  
@@ -141,7 +141,7 @@
      count_before = err_accepted[lane];
      xfer_clear();
      for (int i = 0; i < 16; i++) xfer_add(ADDR_STATUS, 1'b0, SIZE_WORD, 32'h0);
-@@ -1689,9 +1725,13 @@
+@@ -1704,9 +1740,13 @@
      first_new = -1;
      for (int i = 0; i < xfer_count; i++) begin
        logic [31:0] others;
@@ -157,7 +157,7 @@
        if (xfer_end[i] < accepted_at && xfer_rdata[i][bit_index] != status_expected[bit_index]) begin
          fail($sformatf("%s: STATUS bit %0d changed before the error word went in", what, bit_index));
        end
-@@ -1701,10 +1741,26 @@
+@@ -1716,10 +1756,26 @@
          fail($sformatf("%s: STATUS bit %0d still %0d %0.1f ns after the error word", what, bit_index,
                         xfer_rdata[i][bit_index], xfer_end[i] - accepted_at));
        end
@@ -184,7 +184,7 @@
    endtask
  
    task automatic send_errors(input int lane, input logic [31:0] word, input int count);
-@@ -1798,6 +1854,7 @@
+@@ -1813,6 +1869,7 @@
      #(DRIVE_DELAY);
      hresetn = 1'b1;
      repeat (6) @(posedge hclk);
@@ -192,7 +192,7 @@
      reg_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after hresetn");
      reg_expect(ADDR_STATUS, status_expected, 32'hFFFF_FFFF, "lock bits after hresetn");
      send_errors(1, error_word(3, 5000, 0), 3);
-@@ -1955,6 +2012,420 @@
+@@ -2008,6 +2065,420 @@
      readback_settings("settings after back-to-back transfers");
    endtask
  
@@ -613,7 +613,7 @@
    // RUN SELECTION
    initial begin
      void'($value$plusargs("period_ns=%f", dsp_period));
-@@ -1982,6 +2453,10 @@
+@@ -2035,6 +2506,10 @@
        "lock_status": test_lock_status();
        "disabled_channels": test_disabled_channels();
        "back_to_back": test_back_to_back();
