@@ -26,11 +26,15 @@ set snapshot [eco_snapshot]
 # CLOCK SINKS ON BRANCH NETS
 # The tree builder left a few registers on branch nets, which also feed leaf buffers and run for hundreds of
 # microns. On run 09 one such flop, 190 um from its buf_16, saw 157.8 ps of clock slew at typical against
-# 150. Each is moved to the nearest leaf of the same branch that has room, or else gets a leaf buffer of
-# its own beside it, so that it is clocked through one buffer as its neighbours are.
+# 150. Each is moved to the nearest leaf of the same branch that has room and lies within a cluster's
+# diameter, or else gets a leaf buffer of its own beside it, so that it is clocked through one buffer as
+# its neighbours are.
 set moved 0
 set buffered 0
 set sink_buffer [[ord::get_db] findMaster [setting CLOCK_SINK_BUFFER]]
+# A leaf farther than a cluster's diameter may lie across a macro. On the first try a flop moved to a leaf
+# 177 um away, and the router ran its clock wire north over the macro on Metal5, shorting five straps.
+set reach [dbu [setting CTS_CLUSTER_DIAMETER]]
 foreach driver [[block] getInsts] {
   if {![regexp {^clkbuf_} [$driver getName]] || [regexp {^clkbuf_leaf_} [$driver getName]]} {
     continue
@@ -66,7 +70,7 @@ foreach driver [[block] getInsts] {
       }
       lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
+      if {$distance < $best_distance && $distance <= $reach} {
         set best $leaf
         set best_distance $distance
       }
