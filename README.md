@@ -162,17 +162,26 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   no function was cut.
 - Every flip-flop without a reset gets its own tie cell (16,806 ties, 6% of
   the standard-cell area).
-- Three mutants survive the present draw: the first stage of the `clk_dsp`
-  reset synchronizer never reset (the lanes then leave reset one edge earlier,
-  and the interface note gives only an upper bound for the sweep), the reset
-  value of the datapath's first-slot register inverted, and the input-slot
-  flush of a disabled channel stuck off. They have no covering test yet.
-- Stepping B has its RTL (the two patches, `make stepping-b-rtl`) and a
-  spare-cell list for each change, but no ECO on the routed database, no timing
-  of the patched stages and no bench of its own. Change (a) takes 61 gates a
-  lane, more than the 40 of its group, and fits only with the cluster spares
-  within 100 um, leaving one mux2 in lane 0 and none in lane 1. The change (a)
-  stage keeps 4.82 ns of routed slack on run 09.
+- One mutant survives the present draw (CI's run on the present main: 30 of
+  30 and 19 of 20 caught): the reset value of lane 0's first-slot register
+  inverted. After each reset it sends one empty first-slot marker down the
+  datapath while the 24-cycle sweep runs, and the first burst after a reset
+  has no outgoing channel, so nothing it swaps is ever written back or
+  output. A lockstep simulation of the real and the mutated design over all
+  eleven bench runs found no difference at a port or a bank write, so no test
+  is written for it. The interface note now gives the reset release as exactly
+  28 `clk_dsp` edges (25 in test mode), which kills the mutant of the
+  synchronizer's first stage, and the bench flushes a part burst on every
+  channel, which kills the flush mutant.
+- Stepping B has its RTL (the two patches, `make stepping-b-rtl`), a
+  spare-cell list for each change and a bench patch of its own
+  (`make stepping-b-bench`: 15 of 15 tests pass on B, and its four new tests
+  fail on A as they must). It has no ECO on the routed database yet, so no
+  timing of the patched stages, no front-end XOR and no sign-off of its own.
+  Change (a) takes 61 gates a lane, more than the 40 of its group, and fits
+  only with the cluster spares within 100 um, leaving one mux2 in lane 0 and
+  none in lane 1. The change (a) stage keeps 4.82 ns of routed slack on run 09.
+  The identity register reads the same in both steppings.
 - The settings bridge raises no request until the acknowledge has read 0 on
   two consecutive `hclk` cycles after `hresetn`. That keeps a stale
   acknowledge out only while three `clk_dsp` cycles are shorter than about two
@@ -190,5 +199,11 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   the logic band (run 09); `constrain_pins` takes the band from the north and
   south macro rows separately. Runs 07 and 08 had placed some of them above
   the band.
-- The hand-off views (LEF, Liberty for each corner, SPEF, SDC) are not built
-  by the Makefile yet; the GDS, the final netlist and the final DEF are.
+- `make handoff` writes stepping A's views from its final database (GDS,
+  abstract LEF, Liberty at the three corners, netlists, SPEF, SDC by mode),
+  and `make handoff-check` compares 11 port arcs of each model with flat
+  timing. On run 09 every arc was within 1.2 ps under the conditions the models
+  were written with; with a `buf_4` driving every input, two arcs at fast are
+  20.3 and 20.4 ps off, because the top level sees the clock pin as one lumped
+  capacitance (see the integration notes). The models carry no on-chip
+  variation and cover `func` only. Stepping B's views wait for its database.
