@@ -101,6 +101,10 @@ is not committed.
 | `make stepping-b-lint` | Verilator lint of stepping B's RTL, which must give stepping A's warnings and no others |
 | `make stepping-b-smoke` | the stepping A bench on the rounding patch alone and on both patches (about 15 minutes at two threads) |
 | `make stepping-b-synth` | the flow's synthesis of stepping B's RTL in `build/quillback_dfe_b` |
+| `make stepping-b-bench`, `make stepping-b-bench-on-a` | stepping B's bench on its RTL, and its new tests on stepping A's RTL, where each must fail |
+| `make handoff`, `make handoff-check` | the hand-off views of one stepping (`HANDOFF_STEPPING`, `HANDOFF_SOURCE`) in `build/handoff/`, and their port arcs against flat timing |
+| `make front-end-xor` | KLayout XOR of stepping A's and stepping B's GDS on every layer below Metal1 |
+| `make routed-picture` | the README picture from a routed GDS and DEF |
 
 ## The project's own checks
 
@@ -114,6 +118,8 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 | scan shift through all 16 chains (Icarus, kit models) | `scripts/scan_shift.py` | routed netlist | `scan_bad` |
 | spare coverage: at least 3% of cell area, every cell within 50 um of each kind, spare flops on clock leaves and in chains, change (a) groups | `scripts/spare_coverage.py` | detailed placement, routed design | `spares_bad` |
 | change (a) stage slack of at least 4.5 ns at the slow corner | `flow/scripts/eco_slack.tcl` | global placement (CI), routed design with extracted parasitics | `eco_slack_bad` |
+| front-end XOR of two GDS files on every layer that the kit's layer table lists below Metal1 | `scripts/front_end_xor.py` | stepping A against stepping B | `xor_bad` (one spare inverter moved) |
+| hand-off Liberty arcs against flat timing of the same paths, within 20 ps or 5% | `scripts/handoff_check.py` | hand-off views of a routed stepping | `handoff_bad` (fast model against slow timing) |
 | stepping B spare-cell lists compute the reference model's rounding and loss-flag rules (every `KP_T`, error and `srst`; 1,048,576 random cycles) | `scripts/eco_cells.py` | `eco/*.cells` (CI) | `eco_cells_bad` |
 
 ## Open items
