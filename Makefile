@@ -83,7 +83,8 @@ signoff: flow-gds
 
 # The project's own checks, on the placed and the routed design; each also runs on its bad case.
 OWN_CHECKS := conformance conformance-bad xcheck spare-coverage spare-coverage-routed spare-coverage-bad \
-  eco-slack-routed eco-slack-bad scan-shift-routed scan-shift-bad
+  eco-slack-routed eco-slack-bad scan-shift-routed scan-shift-bad handoff-check handoff-check-bad \
+  front-end-xor front-end-xor-bad
 
 own-checks:
 	@failed=""; \
