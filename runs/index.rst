@@ -100,5 +100,25 @@ DRC counts need routing and are not available before it.
      - 0
      - 0 router markers, no antenna net; sign-off drc clean (main deck)
      - 2,183,464 (fill aside)
+   * - 10 shift-mode repair, clock sinks, no delay cells as buffers
+     - as run 07; restarted from run 09's detailed route
+     - final stage, stopped by its own electrical check (14 violations in func); no GDS
+     - -0.271, 1 endpoint (flow, extracted)
+     - -0.271
+     - +0.034 (flow, extracted)
+     - 0
+     - 0 router markers, no antenna net (flow)
+     - 2,183,973 (fill aside)
+   * - 11 fitted wire estimates, channel blockages, setup margins
+     - as run 07
+     - global route; detailed route under way at the time of writing
+     - -0.262 at global route, -0.466 before its repair (run 09: -0.500 and -1.316)
+     - -5.55 at global route (run 09: -63.47)
+     - +0.042 at global route
+     - 0
+     - not routed yet
+     - 2,173,733 (global route)
 
-Each run has a record of the same number and title in this folder.
+Each run has a record of the same number and title in this folder, except
+run 11, which has none until it ends; the timing study of run 09 that decided
+its changes is in ``r09_correlation.rst``.
