@@ -20,14 +20,18 @@ named cells, and the spare clusters (red dots). The context banks lie against
 the north and south edges with the dual-port macros 60 um inside them, lane 0
 west and lane 1 mirrored east.
 
-**Status: not signed off.** The block has been taken through synthesis, placement, clock
-trees, routing, a repair against its extracted routing, a second route and GDS
-(run 09), and judged by a whole `signoff run`, recorded in `runs/signoff.csv`.
-The misses stand in `signoff/pending`, each with its figure: setup at the slow
-corner on 8 endpoints, removal on the reset synchronizer in `shift` at the fast
-corner, clock slew on 2 pins at the typical corner, and slew and capacitance
-on long routed nets. The final netlist is now proved against the RTL, and the
-antenna check is clean.
+**Status: not signed off.** The last whole `signoff run` is on run 09, the
+routed design of the RTL of commit 20e8387 (`runs/signoff.csv`). Its misses
+stand in `signoff/pending`, each with its figure: setup at the slow corner on
+8 endpoints, removal on the reset synchronizer in `shift` at the fast corner,
+clock slew on 2 pins at the typical corner, and slew, capacitance and fanout
+on routed nets. Run 10 repaired run 09's routed design again, in both modes
+and without delay cells as buffers: the flow's extraction reads setup
+-0.271 ns on 1 endpoint and removal met in `shift`, but its final stage
+stopped on 14 electrical violations, so it has no GDS and no sign-off. Run 11,
+with wire estimates fitted on run 09's extraction, reads -0.262 ns at global
+route where run 09 read -0.500 ns, and was still routing when this was
+written.
 The RTL is frozen at commit 20e8387 (see the plan, section RTL freeze).
 
 ## Targets and measured results
@@ -38,9 +42,9 @@ sign-off run on it, unless the source column says otherwise.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns | -0.444 ns, 8 of 32,040 endpoints, TNS -1.24 ns (run 08: -0.866 ns on 13); +1.53 ns typical, +2.23 ns fast | sign-off `slack`, run 09 |
+| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns | -0.444 ns, 8 of 32,040 endpoints, TNS -1.24 ns (run 08: -0.866 ns on 13); +1.53 ns typical, +2.23 ns fast. Run 10: -0.271 ns on 1 endpoint (flow, extracted) | sign-off `slack`, run 09; flow, run 10 |
 | hold, every corner, both modes | 0 ns | met at every corner in both modes: +0.036 ns fast, +0.070 ns typical, +0.135 ns slow | sign-off `slack`, run 09 |
-| recovery and removal, every corner, both modes | 0 ns | removal -0.022 ns on 2 endpoints in `shift` at fast (`dsp_rst_n` to its synchronizer); met elsewhere, +0.199 ns worst in `func` | sign-off `slack`, run 09 |
+| recovery and removal, every corner, both modes | 0 ns | removal -0.022 ns on 2 endpoints in `shift` at fast (`dsp_rst_n` to its synchronizer); met elsewhere, +0.199 ns worst in `func`. Run 10: +0.176 ns in `shift` at fast (flow, extracted) | sign-off `slack`, run 09; `6_shift` check, run 10 |
 | hclk setup, `func`, slow corner | 0 ns | +2.26 ns (flow) | run 09 `6_final` |
 | `shift` mode timing (25 MHz) | 0 ns | setup +17.9 ns at slow, hold +0.036 ns at fast | sign-off `slack`, run 09 |
 | burst length including the context swap | at most 18 cycles | 18 (`FIGURE burst_cycles`) | bench `workload`, sign-off `goals` |
@@ -60,7 +64,8 @@ sign-off run on it, unless the source column says otherwise.
 | final netlist against the RTL | proved | proved, with 125 of 49,819 compare points resting on 20,000 random cycles rather than a full proof (run 08: 2,781 registers and 488 macro inputs not proved) | sign-off `rtl`, run 09 |
 | scan shift through every chain | all 16 chains | all 16 chains shift (15 of 1,038 or 1,039 flip-flops on clk_dsp, 1 of 275 on hclk) | scan shift script, run 09 routed netlist |
 | SRAM output load | at most 64 fF (Liberty) | 10.9 fF largest of 768 outputs, at slow | `6_final` report, run 09 |
-| front-end XOR of steppings A and B | empty | not run: stepping B is not built | |
+| slew, capacitance and fanout | Liberty's limits (fanout 8) | run 09: 15 slew pins at slow (worst 7.42 ns), 8 outputs over 300 fF in `func` and 9 in `shift`; run 10: 14 pins in both modes (SRAM inputs at up to 0.81 ns against 0.6, outputs at up to 340 fF, two buffers with 13 and 10 loads) | sign-off `electrical`, run 09; `6_final` and `6_shift`, run 10 |
+| front-end XOR of steppings A and B | empty | not run: stepping B is not built; the script passes A against itself and fails on A with one spare inverter moved (Activ, GatPoly, Cont, pSD, NWell) | `make front-end-xor-bad`, run 09 GDS |
 | both steppings signed off | SIGNOFF PASS | not signed off | |
 
 ## Layout of the repository
