@@ -134,20 +134,28 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   (the antenna nets and the two `rtl` rows of run 08) no longer had anything
   failing under them, and the removal and clock slew misses were not yet
   listed. The list was corrected, and a run of those groups alone then found
-  every failing item under a row of it (see the run 09 record).
+  every failing item under a row of it (see the run 09 record). No later run
+  has reached sign-off.
+- Run 10 left 14 slew, capacitance and fanout violations, and its final stage
+  stops on them by design. Two are buffers from the setup repair with 13 and
+  10 loads (the setup repair ignores the fanout limit, and no repair of the
+  design follows it); the rest are long nets into the macros, which the second
+  route made longer than the repair had estimated.
 - The repair stage on the routed design (`5_eco`) reads the routed parasitics
   from SPEF, so the resizer has no wire estimate for a net that it creates
   (`EST-0027`) and sizes new buffers for their pins alone. Run 08 showed a
   `buf_1` so placed driving 233 fF; run 09 kept buffers below `buf_4` out,
-  and the resizer then took delay cells as fanout buffers (8 of them). One is
-  on the worst setup path (0.97 ns) and another drives the largest
-  capacitance miss. The stage now keeps delay cells for hold repair alone;
-  that change has not been through a layout yet.
-- The flow's repairs read the `func` constraints only. In `shift` the port
-  budget of `dsp_rst_n` is taken from a reference register whose clock leaf
-  arrives 0.14 ns before that of the reset synchronizer, and removal misses
-  by 0.022 ns at the fast corner. The repair on the routed design should
-  also read the `shift` constraints for its hold pass.
+  and the resizer then took delay cells as fanout buffers. Every stage now
+  keeps delay cells for hold repair alone (run 10 for the routed repair).
+- This OpenROAD holds a second mode in one session only in part: with the
+  `shift` constraints read into a mode of their own, the `func` scenes reported
+  no paths. The routed repair therefore runs in `shift` first, in a session of
+  its own (`5_eco_shift`), and the final shift check (`6_shift`) likewise.
+- The typical corner is not timed by the flow, so the clock slew limit at
+  typical is judged by sign-off alone.
+- The wire estimates before routing are fitted on run 09's extraction
+  (`runs/r09_correlation.rst`); they were tried at the slow corner on one
+  netlist, and the clock wires, hold and the fast corner were not correlated.
 - This OpenROAD's detailed router misreads the routed wires of a database
   (`DRT-1010` on 56 nets, then 908,808 markers in its first pass with those
   nets cleared), so `5_eco_drt` routes every signal net again from its
