@@ -102,6 +102,12 @@ The final stage's own report (``6_final.electrical``)::
   run on run 10. Its figures are the flow's own, from the same extraction
   and scaling that matched sign-off's setup to the picosecond on run 09.
 
+The one failing setup endpoint is again the context engine's register read
+(``u_lane1.u_engine.reg_rdata[1]``, -0.271 ns); the next endpoints read
++0.003 ns (``u_lane1.u_datapath.u_timing.strobe_out``) and +0.005 ns. The
+register-read mux is the class that the timing study of run 09 found the
+placement estimate optimistic on, which run 11 takes up.
+
 The shift-mode check, run on the final stage's database by hand since the
 stage had stopped before it (``6_shift.tcl``)::
 
