@@ -50,7 +50,7 @@ sign-off run on it, unless the source column says otherwise.
 | burst length including the context swap | at most 18 cycles | 18 (`FIGURE burst_cycles`) | bench `workload`, sign-off `goals` |
 | accepted rate of the slower lane | at least 120 MS/s | 121.88 MS/s (`FIGURE lane_msps`) | bench `workload`, sign-off `goals` |
 | starting utilization | 52% | 51.93% (cells after scan replacement and macros over the core, spares aside) | conformance script, run 09 floorplan |
-| outline | 4:1 | 4384.8 x 1096.2 um core, 4408.8 x 1120.2 um die | run 09 |
+| outline | 4:1; die at most 4.94e6 um2 (the specification's goal from RTL freeze) | 4384.8 x 1096.2 um core, 4408.8 x 1120.2 um die (4.939e6 um2); the die-area goal joined the limits after run 09's sign-off, so sign-off has not judged it yet | run 09 |
 | spare cells | at least 3% of cell area, every cell within 50 um of each kind | 5.92% of the other cells' area, farthest cell 41.7 um from a spare of each kind (routed); 6.72% and 41.7 um placed | spare check, run 09 |
 | change (a) stage slack (plan) | at least 4.5 ns | 4.89 ns lane 0, 4.82 ns lane 1 (routed, extracted, slow-corner capacitance) | change (a) slack script, run 09 |
 | static IR drop per rail | at most 3% (2% design target) | 0.10% (1.19 mV) on `VDD` and 0.10% (1.17 mV) on `VSS` at the typical corner with the bench workload (198 mW), fed at the assumed TopMetal2 crossings | sign-off `ir`, run 09 |
