@@ -97,3 +97,81 @@ proc eco_reroute_changed {snapshot label} {
   puts "$label: [dict size $dirty] nets changed, $rewired of them lost their wires"
   global_route -end_incremental -congestion_report_file [setting REPORT_DIR]/$label.congestion
 }
+
+# Extraction orders every wire into one chain from its driver and drops the router's minimum-area
+# patches, and this detailed router reads a turn in such a chain as a diagonal segment (DRT-1010). Every
+# net that an ECO left alone therefore gets back the wires that the router wrote, from the routed database
+# the ECO started from, opcode by opcode. Any other wire is taken out, so that the router lays it again.
+proc copy_wire {source net} {
+  set tech [ord::get_db_tech]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $source
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH {
+        set layer [$tech findLayer [[$decoder getLayer] getName]]
+        set type [$decoder getWireType]
+        if {[$decoder peek] == $::odb::dbWireDecoder_RULE} {
+          $decoder next
+          set rule [[block] findNonDefaultRule [[[$decoder getRule] getNonDefaultRule] getName]]
+          $encoder newPath $layer $type [$rule getLayerRule $layer]
+        } else {
+          $encoder newPath $layer $type
+        }
+      } \
+      $::odb::dbWireDecoder_POINT {
+        $encoder addPoint {*}[$decoder getPoint]
+      } \
+      $::odb::dbWireDecoder_POINT_EXT {
+        $encoder addPoint {*}[$decoder getPoint_ext]
+      } \
+      $::odb::dbWireDecoder_TECH_VIA {
+        $encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]
+      } \
+      $::odb::dbWireDecoder_RECT {
+        set index [$decoder getJunctionId]
+        $encoder addRect [$source getData $index] [$source getData [expr {$index + 1}]] \
+          [$source getData [expr {$index + 2}]] [$source getData [expr {$index + 3}]]
+      } \
+      default {
+        # Junctions and terminal marks come only from other writers, so such a net is routed again.
+        $encoder clear
+        odb::dbWire_destroy $wire
+        return 0
+      }
+  }
+  $encoder end
+  return 1
+}
+
+proc restore_routed_wires {routed_path label} {
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $routed_path
+  set routed_block [[$routed_db getChip] getBlock]
+  set kept 0
+  set stripped 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set source [$routed_block findNet [$net getName]]
+    if {$source ne "NULL" && [$source getWire] ne "NULL" && [net_signature $source] eq [net_signature $net]
+        && [copy_wire [$source getWire] $net]} {
+      incr kept
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr stripped
+  }
+  odb::dbDatabase_destroy $routed_db
+  puts "$label: $kept nets keep the router's wires, $stripped more lose theirs"
+}

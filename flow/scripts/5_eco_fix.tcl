@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] eco.tcl]
+
+# FINAL ECO ON THE ROUTED DESIGN
+# The second route moves wires, so a few pins come out over their slew, capacitance or fanout limit and a
+# few endpoints lose their setup margin. They are repaired here against the extracted wires, and only the
+# nets that change are routed again. Setup repair comes first, since on run 10 its buffers were left
+# driving 10 and 13 loads.
+set ::clock_tree_built 1
+load_stage
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer adjustment} [setting GRT_ADJUSTMENTS] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set scratch [file join [file dirname [setting STAGE_OUT]] 5_eco_scratch]
+file mkdir $scratch
+
+extract_routed $scratch/fix.spef
+report_electrical "before final ECO"
+report_check_types -violators -max_slew -max_capacitance -max_fanout -max_count 1000 \
+  > [setting REPORT_DIR]/5_eco_fix_before.electrical
+report_stage 5_eco_fix_before
+
+remove_fillers
+set snapshot [eco_snapshot]
+
+# REPAIRS
+set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
+global_route -start_incremental
+repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
+repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
+unset_dont_use sg13g2_dlygate*
+repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+report_electrical "after final ECO"
+
+legalize_changed [lindex $snapshot 0] "final ECO repairs"
+eco_reroute_changed $snapshot 5_eco_fix
+restore_routed_wires [setting STAGE_IN] "final ECO"
+
+# DETAILED ROUTE
+# With wires in the database the router keeps every routed net for its first passes and lays only the
+# nets without wires, then repairs markers where they are.
+filler_placement [setting FILL_CELLS]
+detailed_route -output_drc [setting REPORT_DIR]/5_eco_fix.drc -droute_end_iter [setting DRT_END_ITERATION] -verbose 1
+
+# ANTENNAS
+set round 0
+while {[incr round] <= [setting ANTENNA_ROUNDS] && [check_antennas -report_file [setting REPORT_DIR]/5_eco_fix.antenna]} {
+  set before_diodes [dict create]
+  foreach inst [[block] getInsts] {
+    dict set before_diodes [$inst getName] [cell_state $inst]
+  }
+  remove_fillers
+  repair_antennas [setting ANTENNA_DIODE] -iterations 1 -ratio_margin [setting ANTENNA_MARGIN]
+  legalize_changed $before_diodes "final ECO antennas"
+  filler_placement [setting FILL_CELLS]
+  detailed_route -output_drc [setting REPORT_DIR]/5_eco_fix_antenna.drc -droute_end_iter [setting DRT_END_ITERATION] \
+    -verbose 1
+}
+check_antennas -report_file [setting REPORT_DIR]/5_eco_fix.antenna
+
+save_stage
+
+extract_routed [file join [file dirname [setting STAGE_OUT]] 5_eco_fix].spef
+report_electrical 5_eco_fix
+report_stage 5_eco_fix
