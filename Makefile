@@ -202,5 +202,40 @@ eco-cells-bad:
 stepping-b-synth: stepping-b-rtl
 	$(MAKE) flow-synth FLOW_BUILD=$(abspath $(STEPB_BUILD)) VERILOG_FILES="$(abspath $(STEPB_RTL))"
 
+# STEPPING B LAYOUT
+# Each change is a script on the database before it that reconnects spare cells and routes the changed nets
+# globally. The routing step then lays their wires, and the flow's final stage writes B's views.
+STEPPING_A_DB ?= build/$(DESIGN)/6_final.odb
+STEPB_FLOW := $(abspath $(STEPB_BUILD))
+STEPB_ENV = $(FLOW_ENV) REPORT_DIR='$(STEPB_FLOW)/reports'
+
+# $(call eco_step,SCRIPT,INPUT,OUTPUT,SETTINGS) runs one step of stepping B in openroad.
+define eco_step
+	@mkdir -p $(STEPB_FLOW)/reports $(STEPB_FLOW)/logs
+	@echo "$(notdir $(basename $(3))): openroad, $(NUM_THREADS) threads, log $(STEPB_FLOW)/logs/$(notdir $(basename $(3))).log"
+	@rm -f $(3)
+	@$(STEPB_ENV) STAGE_IN='$(abspath $(2))' STAGE_OUT='$(abspath $(3:.odb=.part.odb))' $(4) \
+	  /usr/bin/time -f '$(notdir $(basename $(3))): %e s, %M KB peak' -o $(STEPB_FLOW)/logs/$(notdir $(basename $(3))).time \
+	  $(FLOW_OPENROAD) $(1) > $(STEPB_FLOW)/logs/$(notdir $(basename $(3))).log 2>&1 \
+	  || { tail -40 $(STEPB_FLOW)/logs/$(notdir $(basename $(3))).log; exit 1; }
+	@mv $(3:.odb=.part.odb) $(3)
+	@cat $(STEPB_FLOW)/logs/$(notdir $(basename $(3))).time
+endef
+
+$(STEPB_BUILD)/5_change_a.odb: $(STEPPING_A_DB) eco/change_a.tcl eco/spares.tcl eco/change_a_rounding.cells
+	$(call eco_step,eco/change_a.tcl,$<,$@,ECO_CELLS=eco/change_a_rounding.cells)
+
+$(STEPB_BUILD)/5_change_b.odb: $(STEPB_BUILD)/5_change_a.odb eco/change_b.tcl eco/spares.tcl eco/change_b_lock_loss.cells
+	$(call eco_step,eco/change_b.tcl,$<,$@,ECO_CELLS=eco/change_b_lock_loss.cells)
+
+$(STEPB_BUILD)/5_route_b.odb: $(STEPB_BUILD)/5_change_b.odb eco/route_b.tcl
+	$(call eco_step,eco/route_b.tcl,$<,$@,ECO_NETS='$(STEPB_FLOW)/reports/change_a.nets $(STEPB_FLOW)/reports/change_b.nets')
+
+.PHONY: stepping-b stepping-b-changes
+stepping-b-changes: $(STEPB_BUILD)/5_change_b.odb
+
+stepping-b: $(STEPB_BUILD)/5_route_b.odb
+	$(MAKE) --no-print-directory $(STEPB_FLOW)/6_final.gds FLOW_BUILD=$(STEPB_FLOW) FLOW_FINAL_IN=$(STEPB_FLOW)/5_route_b.odb
+
 clean:
 	rm -rf build/$(DESIGN) build/$(DESIGN)_b build/signoff
