@@ -43,7 +43,8 @@ if {$spef eq "" && [grt::have_detailed_routes]} {
 }
 
 # REGISTERS
-# Names are matched with the database's escapes taken out (pt[5].term[9], not pt\[5\].term\[9\]).
+# Names are matched with the database's escapes taken out (pt[5].term[9], not pt\[5\].term\[9\]). A register
+# goes by its own name or by its Q net's, since the spare flops that stepping B takes keep their cell names.
 set from [setting ECO_FROM]
 set to [setting ECO_TO]
 set starts [dict create 0 {} 1 {}]
@@ -52,14 +53,22 @@ foreach inst [[block] getInsts] {
   if {![is_scan_flop [[$inst getMaster] getName]]} {
     continue
   }
-  if {![regexp {^u_lane([01])[./]u_loop_filter[./](.*)$} [string map {\\ ""} [$inst getName]] -> lane rest]} {
-    continue
+  set names [list [$inst getName]]
+  set q [[$inst findITerm Q] getNet]
+  if {$q ne "NULL"} {
+    lappend names [$q getName]
   }
-  if {[regexp ^$from $rest]} {
-    dict lappend starts $lane [sta::find_instance [$inst getName]]
-  }
-  if {[regexp ^$to $rest]} {
-    dict lappend ends $lane [sta::find_pin [$inst getName]/D]
+  foreach name $names {
+    if {![regexp {^u_lane([01])[./]u_loop_filter[./](.*)$} [string map {\\ ""} $name] -> lane rest]} {
+      continue
+    }
+    if {[regexp ^$from $rest]} {
+      dict lappend starts $lane [sta::find_instance [$inst getName]]
+    }
+    if {[regexp ^$to $rest] && $name eq [$inst getName]} {
+      dict lappend ends $lane [sta::find_pin [$inst getName]/D]
+    }
+    break
   }
 }
 
