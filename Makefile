@@ -208,6 +208,7 @@ stepping-b-synth: stepping-b-rtl
 STEPPING_A_DB ?= build/$(DESIGN)/6_final.odb
 STEPB_FLOW := $(abspath $(STEPB_BUILD))
 STEPB_ENV = $(FLOW_ENV) REPORT_DIR='$(STEPB_FLOW)/reports'
+STEPB_ECO_NETS := $(STEPB_FLOW)/reports/change_a.nets $(STEPB_FLOW)/reports/change_b.nets
 
 # $(call eco_step,SCRIPT,INPUT,OUTPUT,SETTINGS) runs one step of stepping B in openroad.
 define eco_step
@@ -229,13 +230,29 @@ $(STEPB_BUILD)/5_change_b.odb: $(STEPB_BUILD)/5_change_a.odb eco/change_b.tcl ec
 	$(call eco_step,eco/change_b.tcl,$<,$@,ECO_CELLS=eco/change_b_lock_loss.cells)
 
 $(STEPB_BUILD)/5_route_b.odb: $(STEPB_BUILD)/5_change_b.odb eco/route_b.tcl
-	$(call eco_step,eco/route_b.tcl,$<,$@,ECO_NETS='$(STEPB_FLOW)/reports/change_a.nets $(STEPB_FLOW)/reports/change_b.nets')
+	$(call eco_step,eco/route_b.tcl,$<,$@,ECO_NETS='$(STEPB_ECO_NETS)')
 
 .PHONY: stepping-b stepping-b-changes
 stepping-b-changes: $(STEPB_BUILD)/5_change_b.odb
 
+# The final stage counts only the misses on nets that the changes made or rewired.
 stepping-b: $(STEPB_BUILD)/5_route_b.odb
-	$(MAKE) --no-print-directory $(STEPB_FLOW)/6_final.gds FLOW_BUILD=$(STEPB_FLOW) FLOW_FINAL_IN=$(STEPB_FLOW)/5_route_b.odb
+	$(MAKE) --no-print-directory $(STEPB_FLOW)/6_final.gds FLOW_BUILD=$(STEPB_FLOW) FLOW_FINAL_IN=$(STEPB_FLOW)/5_route_b.odb \
+	  ECO_NETS='$(STEPB_ECO_NETS)'
+
+# Every net that the changes leave keeps stepping A's wires exactly, and every changed net is routed.
+.PHONY: stepping-b-wires stepping-b-wires-bad
+stepping-b-wires: $(STEPB_BUILD)/5_route_b.odb
+	openroad -python -no_splash scripts/wire_compare.py $(STEPPING_A_DB) $< --changed $(STEPB_ECO_NETS) \
+	  > $(STEPB_BUILD)/logs/wires.log 2>&1; status=$$?; grep -E '^(unchanged|changed|FAIL|WIRES)' $(STEPB_BUILD)/logs/wires.log; \
+	  exit $$status
+
+# The comparison must refuse stepping B when the changed nets are not named, and for that reason.
+stepping-b-wires-bad: $(STEPB_BUILD)/5_route_b.odb
+	@! openroad -python -no_splash scripts/wire_compare.py $(STEPPING_A_DB) $< > $(STEPB_BUILD)/logs/wires_bad.log 2>&1 \
+	  || { cat $(STEPB_BUILD)/logs/wires_bad.log; echo "wire comparison passed unnamed changes"; exit 1; }
+	@grep -E '^(unchanged|FAIL differs|WIRES)' $(STEPB_BUILD)/logs/wires_bad.log | head -4
+	@grep -q '^FAIL differs' $(STEPB_BUILD)/logs/wires_bad.log || { echo "wire comparison failed for another reason"; exit 1; }
 
 clean:
 	rm -rf build/$(DESIGN) build/$(DESIGN)_b build/signoff
