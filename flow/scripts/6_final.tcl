@@ -61,10 +61,15 @@ puts [format "6_final: largest SRAM output load %.1f fF (%s)" {*}[lindex $loads 
 # ELECTRICAL
 # Slew, capacitance and fanout must be met on the extracted wires before the GDS is written; the shift
 # mode is checked in a session of its own.
-report_check_types -violators -max_slew -max_capacitance -max_fanout -max_count 1000 \
-  > [setting REPORT_DIR]/6_final.electrical
-set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
-  [sta::max_fanout_violation_count]}]
+set report [setting REPORT_DIR]/6_final.electrical
+report_check_types -violators -max_slew -max_capacitance -max_fanout -max_count 1000 > $report
+if {[eco_stepping]} {
+  lassign [listed_violations $report] left inherited
+  puts "6_final: $inherited slew, capacitance or fanout violations on nets that the ECO left as they were"
+} else {
+  set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+    [sta::max_fanout_violation_count]}]
+}
 if {$left} {
   error "6_final: $left slew, capacitance or fanout violations left in func, listed in 6_final.electrical"
 }

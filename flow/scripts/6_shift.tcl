@@ -13,9 +13,13 @@ foreach corner {slow fast} {
 
 set report [setting REPORT_DIR]/6_shift.rpt
 report_check_types -violators -max_slew -max_capacitance -max_fanout -max_count 1000 > $report
+if {[eco_stepping]} {
+  set electrical [lindex [listed_violations $report] 0]
+} else {
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+    [sta::max_fanout_violation_count]}]
+}
 report_check_types -violators -min_delay -removal -max_count 1000 >> $report
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
-  [sta::max_fanout_violation_count]}]
 set hold {}
 foreach corner {slow fast} {
   foreach group {clk_dsp hclk asynchronous} {
@@ -24,6 +28,9 @@ foreach corner {slow fast} {
       error "6_shift: no hold paths in $group at $corner"
     }
     lassign $result worst total failing count
+    if {[eco_stepping]} {
+      set failing [changed_failing_ends $group $corner min]
+    }
     lappend hold [format "%s %s %.3f ns, %d of %d failing" $group $corner $worst $failing $count]
     if {$failing} {
       lappend misses "$group at $corner"

@@ -205,6 +205,48 @@ proc path_slack {path_end} {
 }
 
 # Worst slack and total negative slack of one path group at one corner.
+# CHANGED NETS
+# A metal-only stepping names the nets that it changed in ECO_NETS. Its final checks then count only the
+# misses on those nets, since the others are the start database's own and no change of metal mends them.
+proc eco_stepping {} {
+  return [expr {[info exists ::env(ECO_NETS)] && $::env(ECO_NETS) ne ""}]
+}
+
+proc on_changed_net {pin} {
+  if {![info exists ::eco_changed_names]} {
+    set ::eco_changed_names [dict create]
+    foreach path [setting ECO_NETS] {
+      set file [open $path]
+      foreach name [split [string trim [read $file]] "\n"] {
+        dict set ::eco_changed_names $name 1
+      }
+      close $file
+    }
+  }
+  set net [$pin net]
+  return [expr {$net eq "NULL" || [dict exists $::eco_changed_names [get_full_name $net]]}]
+}
+
+# Violators that a report_check_types listing names, as those that count and those left from the start
+proc listed_violations {report} {
+  set counted 0
+  set inherited 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [on_changed_net $pin]} {
+      incr counted
+    } else {
+      incr inherited
+    }
+  }
+  close $file
+  return [list $counted $inherited]
+}
+
 proc group_slack {group scene delay} {
   set ends [find_timing_paths -path_group $group -scenes $scene -path_delay $delay \
     -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
@@ -222,6 +264,18 @@ proc group_slack {group scene delay} {
     }
   }
   return [list $worst $total $failing [llength $ends]]
+}
+
+# Failing ends of a group that lie on nets a metal-only stepping changed
+proc changed_failing_ends {group scene delay} {
+  set failing 0
+  foreach path_end [find_timing_paths -path_group $group -scenes $scene -path_delay $delay \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    if {[path_slack $path_end] < 0 && [on_changed_net [$path_end pin]]} {
+      incr failing
+    }
+  }
+  return $failing
 }
 
 proc cell_class {inst} {
