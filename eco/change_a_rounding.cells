@@ -56,17 +56,19 @@ xor2  pt_rounded[11]          pt_n[11]                carry_n[11]
 nor2  carry[12]               pt_n[11]                carry_n[11]
 xor2  pt_rounded[12]          word_pt[12]             carry[12]
 nand2 carry_n[13]             word_pt[12]             carry[12]
+nand2 carry_n_second[13]      word_pt[12]             carry[12]
 
 # BITS 13 TO 23, CLEARED BY A CARRY OUT OF BIT 12
+# The carry out is made twice, so that no gate drives more than Liberty's eight loads.
 mux2  pt_rounded[13]          tie0                    word_pt[13]             carry_n[13]
 mux2  pt_rounded[14]          tie0                    word_pt[14]             carry_n[13]
 mux2  pt_rounded[15]          tie0                    word_pt[15]             carry_n[13]
 mux2  pt_rounded[16]          tie0                    word_pt[16]             carry_n[13]
 mux2  pt_rounded[17]          tie0                    word_pt[17]             carry_n[13]
-mux2  pt_rounded[18]          tie0                    word_pt[18]             carry_n[13]
-mux2  pt_rounded[19]          tie0                    word_pt[19]             carry_n[13]
-mux2  pt_rounded[20]          tie0                    word_pt[20]             carry_n[13]
-mux2  pt_rounded[21]          tie0                    word_pt[21]             carry_n[13]
-mux2  pt_rounded[22]          tie0                    word_pt[22]             carry_n[13]
-nand2 pt_rounded_n[23]        word_pt[23]             carry_n[13]
+mux2  pt_rounded[18]          tie0                    word_pt[18]             carry_n_second[13]
+mux2  pt_rounded[19]          tie0                    word_pt[19]             carry_n_second[13]
+mux2  pt_rounded[20]          tie0                    word_pt[20]             carry_n_second[13]
+mux2  pt_rounded[21]          tie0                    word_pt[21]             carry_n_second[13]
+mux2  pt_rounded[22]          tie0                    word_pt[22]             carry_n_second[13]
+nand2 pt_rounded_n[23]        word_pt[23]             carry_n_second[13]
 inv   pt_rounded[23]          pt_rounded_n[23]
