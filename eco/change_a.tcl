@@ -153,6 +153,7 @@ foreach lane {0 1} {
 }
 
 # REPORT
+check_fanout "change (a)"
 report_taken "change (a)"
 report_spares "spares after change (a)" [spare_inventory]
 

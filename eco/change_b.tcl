@@ -207,6 +207,7 @@ foreach bit {16 17} {
 check_rewired "change (b)" $cells $bindings $values $prefix $endpoints
 
 # REPORT
+check_fanout "change (b)"
 report_taken "change (b)"
 report_spares "spares after change (b)" [spare_inventory]
 

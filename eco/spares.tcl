@@ -11,6 +11,7 @@ set ::spare_kinds {
 set ::eco_changed [dict create]
 set ::eco_max_fanout 8                 ;# Liberty's limit
 set ::eco_taken {}
+set ::eco_renamed {}
 
 proc kind_of_role {role} {
   dict for {kind spec} $::spare_kinds {
@@ -504,6 +505,16 @@ proc take_nearest {spares kind clock point} {
 # Of the nets equal to a name, the one driven nearest the reading cell that still has room for a load.
 # Outputs of hold delay cells are taken only when nothing else computes the name, since each costs
 # about half a nanosecond of setup.
+proc nets_with_room {nets} {
+  set found {}
+  foreach net $nets {
+    if {[llength [net_loads $net]] < $::eco_max_fanout} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 proc nearest_net {nets point} {
   set plain {}
   foreach net $nets {
@@ -545,6 +556,7 @@ proc map_cells {cells bindings sinks prefix clock spares_name} {
     if {$kind eq "flop"} {
       set net [[$inst findITerm $pin] getNet]
       note_changed $net
+      lappend ::eco_renamed [$net getName]
       $net rename $prefix$output
     } else {
       set net [new_net $prefix$output]
@@ -557,7 +569,19 @@ proc map_cells {cells bindings sinks prefix clock spares_name} {
   foreach entry $placed {
     lassign $entry cell inst
     set point [inst_center $inst]
-    foreach input [dict get $cell inputs] pin [dict get $::spare_kinds [dict get $cell kind] inputs] {
+    set inputs [dict get $cell inputs]
+
+    # A mux whose select has no net with room for a load takes the select's inverse, with its data
+    # inputs swapped, where that inverse has room.
+    if {[dict get $cell kind] eq "mux2"} {
+      lassign $inputs low high select
+      if {$select ne "tie0" && [dict exists $bindings ~$select] && ![llength [nets_with_room [dict get $bindings $select]]]
+          && [llength [nets_with_room [dict get $bindings ~$select]]]} {
+        set inputs [list $high $low ~$select]
+        puts "  [dict get $cell output]: select $select is full, so [$inst getName] takes its inverse with A0 and A1 swapped"
+      }
+    }
+    foreach input $inputs pin [dict get $::spare_kinds [dict get $cell kind] inputs] {
       if {$input eq "tie0"} {
         if {![is_tie_net [[$inst findITerm $pin] getNet]]} {
           error "[$inst getName]/$pin is not on a tie cell"
@@ -635,6 +659,10 @@ proc bind_names {label targets cone values} {
       error "$label: no net of stepping A computes $name"
     }
     dict set bindings $name $nets
+    set inverse [nets_with_value $cone $values [complement $word]]
+    if {[llength $inverse]} {
+      dict set bindings ~$name $inverse
+    }
   }
   return $bindings
 }
@@ -677,6 +705,21 @@ proc check_rewired {label cells bindings values prefix endpoints} {
   puts "$label: [expr {[llength $checks] / 2}] rewired register inputs compute the cell list"
 }
 
+# No net that a change made or loaded may drive more than Liberty's fanout limit.
+proc check_fanout {label} {
+  set over {}
+  foreach net [dict values $::eco_changed] {
+    set loads [llength [net_loads $net]]
+    if {$loads > $::eco_max_fanout} {
+      lappend over "[$net getName] ($loads)"
+    }
+  }
+  if {[llength $over]} {
+    error "$label: [llength $over] nets drive more than $::eco_max_fanout loads: [join $over {, }]"
+  }
+  puts "$label: no changed net drives more than $::eco_max_fanout loads"
+}
+
 proc report_taken {label} {
   set taken [dict create]
   foreach entry $::eco_taken {
@@ -700,6 +743,9 @@ proc reroute_changed {label} {
   }
   set names [lsort -unique $names]
   puts "$label: [llength $names] nets changed, $rewired of them lost their wires"
+
+  # The list also names the spare flops' Q nets as stepping A called them.
+  set names [lsort -unique [concat $names $::eco_renamed]]
   set out [open [setting REPORT_DIR]/$label.nets w]
   puts $out [join $names "\n"]
   close $out
