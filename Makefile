@@ -209,6 +209,7 @@ STEPPING_A_DB ?= build/$(DESIGN)/6_final.odb
 STEPB_FLOW := $(abspath $(STEPB_BUILD))
 STEPB_ENV = $(FLOW_ENV) REPORT_DIR='$(STEPB_FLOW)/reports'
 STEPB_ECO_NETS := $(STEPB_FLOW)/reports/change_a.nets $(STEPB_FLOW)/reports/change_b.nets
+STEPB_FINAL = FLOW_BUILD=$(STEPB_FLOW) FLOW_FINAL_IN=$(STEPB_FLOW)/5_route_b.odb
 
 # $(call eco_step,SCRIPT,INPUT,OUTPUT,SETTINGS) runs one step of stepping B in openroad.
 define eco_step
@@ -237,8 +238,18 @@ stepping-b-changes: $(STEPB_BUILD)/5_change_b.odb
 
 # The final stage counts only the misses on nets that the changes made or rewired.
 stepping-b: $(STEPB_BUILD)/5_route_b.odb
-	$(MAKE) --no-print-directory $(STEPB_FLOW)/6_final.gds FLOW_BUILD=$(STEPB_FLOW) FLOW_FINAL_IN=$(STEPB_FLOW)/5_route_b.odb \
-	  ECO_NETS='$(STEPB_ECO_NETS)'
+	$(MAKE) --no-print-directory $(STEPB_FLOW)/6_final.gds $(STEPB_FINAL) ECO_NETS='$(STEPB_ECO_NETS)'
+
+# Reach of the spares that stepping B leaves free, and the setup slack of the change (a) stage, which the
+# rounding increment must keep positive.
+.PHONY: spare-coverage-b eco-slack-b
+
+spare-coverage-b:
+	$(MAKE) --no-print-directory spare-coverage $(STEPB_FINAL) SPARE_DB=$(STEPB_FLOW)/6_final.odb SPARE_FLAGS=--free
+
+eco-slack-b:
+	$(MAKE) --no-print-directory eco-slack $(STEPB_FINAL) ECO_DB=$(STEPB_FLOW)/6_final.odb \
+	  ECO_SPEF=$(STEPB_FLOW)/6_final.slow.spef ECO_SLACK_MIN=0
 
 # Every net that the changes leave keeps stepping A's wires exactly, and every changed net is routed.
 .PHONY: stepping-b-wires stepping-b-wires-bad

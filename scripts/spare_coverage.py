@@ -129,7 +129,14 @@ def check_area(layout, verdicts):
                    f"{spare:.0f} um2 over {base:.0f} um2, {100 * share:.2f}%", details)
 
 
-def check_reach(layout, reach, verdicts):
+# A spare is free while its inputs (a flop's D and RESET_B) are all tied.
+def is_free(cell):
+    kind = KINDS.get(cell["master"])
+    return all(source in TIED for pin, source in cell["inputs"].items()
+               if kind != "flop" or pin in FLOP_TIED_PINS)
+
+
+def check_reach(layout, reach, verdicts, free_only=False):
     cells = layout["cells"]
     cell_x = np.array(cells["x"], dtype=float)
     cell_y = np.array(cells["y"], dtype=float)
@@ -137,7 +144,8 @@ def check_reach(layout, reach, verdicts):
     figures = ["kind  spares  worst_um  cell"]
     for kind in dict.fromkeys(KINDS.values()):
         spares = [cell for cell in layout["spares"]
-                  if KINDS.get(cell["master"]) == kind and CLUSTER.match(cell["name"])]
+                  if KINDS.get(cell["master"]) == kind and CLUSTER.match(cell["name"])
+                  and (not free_only or is_free(cell))]
         spare_x = np.array([cell["at"][0] for cell in spares], dtype=float)
         spare_y = np.array([cell["at"][1] for cell in spares], dtype=float)
         if not len(cell_x):
@@ -155,8 +163,8 @@ def check_reach(layout, reach, verdicts):
         if beyond:
             problems.append(f"{beyond} cells are farther than {reach:g} um from a spare {kind}, "
                             f"the worst {name} at {distance[worst]:.1f} um")
-    verdicts.judge(f"reach: every cell within {reach:g} um of a spare of each kind", problems,
-                   "cluster spares only, centre to centre", figures)
+    verdicts.judge(f"reach: every cell within {reach:g} um of a {'free ' if free_only else ''}spare of each kind",
+                   problems, "cluster spares only, centre to centre", figures)
 
 
 def flops_of(layout):
@@ -320,6 +328,9 @@ def main():
     parser.add_argument("--dump", help="a JSON dump written by spare_dump.tcl, in place of the database")
     parser.add_argument("--dump-dir", default=tempfile.gettempdir(), help="where the database dump is written")
     parser.add_argument("--settings", nargs="*", default=[], help="flow settings as NAME=VALUE")
+    parser.add_argument("--free", action="store_true",
+                        help="after a metal-only change: reach counts the spares left free, and the rules on ties and "
+                             "the change (a) groups, which the change has used, are not judged")
     args = parser.parse_args()
 
     settings = {"SPARE_REACH": "50", "SPARE_HCLK_FLOPS": "4", "SPARE_HCLK_CELLS": "u_regs",
@@ -340,11 +351,21 @@ def main():
     verdicts = Verdicts()
     check_placed(layout, verdicts)
     check_area(layout, verdicts)
-    check_reach(layout, float(settings["SPARE_REACH"]), verdicts)
+    check_reach(layout, float(settings["SPARE_REACH"]), verdicts, args.free)
     check_clocks(layout, settings, verdicts)
     check_chains(layout, settings, verdicts)
-    check_tied(layout, verdicts)
-    check_eco(layout, settings, verdicts)
+    if args.free:
+        free = {}
+        for cell in layout["spares"]:
+            kind = KINDS.get(cell["master"])
+            if kind:
+                taken = not is_free(cell)
+                free.setdefault(kind, [0, 0])[taken] += 1
+        print("note: tied and eco not judged, since a metal-only change took spares")
+        print("     " + ", ".join(f"{kind} {counts[0]} free {counts[1]} taken" for kind, counts in free.items()))
+    else:
+        check_tied(layout, verdicts)
+        check_eco(layout, settings, verdicts)
     if verdicts.failed:
         print(f"SPARE COVERAGE FAIL: {verdicts.failed} rules failed")
         return 1
