@@ -427,7 +427,9 @@ dropped, the term lies between -4096 and 4095, so a carry out of bit 12 comes
 only from -1 and then clears bits 13 to 23. Each of those bits is therefore the
 bit AND NOT the carry, which is a mux2 with one input left on its tie cell
 (bit 23 takes a nand2 and an inverter, because lane 0 has no twelfth mux2 within
-reach of its PT register). The patch writes the RTL in exactly this form, so that the netlist and the RTL
+reach of its PT register). The carry out of bit 12 is made by two nand2, each
+driving half of bits 13 to 23, because one would drive 11 loads against
+Liberty's limit of 8. The patch writes the RTL in exactly this form, so that the netlist and the RTL
 compare register by register. The carry chain alternates nand2 and nor2, and
 the inverted word bit of each odd stage serves both its carry and its sum.
 
@@ -485,20 +487,20 @@ the inverted word bit of each odd stage serves both its carry and its sum.
      - 
    * - bits 13 to 23
      - 1
-     - 1
+     - 2
      - 
      - 
      - 10
      - 
-   * - total, 61 gates
+   * - total, 62 gates
      - 10
-     - 9
+     - 10
      - 12
      - 13
      - 17
      - 2
 
-The change does not fit the group alone. It needs 61 gates a lane against the
+The change does not fit the group alone. It needs 62 gates a lane against the
 group's 40, and 12 of them are nor2, which the group lacks. With the cluster
 spares nearby it fits, as the spare dump of run 09 shows:
 
@@ -518,7 +520,7 @@ spares nearby it fits, as the spare dump of run 09 shows:
      - 3
      - 9 and 7
    * - nand2
-     - 8
+     - 9
      - 16
      - 7 and 8
      - 1
@@ -581,7 +583,10 @@ Each flag reaches ``hrdata`` through a mux2 in front of the D pin of its
 existing net of byte lane 2 (``strobe[2]``). We found no net for the
 ``STATUS`` read itself in run 09's routed netlist, so it is formed from the
 nets of the transfer taken, the register page and ``haddr[3:2]``, and from the
-state and ``hsize`` bits.
+state and ``hsize`` bits. Synthesis recoded the transfer state one-hot and
+holds ``IDLE`` inverted, so no net carries ``IDLE`` itself. The nor2 of
+``IDLE`` and ``ERROR_LAST`` is therefore not taken from the spares: run 09
+already has a net that computes it (a nor2b of the two state flip-flops).
 
 .. list-table:: Change (b), cells
    :header-rows: 1
@@ -667,14 +672,14 @@ Both changes together take few of the spares placed:
      - 1,015
    * - ``nand2_1``
      - 1,064
-     - 18
+     - 20
      - 24
-     - 1,022
+     - 1,020
    * - ``nor2_1``
      - 1,032
      - 24
-     - 25
-     - 983
+     - 24
+     - 984
    * - ``xor2_1``
      - 1,064
      - 26
