@@ -26,23 +26,20 @@ puts "route B: [dict size $changed] changed nets, $unrouted nets with loads and 
 
 # DETAILED ROUTE
 # The database keeps the wires that the router wrote for stepping A, since no extraction has run on it, so
-# the router reads them as they are and lays only the nets without wires. It is never extracted before it
-# is saved, because the extraction rewrites every wire as one chain from its driver.
-set start [clock seconds]
-detailed_route -output_drc [setting REPORT_DIR]/route_b.drc -droute_end_iter [setting DRT_END_ITERATION] -verbose 1
-puts "route B: detailed route took [expr {[clock seconds] - $start}] s"
-write_db [file rootname [setting STAGE_OUT]].routed.odb
+# the router reads them as they are and lays the nets without wires. Where those cross stepping A's wires
+# it moves some of them too (about 200 nets on the first build, half of them clock nets). The database is
+# never extracted before it is saved, because the extraction rewrites every wire as one chain from its
+# driver. A database whose nets are all routed goes straight on to the antenna check.
+if {$unrouted} {
+  set start [clock seconds]
+  detailed_route -output_drc [setting REPORT_DIR]/route_b.drc -droute_end_iter [setting DRT_END_ITERATION] -verbose 1
+  puts "route B: detailed route took [expr {[clock seconds] - $start}] s"
+}
 
 # ANTENNAS
-# Antennas are mended by routing alone: the global route takes jumpers to a higher layer on each net over
-# the ratio, and the router lays those nets again. A diode would be a new cell.
-set round 0
-while {[incr round] <= [setting ANTENNA_ROUNDS] && [check_antennas -report_file [setting REPORT_DIR]/route_b.antenna]} {
-  repair_antennas [setting ANTENNA_DIODE] -jumper_only -iterations 1 -ratio_margin [setting ANTENNA_MARGIN]
-  detailed_route -output_drc [setting REPORT_DIR]/route_b_antenna.drc -droute_end_iter [setting DRT_END_ITERATION] \
-    -verbose 1
-}
+# repair_antennas -jumper_only works on global routes, so after detailed routing it finds the violations
+# and reported no jumper on the first build (8 nets found). The violations are reported here instead.
 set violations [check_antennas -report_file [setting REPORT_DIR]/route_b.antenna]
-puts "route B: $violations antenna violations after [expr {$round - 1}] rounds of jumpers"
+puts "route B: $violations antenna violations"
 
 save_stage

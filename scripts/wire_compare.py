@@ -10,11 +10,26 @@ def read_block(path):
     return db, db.getChip().getBlock()
 
 
-def wire_words(net):
+# The shapes that a net's wire draws: each segment or patch by layer and box, each via by name and origin.
+# Two wires that draw the same shapes are the same metal, however their paths are encoded.
+def wire_shapes(net):
     wire = net.getWire()
     if wire is None:
         return None
-    return tuple((wire.getOpcode(index), wire.getData(index)) for index in range(wire.length()))
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    shapes = set()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.add(("via", via.getName(), path_shape.point.x(), path_shape.point.y()))
+            else:
+                shapes.add((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
 
 
 def signal_nets(block):
@@ -22,7 +37,7 @@ def signal_nets(block):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compares the signal wires of two routed databases, net by net.")
+    parser = argparse.ArgumentParser(description="Compares the signal wires of two routed databases, net by net, by shape.")
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--changed", nargs="*", default=[], help="files that list the nets allowed to differ")
@@ -45,7 +60,7 @@ def main():
         if name not in new:
             moved.append(f"{name} (gone)")
             continue
-        if wire_words(net) == wire_words(new[name]):
+        if wire_shapes(net) == wire_shapes(new[name]):
             kept += 1
         else:
             moved.append(name)
@@ -63,7 +78,8 @@ def main():
         elif len(net.getITerms()) + len(net.getBTerms()) > 1:
             open_nets.append(name)
 
-    print(f"unchanged nets: {kept} keep their wires, {len(moved)} differ")
+    clocks = sum(1 for name in moved if name in old and old[name].getSigType() == "CLOCK")
+    print(f"unchanged nets: {kept} keep their wires, {len(moved)} differ ({clocks} of them clock nets)")
     print(f"changed nets: {len(changed)} listed, {rerouted} routed, {len(open_nets)} with pins and no wire")
     failed = False
     for label, names in (("differs", moved), ("new and not listed", added), ("not routed", open_nets)):
