@@ -98,6 +98,9 @@ is not committed.
 | `make stepping-b-lint` | Verilator lint of stepping B's RTL, which must give stepping A's warnings and no others |
 | `make stepping-b-smoke` | the stepping A bench on the rounding patch alone and on both patches (about 15 minutes at two threads) |
 | `make stepping-b-synth` | the flow's synthesis of stepping B's RTL in `build/quillback_dfe_b` |
+| `make stepping-b` | stepping B's layout in `build/quillback_dfe_b`: `eco/change_a.tcl` and `eco/change_b.tcl` on stepping A's final database (`STEPPING_A_DB`, default `build/quillback_dfe/6_final.odb`), the routing step `eco/route_b.tcl`, then the flow's final stage and GDS |
+| `make stepping-b-wires` | every net that stepping B does not list keeps stepping A's wires exactly, and every listed net is routed |
+| `make spare-coverage-b`, `make eco-slack-b` | reach of the spares that stepping B leaves free, and the setup slack of its change (a) stage, which must not be negative |
 
 ## The project's own checks
 
@@ -112,6 +115,7 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 | spare coverage: at least 3% of cell area, every cell within 50 um of each kind, spare flops on clock leaves and in chains, change (a) groups | `scripts/spare_coverage.py` | detailed placement, routed design | `spares_bad` |
 | change (a) stage slack of at least 4.5 ns at the slow corner | `flow/scripts/eco_slack.tcl` | global placement (CI), routed design with extracted parasitics | `eco_slack_bad` |
 | stepping B spare-cell lists compute the reference model's rounding and loss-flag rules (every `KP_T`, error and `srst`; 1,048,576 random cycles) | `scripts/eco_cells.py` | `eco/*.cells` (CI) | `eco_cells_bad` |
+| stepping B keeps stepping A's wires on every net that its changes do not list, and routes every listed net | `scripts/wire_compare.py` | stepping B's routed database | stepping B with its changed nets unlisted |
 
 ## Open items
 
