@@ -1,15 +1,19 @@
 # ROUND AND STICKY BITS, BESIDE THE KP_T SHIFTER
 mux2  in_range                kp_coarse[3]            kp_coarse[2]            kp_fine[3]
 nand2 enable_n                in_range                srst_n
-mux2  round_even              err_timing[1]           err_timing[2]           kp[0]
-mux2  round_odd               err_timing[3]           err_timing[0]           kp[0]
+
+# KP_T bit 0 reaches the three muxes through an inverter: in lane 0 it comes from an o21ai_1 with no
+# inverse in the netlist, and four spare loads took its slew to 2.62 ns against 2.51.
+inv   kp_n[0]                 kp[0]
+mux2  round_even              err_timing[2]           err_timing[1]           kp_n[0]
+mux2  round_odd               err_timing[0]           err_timing[3]           kp_n[0]
 mux2  round_pick              round_even              round_odd               kp[1]
 inv   round_pick_n            round_pick
 nor2  round_now               enable_n                round_pick_n
 nor2  low2_n                  err_timing[0]           err_timing[1]
 inv   low2                    low2_n
 nor2  low3_n                  low2                    err_timing[2]
-mux2  sticky_even             err_timing[0]           low2                    kp[0]
+mux2  sticky_even             low2                    err_timing[0]           kp_n[0]
 nor2  sticky_odd              kp[0]                   low3_n
 mux2  sticky_pick             sticky_even             sticky_odd              kp[1]
 inv   sticky_pick_n           sticky_pick

@@ -1,5 +1,5 @@
 # SPARE KINDS
-# Each kind of the cell lists, the role that names its spares, its master and its pins.
+# Each kind of the cell lists, with the role that names its spares and its pins
 set ::spare_kinds {
   inv   {role inv  inputs {A}       output Y}
   nand2 {role nand inputs {A B}     output Y}
@@ -183,8 +183,7 @@ proc spare_inventory {} {
     if {$kind eq "flop"} {
       set clock [clock_root [$inst findITerm CLK]]
     }
-    lappend spares [dict create inst $inst kind $kind free $free clock $clock point [inst_center $inst] \
-      group [regexp {^spare_eco} $name]]
+    lappend spares [dict create inst $inst kind $kind free $free clock $clock point [inst_center $inst]]
   }
   return $spares
 }
@@ -396,7 +395,7 @@ proc simulate {cone sources} {
   return $values
 }
 
-# Nets of a cone whose value is the word, best first: never a delay cell's output, then by load count.
+# Nets of a cone whose value is the word, best first: delay cell outputs last, then by load count
 proc nets_with_value {cone values word} {
   set found {}
   dict for {name net} $cone {
@@ -571,14 +570,20 @@ proc map_cells {cells bindings sinks prefix clock spares_name} {
     set point [inst_center $inst]
     set inputs [dict get $cell inputs]
 
-    # A mux whose select has no net with room for a load takes the select's inverse, with its data
-    # inputs swapped, where that inverse has room.
+    # A mux may take its select's inverse with its data inputs swapped. It does so where the inverse's
+    # nearest net carries fewer loads, so that a select read by several muxes shares them between both
+    # polarities. On the first build lane 0's KP_T bit 0, an o21ai_1, reached 2.62 ns of slew against 2.51
+    # with four spare loads added.
     if {[dict get $cell kind] eq "mux2"} {
       lassign $inputs low high select
-      if {$select ne "tie0" && [dict exists $bindings ~$select] && ![llength [nets_with_room [dict get $bindings $select]]]
-          && [llength [nets_with_room [dict get $bindings ~$select]]]} {
-        set inputs [list $high $low ~$select]
-        puts "  [dict get $cell output]: select $select is full, so [$inst getName] takes its inverse with A0 and A1 swapped"
+      if {$select ne "tie0" && [dict exists $bindings ~$select]} {
+        set direct [nearest_net [dict get $bindings $select] $point]
+        set inverse [nearest_net [dict get $bindings ~$select] $point]
+        if {[llength [net_loads $inverse]] < [llength [net_loads $direct]]} {
+          set inputs [list $high $low ~$select]
+          puts "  [dict get $cell output]: [$inst getName] takes the inverse of $select,\
+            [$inverse getName] with [llength [net_loads $inverse]] loads, with A0 and A1 swapped"
+        }
       }
     }
     foreach input $inputs pin [dict get $::spare_kinds [dict get $cell kind] inputs] {
