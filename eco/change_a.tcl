@@ -33,12 +33,14 @@ foreach lane {0 1} {
       add_source value($chan,$b) [register_pin_net "^${prefix}g_gains\\\[$chan\\\]\\.value\\\[$b\\\]\\$" Q] 0.75
     }
   }
+  # The lane's error register feeds the loop filter's err_timing and err_chan inputs.
   for {set b 0} {$b < 14} {incr b} {
     add_source err_timing\[$b\] [register_pin_net "^u_lane$lane\\.error_word\\\[$b\\\]\\$" Q]
   }
   for {set b 0} {$b < 3} {incr b} {
     add_source chan($b) [register_pin_net "^u_lane$lane\\.error_word\\\[[expr {28 + $b}]\\\]\\$" Q]
   }
+  puts "lane $lane: err_timing traced: registers u_lane$lane.error_word\[13:0\], and err_chan error_word\[30:28\]"
   for {set b 0} {$b < 24} {incr b} {
     add_source word_pt\[$b\] [register_pin_net "^${prefix}word_pt\\\[$b\\\]\\$" Q]
   }
@@ -104,11 +106,11 @@ foreach lane {0 1} {
   foreach inst [concat [find_registers "^${prefix}word_"] $pt_registers] {
     lappend sinks [[$inst findITerm D] getNet]
   }
-  set cone [logic_cone [concat $sinks [dict values $source_nets]] [dict map {name net} $source_nets {set net}]]
   set sources [dict create]
   dict for {name net} $source_nets {
     dict set sources [$net getName] [dict get $words $name]
   }
+  set cone [logic_cone [concat $sinks [dict values $source_nets]] $sources]
   set values [simulate $cone $sources]
   puts "lane $lane: [dict size $cone] nets traced back from [llength $sinks] register inputs, $::sim_width patterns"
 

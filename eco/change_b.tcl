@@ -135,11 +135,11 @@ foreach bit {16 17} {
   }
   dict set hrdata_registers $bit $register
 }
-set cone [logic_cone [concat $sinks [dict values $source_nets]] [dict map {name net} $source_nets {set net}]]
 set sources [dict create]
 dict for {name net} $source_nets {
   dict set sources [$net getName] [dict get $words $name]
 }
+set cone [logic_cone [concat $sinks [dict values $source_nets]] $sources]
 set values [simulate $cone $sources]
 puts "register block: [dict size $cone] nets traced back from [llength $sinks] register inputs, $::sim_width patterns"
 
