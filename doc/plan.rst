@@ -429,7 +429,10 @@ bit AND NOT the carry, which is a mux2 with one input left on its tie cell
 (bit 23 takes a nand2 and an inverter, because lane 0 has no twelfth mux2 within
 reach of its PT register). The carry out of bit 12 is made by two nand2, each
 driving half of bits 13 to 23, because one would drive 11 loads against
-Liberty's limit of 8. The patch writes the RTL in exactly this form, so that the netlist and the RTL
+Liberty's limit of 8. ``KP_T`` bit 0 reaches the three muxes of the selects
+through an inverter, because in lane 0 it comes from an o21ai_1 that has no
+other polarity in the netlist, and four spare loads on it broke the slew limit
+at the slow corner (2.62 ns against 2.51). The patch writes the RTL in exactly this form, so that the netlist and the RTL
 compare register by register. The carry chain alternates nand2 and nor2, and
 the inverted word bit of each odd stage serves both its carry and its sum.
 
@@ -451,7 +454,7 @@ the inverted word bit of each odd stage serves both its carry and its sum.
      - 1
      - 
    * - round bit select (beside the shifter)
-     - 1
+     - 2
      - 
      - 1
      - 
@@ -492,15 +495,15 @@ the inverted word bit of each odd stage serves both its carry and its sum.
      - 
      - 10
      - 
-   * - total, 62 gates
-     - 10
+   * - total, 63 gates
+     - 11
      - 10
      - 12
      - 13
      - 17
      - 2
 
-The change does not fit the group alone. It needs 62 gates a lane against the
+The change does not fit the group alone. It needs 63 gates a lane against the
 group's 40, and 12 of them are nor2, which the group lacks. With the cluster
 spares nearby it fits, as the spare dump of run 09 shows:
 
@@ -517,7 +520,7 @@ spares nearby it fits, as the spare dump of run 09 shows:
      - 7
      - 4
      - 7 and 7
-     - 3
+     - 4
      - 9 and 7
    * - nand2
      - 9
@@ -667,9 +670,9 @@ Both changes together take few of the spares placed:
      - left
    * - ``inv_1``
      - 1,040
-     - 20
+     - 22
      - 5
-     - 1,015
+     - 1,013
    * - ``nand2_1``
      - 1,064
      - 20
