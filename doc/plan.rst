@@ -731,8 +731,11 @@ that stop do not run to their end on stepping B. Of the 16 cells that
 synthesis adds, six are the new flip-flops; the rest is the mapping of the new
 logic net of restructuring elsewhere, which the count cannot separate. A first
 draft of the patch with the plain 24-bit increment synthesized to 84,320.
-The ECO scripts on the routed database, the timing of the patched stages and
-the stepping B bench are still to come.
+The ECO scripts and the routed stepping B are recorded in the run record of
+stepping B. There both stages of change (a) miss setup at the slow corner, the
+increment by up to 1.90 ns and the round and sticky bits by up to 2.97 ns, so
+the change needs another form before stepping B can be signed off. The
+stepping B bench is still to come.
 
 Size
 ----

@@ -100,5 +100,14 @@ DRC counts need routing and are not available before it.
      - 0
      - 0 router markers, no antenna net; sign-off drc clean (main deck)
      - 2,183,464 (fill aside)
+   * - stepping B on run 09's spares
+     - run 07 with both patches
+     - GDS; sign-off frozen and equiv
+     - -1.895 on the change (a) stage (flow, routed)
+     - 
+     - met on every rewired input (+0.216)
+     - 
+     - 0 router markers, 7 antenna nets
+     - as run 09
 
-Each run has a record of the same number and title in this folder.
+Each run has a record of the same number and title in this folder; stepping B's is ``stepping_b_eco.rst``.

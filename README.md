@@ -168,12 +168,15 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   and the interface note gives only an upper bound for the sweep), the reset
   value of the datapath's first-slot register inverted, and the input-slot
   flush of a disabled channel stuck off. They have no covering test yet.
-- Stepping B has its RTL (the two patches, `make stepping-b-rtl`) and a
-  spare-cell list for each change, but no ECO on the routed database, no timing
-  of the patched stages and no bench of its own. Change (a) takes 61 gates a
-  lane, more than the 40 of its group, and fits only with the cluster spares
-  within 100 um, leaving one mux2 in lane 0 and none in lane 1. The change (a)
-  stage keeps 4.82 ns of routed slack on run 09.
+- Stepping B is laid out (`make stepping-b`, record in
+  `runs/stepping_b_eco.rst`) but not ready. Both stages of change (a) miss
+  setup at the slow corner: the increment by 1.03 ns in lane 0 and 1.90 ns in
+  lane 1, and the round and sticky bits by 1.05 and 2.97 ns, since a ripple of
+  drive-1 spares 100 um apart takes about 7.3 ns where the plan allowed 3.8,
+  and lane 1's `KP_T` decode already arrives late in stepping A. Seven changed
+  nets break the antenna rule (ratios up to 568 against 200), which the
+  routing step does not mend. The router also laid 199 of stepping A's nets
+  again, 128 of them clock nets. Stepping B has no bench of its own yet.
 - The settings bridge raises no request until the acknowledge has read 0 on
   two consecutive `hclk` cycles after `hresetn`. That keeps a stale
   acknowledge out only while three `clk_dsp` cycles are shorter than about two
