@@ -102,7 +102,7 @@ DRC counts need routing and are not available before it.
      - 2,183,464 (fill aside)
    * - stepping B on run 09's spares
      - run 07 with both patches
-     - GDS; sign-off frozen and equiv
+     - GDS; sign-off frozen and rtl pass, equiv fails on hrdata[17:16]
      - -1.895 on the change (a) stage (flow, routed)
      - 
      - met on every rewired input (+0.216)

@@ -104,16 +104,50 @@ Spares
      - 2
      - 2
 
-Coverage left is measured over the free spares alone (``make
-spare-coverage-b``).
+Coverage left is measured over the free cluster spares alone
+(``scripts/spare_coverage.py --free`` on B's final database, as ``make
+spare-coverage-b`` runs it). Clocks and chains still pass. Reach fails where
+the changes emptied the clusters round the PT registers and ``ahb_regs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - free cluster spares
+     - farthest cell, stepping B
+     - stepping A
+   * - inv
+     - 1,010
+     - 93.2 um
+     - 41.5 um
+   * - nand2
+     - 997
+     - 126.7 um
+     - 41.7 um
+   * - nor2
+     - 984
+     - 125.9 um
+     - 41.7 um
+   * - xor2
+     - 1,018
+     - 97.0 um
+     - 41.5 um
+   * - mux2
+     - 1,000
+     - 95.8 um
+     - 41.3 um
+   * - flop
+     - 1,026
+     - 67.2 um
+     - 41.7 um
 
 Routing
 -------
 
 The routing step runs a plain detailed route on the patched database. It
 reads stepping A's wires as the router wrote them, because nothing has
-extracted the database, and it lays the 459 changed nets that have pins and no
-wire. The wire check (``make stepping-b-wires``) compares every other net's
+extracted the database, so its first passes lay only the 459 changed nets that
+have pins and no wire, and the later ones mend markers where they are. The wire check (``make stepping-b-wires``) compares every other net's
 drawn shapes with stepping A's.
 
 .. list-table::
@@ -186,3 +220,49 @@ stepping A's own logic, which leaves 0.13 ns for the three spare gates, and
 those drive 64 to 143 fF each (about 1 ns a gate). Neither stage can close by
 placement alone. The lock-loss flags have 7.1 ns of slack. Hold on every
 rewired register input is met (+0.216 ns worst, fast corner).
+
+Sign-off
+--------
+
+``signoff validate signoff/quillback_dfe_b.toml`` accepts the configuration.
+On B's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``frozen`` against run 09's ``6_final.odb``
+     - PASS, 7 of 7 items (ports, placement, base layers, pins, pin order,
+       outline, clock tree); no cell added, removed, resized or moved, so
+       ``except`` is empty
+   * - ``equiv`` against the synthesis of B's RTL
+     - FAIL, 5 of 6 items: 14,826 of 14,828 registers proved, but the next
+       states of ``u_regs.hrdata[16]`` and ``hrdata[17]`` differ
+   * - ``rtl`` against B's RTL
+     - PASS, 7 of 7 items; 134 of 49,837 points rest on random cycles (the
+       derotator sums, as in stepping A), the ``hrdata`` bits are proved
+
+The cause of the ``equiv`` difference was not found. The final netlist proves
+equal to B's RTL, and a simulation of the logic in front of ``hrdata[18:15]``
+in both netlists, over 4,096 random patterns with every ``STATUS`` read taken
+and the state register either one-hot or free, found no difference. The
+counterexamples that the check writes hold almost every register at 0, so a
+state that the RTL cannot reach is the likely place; this is not shown.
+
+Not done
+--------
+
+- Change (a) misses setup in both stages, and needs another form: a carry
+  lookahead with fewer levels, or round and sticky bits taken from registered
+  values. Stepping B cannot be signed off as it is.
+- The 7 antenna nets are not mended.
+- The 199 nets of stepping A that the router laid again were not timed apart
+  from the whole design; the change (a) figures above include them.
+- Stepping B has no bench of its own, no gate simulation, scan shift, DRC,
+  LVS, front-end XOR or whole sign-off run.
+- The routed database of the step (``5_route_b.odb``) was later deleted by a
+  rebuild started in error, so ``make stepping-b`` lays it again (about 80
+  minutes at 3 threads). B's final views and GDS are those of the build above,
+  and the final stage's log was overwritten by a run without ``ECO_NETS``,
+  which lists the same 26 violators as stepping A's own.
