@@ -1,15 +1,19 @@
 # ROUND AND STICKY BITS, BESIDE THE KP_T SHIFTER
 mux2  in_range                kp_coarse[3]            kp_coarse[2]            kp_fine[3]
 nand2 enable_n                in_range                srst_n
-mux2  round_even              err_timing[1]           err_timing[2]           kp[0]
-mux2  round_odd               err_timing[3]           err_timing[0]           kp[0]
+
+# KP_T bit 0 reaches the three muxes through an inverter: in lane 0 it comes from an o21ai_1 with no
+# inverse in the netlist, and four spare loads took its slew to 2.62 ns against 2.51.
+inv   kp_n[0]                 kp[0]
+mux2  round_even              err_timing[2]           err_timing[1]           kp_n[0]
+mux2  round_odd               err_timing[0]           err_timing[3]           kp_n[0]
 mux2  round_pick              round_even              round_odd               kp[1]
 inv   round_pick_n            round_pick
 nor2  round_now               enable_n                round_pick_n
 nor2  low2_n                  err_timing[0]           err_timing[1]
 inv   low2                    low2_n
 nor2  low3_n                  low2                    err_timing[2]
-mux2  sticky_even             err_timing[0]           low2                    kp[0]
+mux2  sticky_even             low2                    err_timing[0]           kp_n[0]
 nor2  sticky_odd              kp[0]                   low3_n
 mux2  sticky_pick             sticky_even             sticky_odd              kp[1]
 inv   sticky_pick_n           sticky_pick
@@ -56,17 +60,19 @@ xor2  pt_rounded[11]          pt_n[11]                carry_n[11]
 nor2  carry[12]               pt_n[11]                carry_n[11]
 xor2  pt_rounded[12]          word_pt[12]             carry[12]
 nand2 carry_n[13]             word_pt[12]             carry[12]
+nand2 carry_n_second[13]      word_pt[12]             carry[12]
 
 # BITS 13 TO 23, CLEARED BY A CARRY OUT OF BIT 12
+# The carry out is made twice, so that no gate drives more than Liberty's eight loads.
 mux2  pt_rounded[13]          tie0                    word_pt[13]             carry_n[13]
 mux2  pt_rounded[14]          tie0                    word_pt[14]             carry_n[13]
 mux2  pt_rounded[15]          tie0                    word_pt[15]             carry_n[13]
 mux2  pt_rounded[16]          tie0                    word_pt[16]             carry_n[13]
 mux2  pt_rounded[17]          tie0                    word_pt[17]             carry_n[13]
-mux2  pt_rounded[18]          tie0                    word_pt[18]             carry_n[13]
-mux2  pt_rounded[19]          tie0                    word_pt[19]             carry_n[13]
-mux2  pt_rounded[20]          tie0                    word_pt[20]             carry_n[13]
-mux2  pt_rounded[21]          tie0                    word_pt[21]             carry_n[13]
-mux2  pt_rounded[22]          tie0                    word_pt[22]             carry_n[13]
-nand2 pt_rounded_n[23]        word_pt[23]             carry_n[13]
+mux2  pt_rounded[18]          tie0                    word_pt[18]             carry_n_second[13]
+mux2  pt_rounded[19]          tie0                    word_pt[19]             carry_n_second[13]
+mux2  pt_rounded[20]          tie0                    word_pt[20]             carry_n_second[13]
+mux2  pt_rounded[21]          tie0                    word_pt[21]             carry_n_second[13]
+mux2  pt_rounded[22]          tie0                    word_pt[22]             carry_n_second[13]
+nand2 pt_rounded_n[23]        word_pt[23]             carry_n_second[13]
 inv   pt_rounded[23]          pt_rounded_n[23]

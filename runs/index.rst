@@ -118,7 +118,16 @@ DRC counts need routing and are not available before it.
      - 0
      - not routed yet
      - 2,173,733 (global route)
+   * - stepping B on run 09's spares
+     - run 07 with both patches
+     - GDS; sign-off frozen and rtl pass, equiv fails on hrdata[17:16]
+     - -1.895 on the change (a) stage (flow, routed)
+     - 
+     - met on every rewired input (+0.216)
+     - 
+     - 0 router markers, 7 antenna nets
+     - as run 09
 
 Each run has a record of the same number and title in this folder, except
 run 11, which has none until it ends; the timing study of run 09 that decided
-its changes is in ``r09_correlation.rst``.
+its changes is in ``r09_correlation.rst``, and stepping B's record is ``stepping_b_eco.rst``.

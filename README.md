@@ -110,6 +110,9 @@ is not committed.
 | `make handoff`, `make handoff-check` | the hand-off views of one stepping (`HANDOFF_STEPPING`, `HANDOFF_SOURCE`) in `build/handoff/`, and their port arcs against flat timing |
 | `make front-end-xor` | KLayout XOR of stepping A's and stepping B's GDS on every layer below Metal1 |
 | `make routed-picture` | the README picture from a routed GDS and DEF |
+| `make stepping-b` | stepping B's layout in `build/quillback_dfe_b`: `eco/change_a.tcl` and `eco/change_b.tcl` on stepping A's final database (`STEPPING_A_DB`, default `build/quillback_dfe/6_final.odb`), the routing step `eco/route_b.tcl`, then the flow's final stage and GDS |
+| `make stepping-b-wires` | every net that stepping B does not list keeps stepping A's wires exactly, and every listed net is routed |
+| `make spare-coverage-b`, `make eco-slack-b` | reach of the spares that stepping B leaves free, and the setup slack of its change (a) stage, which must not be negative |
 
 ## The project's own checks
 
@@ -126,6 +129,7 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 | front-end XOR of two GDS files on every layer that the kit's layer table lists below Metal1 | `scripts/front_end_xor.py` | stepping A against stepping B | `xor_bad` (one spare inverter moved) |
 | hand-off Liberty arcs against flat timing of the same paths, within 20 ps or 5% | `scripts/handoff_check.py` | hand-off views of a routed stepping | `handoff_bad` (fast model against slow timing) |
 | stepping B spare-cell lists compute the reference model's rounding and loss-flag rules (every `KP_T`, error and `srst`; 1,048,576 random cycles) | `scripts/eco_cells.py` | `eco/*.cells` (CI) | `eco_cells_bad` |
+| stepping B keeps stepping A's wires on every net that its changes do not list, and routes every listed net | `scripts/wire_compare.py` | stepping B's routed database | stepping B with its changed nets unlisted |
 
 ## Open items
 
@@ -192,15 +196,18 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   28 `clk_dsp` edges (25 in test mode), which kills the mutant of the
   synchronizer's first stage, and the bench flushes a part burst on every
   channel, which kills the flush mutant.
-- Stepping B has its RTL (the two patches, `make stepping-b-rtl`), a
-  spare-cell list for each change and a bench patch of its own
-  (`make stepping-b-bench`: 15 of 15 tests pass on B, and its four new tests
-  fail on A as they must). It has no ECO on the routed database yet, so no
-  timing of the patched stages, no front-end XOR and no sign-off of its own.
-  Change (a) takes 61 gates a lane, more than the 40 of its group, and fits
-  only with the cluster spares within 100 um, leaving one mux2 in lane 0 and
-  none in lane 1. The change (a) stage keeps 4.82 ns of routed slack on run 09.
-  The identity register reads the same in both steppings.
+- Stepping B is laid out (`make stepping-b`, record in
+  `runs/stepping_b_eco.rst`) but not ready. Both stages of change (a) miss
+  setup at the slow corner: the increment by 1.03 ns in lane 0 and 1.90 ns in
+  lane 1, and the round and sticky bits by 1.05 and 2.97 ns, since a ripple of
+  drive-1 spares 100 um apart takes about 7.3 ns where the plan allowed 3.8,
+  and lane 1's `KP_T` decode already arrives late in stepping A. Seven changed
+  nets break the antenna rule (ratios up to 568 against 200), which the
+  routing step does not mend. The router also laid 199 of stepping A's nets
+  again, 128 of them clock nets. Its bench passes 15 of 15 on its RTL
+  (`make stepping-b-bench`). Sign-off's `equiv` check of B's final netlist
+  fails on the next state of `hrdata[17:16]`, while `rtl` proves that netlist
+  equal to B's RTL; the cause is not found.
 - The settings bridge raises no request until the acknowledge has read 0 on
   two consecutive `hclk` cycles after `hresetn`. That keeps a stale
   acknowledge out only while three `clk_dsp` cycles are shorter than about two
