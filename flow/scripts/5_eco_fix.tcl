@@ -25,6 +25,42 @@ report_stage 5_eco_fix_before
 remove_fillers
 set snapshot [eco_snapshot]
 
+# CLOCK SINKS ON LONG NETS
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner, which the flow does not time. On
+# run 11 a clock gate shared a leaf net with two SRAM clock buffers 2 mm from its buf_16 and saw 380 ps at
+# typical. A sink whose slew at the slow corner is over CLOCK_SINK_SLEW gets a buffer of its own beside it,
+# ahead of the repairs, which then see the later clock.
+set sink_buffer [[ord::get_db] findMaster [setting CLOCK_SINK_BUFFER]]
+set buffered 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [cell_class $inst] in {buffer_inverter physical tie}} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= [setting CLOCK_SINK_SLEW]} {
+      continue
+    }
+    set name clkbuf_fix_[incr buffered]
+    set buffer [odb::dbInst_create [block] $sink_buffer $name]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set sink_net [odb::dbNet_create [block] ${name}_net]
+    $sink_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $sink_net
+    $iterm connect $sink_net
+    puts [format "clock sinks: %s on %s at %.3f ns of slew gets %s" [get_full_name $pin] [$net getName] $slew $name]
+  }
+}
+puts "clock sinks: $buffered given buffers of their own for slew"
+
 # REPAIRS
 set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
 global_route -start_incremental
