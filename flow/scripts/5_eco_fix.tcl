@@ -66,9 +66,79 @@ set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_d
 global_route -start_incremental
 repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
 repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
+
+# LEFT-OVER DRIVERS
+# On run 11 repair_design left a bank register driving 0.30 pF, its limit, through a channel detour round
+# an SRAM. A driver still over its slew or capacitance limit hands all its loads to a buffer beside it.
+# insert_buffer appends a number to the names given.
+set report [setting REPORT_DIR]/5_eco_fix_left.electrical
+report_check_types -violators -max_slew -max_capacitance -max_count 1000 > $report
+set file [open $report]
+set lines [split [read $file] "\n"]
+close $file
+set handed [dict create]
+foreach line $lines {
+  if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "final ECO: no pin $name from $report"
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [dict exists $handed [get_full_name $net]]} {
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+  set buffer eco_fix_[expr {[dict size $handed] + 1}]
+  insert_buffer -buffer_cell [setting FIX_BUFFER] -net $net -load_pins $loads -location [list [um $x] [um $y]] \
+    -buffer_name $buffer -net_name ${buffer}_net
+  dict set handed [get_full_name $net] $buffer
+  puts "final ECO: [get_full_name $driver] hands its [llength $loads] loads to a $buffer buffer"
+}
+puts "final ECO: [dict size $handed] drivers over their limits given buffers"
+
+# The setup repair can leave a buffer driving more loads than Liberty's fanout limit (11 against 8 on run
+# 11). The farthest loads over the limit go to a buffer at their centre.
+set report [setting REPORT_DIR]/5_eco_fix_left.fanout
+report_check_types -violators -max_fanout -max_count 1000 > $report
+set file [open $report]
+set lines [split [read $file] "\n"]
+close $file
+set split 0
+foreach line $lines {
+  if {![regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s+\S+\s+\(VIOLATED\)\s*$} $line -> name limit fanout]} {
+    continue
+  }
+  set driver [sta::find_pin $name]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+    lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load $load_x $load_y]
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {$fanout - $limit}]]
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach load $far {
+    lappend pins [lindex $load 1]
+    incr sum_x [lindex $load 2]
+    incr sum_y [lindex $load 3]
+  }
+  set buffer eco_fanout_[incr split]
+  insert_buffer -buffer_cell [setting FIX_BUFFER] -net [get_nets -of_objects $driver] -load_pins $pins \
+    -location [list [um [expr {$sum_x / [llength $far]}]] [um [expr {$sum_y / [llength $far]}]]] \
+    -buffer_name $buffer -net_name ${buffer}_net
+  puts "final ECO: $name hands its [llength $far] farthest of $fanout loads to a $buffer buffer"
+}
+
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
 report_electrical "after final ECO"
+puts "after final ECO: [sta::max_fanout_violation_count] pins over max fanout"
 
 legalize_changed [lindex $snapshot 0] "final ECO repairs"
 eco_reroute_changed $snapshot 5_eco_fix
