@@ -23,6 +23,10 @@ report_stage 5_eco_before
 remove_fillers
 set snapshot [eco_snapshot]
 
+# Nets made before the incremental global route starts get no guides, and the detailed router skips a net
+# without guides. On run 11 four clock nets of the sink buffers below were left unrouted so.
+global_route -start_incremental
+
 # CLOCK SINKS ON BRANCH NETS
 # The tree builder left a few registers on branch nets, which also feed leaf buffers and run for hundreds of
 # microns. On run 09 one such flop, 190 um from its buf_16, saw 157.8 ps of clock slew at typical against
@@ -104,7 +108,6 @@ puts "clock sinks: $moved registers moved from branch nets to leaf nets, $buffer
 # With those out, run 09's repair took delay cells as fanout buffers, and one put 0.97 ns on the worst
 # path, so delay cells are kept for hold repair alone.
 set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
-global_route -start_incremental
 repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
 remove_rebuffer_chains

@@ -141,6 +141,18 @@ report_electrical "after final ECO"
 puts "after final ECO: [sta::max_fanout_violation_count] pins over max fanout"
 
 legalize_changed [lindex $snapshot 0] "final ECO repairs"
+
+# UNROUTED NETS
+# A net that reaches this stage without a wire had no guides in the route before. One pin of each is
+# joined again, so that the incremental global route gives it guides.
+set unrouted [unrouted_nets]
+foreach net $unrouted {
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  puts "final ECO: [$net getName] has no wire and is routed here"
+}
+puts "final ECO: [llength $unrouted] nets without wires"
 eco_reroute_changed $snapshot 5_eco_fix
 restore_routed_wires [setting STAGE_IN] "final ECO"
 
@@ -165,6 +177,10 @@ while {[incr round] <= [setting ANTENNA_ROUNDS] && [check_antennas -report_file 
     -verbose 1
 }
 check_antennas -report_file [setting REPORT_DIR]/5_eco_fix.antenna
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  error "final ECO: [llength $unrouted] nets left without wires, first [[lindex $unrouted 0] getName]"
+}
 
 save_stage
 

@@ -175,3 +175,17 @@ proc restore_routed_wires {routed_path label} {
   odb::dbDatabase_destroy $routed_db
   puts "$label: $kept nets keep the router's wires, $stripped more lose theirs"
 }
+
+# Signal nets with two or more terminals and no wire
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
