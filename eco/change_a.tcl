@@ -61,7 +61,7 @@ foreach lane {0 1} {
   # The gains multiplexer, the shifter's decodes and the lane reset have no names in the netlist. Each is
   # the net whose value over the random words equals its RTL function of the registers above.
   set targets [dict create]
-  foreach name {err_timing[0] err_timing[1] err_timing[2] err_timing[3]} {
+  foreach name {err_timing[0] err_timing[1] err_timing[2] err_timing[3] err_timing[4]} {
     dict set targets $name [dict get $words $name]
   }
   for {set b 0} {$b < 24} {incr b} {
@@ -133,6 +133,22 @@ foreach lane {0 1} {
   }
   if {[dict size $pt_sinks] != 24 || [llength $pt_registers] != 144} {
     error "lane $lane: [llength $pt_registers] PT register bits found, expected 6 x 24"
+  }
+
+  # The list's cells are placed by the first net of each name they read, so a name's nets are taken
+  # nearest the PT registers first. The lane reset has over a hundred nets, and the one with fewest
+  # loads is driven about 1 mm from lane 1's loop filter.
+  set centre [list 0.0 0.0]
+  foreach inst $pt_registers {
+    lassign [inst_center $inst] x y
+    set centre [list [expr {[lindex $centre 0] + $x / [llength $pt_registers]}] [expr {[lindex $centre 1] + $y / [llength $pt_registers]}]]
+  }
+  dict for {name nets} $bindings {
+    set order {}
+    foreach net $nets {
+      lappend order [list [distance $centre [net_source_point $net]] $net]
+    }
+    dict set bindings $name [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}]
   }
 
   # SPARES

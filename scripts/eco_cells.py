@@ -102,7 +102,7 @@ def check_rounding(cells):
     for b in range(24):
         nets[f"word_pt[{b}]"] = bit(word_pt, b)
 
-    required = [f"pt_rounded[{b}]" for b in range(24)] + ["word_round", "word_sticky"]
+    required = [f"pt_rounded[{b}]" for b in range(24)]
     nets = evaluate(cells, nets, required)
     result = np.zeros_like(index)
     for b in range(24):
