@@ -33,7 +33,7 @@ nand2 increment_n             round_up                word_rounds
 mux2  increment               tie0                    round_up                word_rounds
 mux2  increment_second        tie0                    round_up                word_rounds
 
-# ALL ONES BELOW BITS 4, 8, 12 AND 13, AND BELOW 7 AND 11 WITHIN THEIR BLOCKS
+# ALL ONES BELOW A BIT
 nand2 ones_n[0]               word_pt[0]              word_pt[1]
 nand2 ones_n[2]               word_pt[2]              word_pt[3]
 nor2  ones[4]                 ones_n[0]               ones_n[2]

@@ -45,7 +45,8 @@ if {$spef eq "" && [grt::have_detailed_routes]} {
 # REGISTERS
 # Names are matched with the database's escapes taken out (pt[5].term[9], not pt\[5\].term\[9\]). A register
 # goes by its own name or by its Q net's, since the spare flops that stepping B takes keep their cell names.
-set from [setting ECO_FROM]
+# An empty ECO_FROM times the paths from every start point, outside the loop filter too.
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : ""}]
 set to [setting ECO_TO]
 set starts [dict create 0 {} 1 {}]
 set ends [dict create 0 {} 1 {}]
@@ -62,10 +63,10 @@ foreach inst [[block] getInsts] {
     if {![regexp {^u_lane([01])[./]u_loop_filter[./](.*)$} [string map {\\ ""} $name] -> lane rest]} {
       continue
     }
-    if {[regexp ^$from $rest]} {
+    if {$from ne "" && [regexp ^$from $rest]} {
       dict lappend starts $lane [sta::find_instance [$inst getName]]
     }
-    if {[regexp ^$to $rest] && $name eq [$inst getName]} {
+    if {[regexp ^$to $rest] && ($name eq [$inst getName] || [string match spare_* [$inst getName]])} {
       dict lappend ends $lane [sta::find_pin [$inst getName]/D]
     }
     break
@@ -79,13 +80,19 @@ foreach lane {0 1} {
   set start_cells [dict get $starts $lane]
   set end_pins [dict get $ends $lane]
   puts ""
-  puts "lane $lane: [llength $start_cells] registers match $from, [llength $end_pins] match $to"
-  if {![llength $start_cells] || ![llength $end_pins]} {
+  if {$from eq ""} {
+    puts "lane $lane: every start point, [llength $end_pins] registers match $to"
+    set from_cells {}
+  } else {
+    puts "lane $lane: [llength $start_cells] registers match $from, [llength $end_pins] match $to"
+    set from_cells [list -from $start_cells]
+  }
+  if {($from ne "" && ![llength $start_cells]) || ![llength $end_pins]} {
     puts "FAIL lane $lane no registers to time"
     incr failures
     continue
   }
-  set paths [find_timing_paths -from $start_cells -to $end_pins -path_delay max -scenes slow \
+  set paths [find_timing_paths {*}$from_cells -to $end_pins -path_delay max -scenes slow \
     -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     puts "FAIL lane $lane no path from $from to $to"
