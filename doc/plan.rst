@@ -389,10 +389,11 @@ with the RTL change as a patch:
 In stepping A the ``KP_T`` shift is done ahead of the error register, which
 holds the shifted term (``word_pt``), so the stage from that register to the
 proportional timing registers holds no logic. It must keep at least 4.5 ns of
-routed setup slack at the slow corner, because the round-half-even increment of
-change (a), a ripple chain of spare gates, takes about 3.8 ns there. The round
-and sticky bits that the increment needs are formed from the error word and
-``KP_T`` in the stage before it and held in two spare flip-flops.
+routed setup slack at the slow corner, because the increment of change (a) is
+made of drive-1 spare gates there. Change (a) also registers, in spare
+flip-flops, the rounding decisions and the part of ``KP_T`` that the increment
+needs, so that no spare gate follows the late ``KP_T`` decode by more than two
+levels.
 
 Stepping B's RTL is stepping A's with the two patches applied to a copy
 (``make stepping-b-rtl``), so the RTL and benches of stepping A stay as they
@@ -407,34 +408,37 @@ one in which channel 3 ignores its enable.
 Change (a) on spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only ``KP_T`` of 11 to 14 drops nonzero bits, and these four values differ in
-``KP_T[1:0]`` (3, 0, 1 and 2). The round bit is therefore a 4-way mux on
-``KP_T[1:0]`` over error bits 0 to 3, and the sticky bit a 4-way mux over bit
-0, the OR of bits 0 and 1, the OR of bits 0 to 2, and 0. One mux2 on the
-shifter's own decodes (``KP_T`` div 4 and ``KP_T`` mod 4) tells 11 to 14 from
-the other values, and a nand2 with the inverse of ``srst`` then clears both
-bits in reset, as ``word_pt`` is cleared. The selected ``KP_T`` bits, the
-shifter's decodes, both polarities of ``srst`` and error bits 0 to 3 are all
-nets of run 09's routed netlist, so the select needs no copy of the gains
-multiplexer. These cells sit beside the shifter, and the two bits go to two
-spare flip-flops beside the PT register.
+Only ``KP_T`` of 11 to 14 drops nonzero bits. It shifts the timing error et
+right by s = ``KP_T`` - 10, from 1 to 4, and these four values differ in
+``KP_T[1:0]`` (3, 0, 1 and 2). The term rounds up exactly when the highest
+dropped bit et[s-1] is set and so is either a lower dropped bit or the kept
+LSB et[s]. That decision needs the error alone, so each of the four is formed
+from ``err_timing[4:0]`` ahead of the error register and held in a spare
+flip-flop (``word_round_up_1`` to ``word_round_up_4``). Two more flip-flops
+hold ``KP_T[1:0]`` straight from the gains multiplexer's outputs
+(``word_kp_bit0``, ``word_kp_bit1``), and a seventh holds the enable
+(``word_rounds``): ``KP_T`` of 11 to 14 outside ``srst``, a mux2 on the
+shifter's own decodes and a mux2 that clears it in reset. In stepping A those
+decodes arrive 3 to 4.5 ns after the clock reaches the registers, so the
+enable's two mux2 are the only spare gates behind them.
 
-After the flip-flops, the increment is the round bit with its carry-in forced
-to zero on an exact tie with an even result (a nor2 of the sticky bit and
-``word_pt[0]`` selecting a mux2). The plain form, ``word_pt`` plus the
-increment, is a 24-bit ripple. We use a 13-bit one instead. When bits are
-dropped, the term lies between -4096 and 4095, so a carry out of bit 12 comes
-only from -1 and then clears bits 13 to 23. Each of those bits is therefore the
-bit AND NOT the carry, which is a mux2 with one input left on its tie cell
-(bit 23 takes a nand2 and an inverter, because lane 0 has no twelfth mux2 within
-reach of its PT register). The carry out of bit 12 is made by two nand2, each
-driving half of bits 13 to 23, because one would drive 11 loads against
-Liberty's limit of 8. ``KP_T`` bit 0 reaches the three muxes of the selects
-through an inverter, because in lane 0 it comes from an o21ai_1 that has no
-other polarity in the netlist, and four spare loads on it broke the slew limit
-at the slow corner (2.62 ns against 2.51). The patch writes the RTL in exactly this form, so that the netlist and the RTL
-compare register by register. The carry chain alternates nand2 and nor2, and
-the inverted word bit of each odd stage serves both its carry and its sum.
+After the register, three mux2 pick the decision by ``KP_T[1:0]`` and the
+enable gates it, in both polarities, into the increment. The 13-bit increment
+works in blocks of bits 0 to 3, 4 to 7, 8 to 11 and 12. The carry into each
+block is the increment ANDed with a tree over the ``word_pt`` bits below it,
+which settles from the error register in parallel with the pick, and within a
+block every carry is at most two gates from the increment. The sum bits are
+xor2, with the inverted word bit on the odd-polarity carries, so no sum needs
+an inverter behind its carry.
+
+When bits are dropped the term lies between -4096 and 4095, so a carry out of
+bit 12 comes only from -1, whose bits 13 to 23 are all set. Inverting those
+bits on the carry therefore clears them, and each is an xor2 of its word bit
+and the carry. The carry out is made by three mux2 with one input left on its
+tie cell, so that no copy drives more than four of the eleven. The patch
+writes the RTL in exactly this form (the four decisions, the pick, a 13-bit
+add and the xor of the upper bits), so that the netlist and the RTL compare
+register by register.
 
 .. list-table:: Change (a), cells per lane
    :header-rows: 1
@@ -446,128 +450,102 @@ the inverted word bit of each odd stage serves both its carry and its sum.
      - xor2
      - mux2
      - flop
-   * - 11 to 14 and ``srst`` (beside the shifter)
-     - 
-     - 1
-     - 
-     - 
-     - 1
-     - 
-   * - round bit select (beside the shifter)
+   * - round-up decisions (beside the error register)
      - 2
-     - 
-     - 1
-     - 
+     - 2
      - 3
-     - 
-   * - sticky OR and select (beside the shifter)
-     - 2
-     - 
+     -
      - 4
-     - 
+     -
+   * - enable, ``KP_T`` of 11 to 14 outside reset
+     -
+     -
+     -
+     -
      - 2
-     - 
-   * - round and sticky flip-flops
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 2
-   * - tie to even
-     - 
-     - 
-     - 1
-     - 
-     - 1
-     - 
-   * - increment of bits 0 to 12
-     - 6
+     -
+   * - flip-flops
+     -
+     -
+     -
+     -
+     -
      - 7
+   * - pick by ``KP_T[1:0]`` and the enable
+     -
+     - 1
+     -
+     -
+     - 5
+     -
+   * - all ones below bits 4, 7, 8, 11, 12 and 13
+     - 3
+     - 10
+     - 6
+     -
+     -
+     -
+   * - bits 0 to 12
+     - 6
+     - 5
      - 6
      - 13
-     - 
-     - 
-   * - bits 13 to 23
      - 1
-     - 2
-     - 
-     - 
-     - 10
-     - 
-   * - total, 63 gates
+     -
+   * - carry out, bits 13 to 23
+     -
+     -
+     -
      - 11
-     - 10
-     - 12
-     - 13
-     - 17
-     - 2
+     - 3
+     -
+   * - total, 83 gates
+     - 11
+     - 18
+     - 15
+     - 24
+     - 15
+     - 7
 
-The change does not fit the group alone. It needs 63 gates a lane against the
-group's 40, and 12 of them are nor2, which the group lacks. With the cluster
-spares nearby it fits, as the spare dump of run 09 shows:
+The gates after the register need the spares round the PT registers, whose
+bits are spread over about 190 by 230 um in lane 0. The group beside them has
+no nor2, so the nor2 come from clusters up to about 100 um away. Within 150 um
+of the centre of the PT registers there are enough of every kind:
 
-.. list-table:: Change (a) against the spares within 100 um, run 09
+.. list-table:: Change (a) after the register against the spares within 150 um, run 09
    :header-rows: 1
 
    * - kind
-     - needed beside PT
-     - group
-     - clusters near PT, lane 0 and lane 1
-     - needed beside the shifter
-     - clusters near the ``KP_T`` decode, lane 0 and lane 1
+     - needed
+     - lane 0
+     - lane 1
    * - inv
-     - 7
-     - 4
-     - 7 and 7
-     - 4
-     - 9 and 7
-   * - nand2
      - 9
+     - 23
+     - 22
+   * - nand2
      - 16
-     - 7 and 8
-     - 1
-     - 9 and 7
+     - 35
+     - 34
    * - nor2
-     - 7
-     - 0
-     - 7 and 8
-     - 5
-     - 9 and 7
+     - 12
+     - 18
+     - 18
    * - xor2
-     - 13
-     - 16
-     - 7 and 8
-     - 0
-     - 8 and 7
+     - 24
+     - 34
+     - 35
    * - mux2
-     - 11
-     - 4
-     - 7 and 8
-     - 6
-     - 8 and 7
-   * - flop
-     - 2
-     - 0
-     - 7 and 8
-     - 0
-     - 8 and 7
+     - 9
+     - 21
+     - 22
 
-Reach is measured from the centre of each lane's PT register and from the
-centre of the cells that drive the selected ``KP_T`` and its decodes, which
-lie about 140 um from it, so one or two clusters are within reach of both. With
-those counted once, the change fits, but it leaves one mux2 in lane 0 and none
-in lane 1, and lane 0 uses every cluster nor2 near its PT register. A mux2 left
-over elsewhere can stand in for an AND, and a nand2 with its inputs joined for
-an inverter. The plain 24-bit increment would need about 60 gates after the
-flip-flops instead of 46, with 24 xor2 against the 23 within reach of lane 0's
-PT register, so it does not fit.
-
-The ripple runs from the round and sticky flip-flops through the tie decision,
-13 carry stages and the last sum or the mux2 of bits 13 to 23, each of which
-drives its bit of the six PT registers. Run 09 leaves at least 4.82 ns of
-routed setup slack on this stage (4.89 ns in lane 0), against the 3.8 ns
-estimate. The patched stage has not been timed.
+The longest path after the register runs from a flip-flop through the pick
+(two mux2), the enable, two carry gates and the sum's xor2, six drive-1 gates
+that each drive about 20 to 70 fF of wire. The other one runs from
+``word_pt`` through up to four levels of the tree, one or two carry gates and
+the xor2. The stage before the register ends in A's ``KP_T`` decode and the
+enable's two mux2. The figures of each stage are in the stepping B record.
 
 Change (b) on spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -805,7 +783,7 @@ Stepping A's runs that read ``STATUS`` were treated as follows:
   ``disabled_channels`` and ``back_to_back`` are unchanged, because stepping
   B's ``STATUS`` equals stepping A's where they read it.
 
-We also ran eight mutants of the patched RTL, none of which is kept in the
+We also ran nine mutants of the patched RTL, none of which is kept in the
 repository. Each was caught by the run listed.
 
 .. list-table:: Mutants of the stepping B RTL
@@ -829,14 +807,20 @@ repository. Each was caught by the run listed.
      - ``rounding``
    * - a carry out of bit 12 leaves bits 13 to 23
      - ``rounding``
+   * - the decisions of ``KP_T`` 13 and 14 are swapped
+     - ``rounding``
+
+The three rounding mutants and the swap were run on the present form of
+change (a), which registers the decisions. A mutant whose enable ignores
+``srst`` passes every run, because it differs only in the first cycle of a
+reset and the next cycle clears PT again.
 
 The four runs are not in the bench list of the stepping B design file, which
 already holds stepping A's eleven runs against the sign-off limit of twelve.
 
 The ECO scripts and the routed stepping B are recorded in the run record of
-stepping B. There both stages of change (a) miss setup at the slow corner, the
-increment by up to 1.90 ns and the round and sticky bits by up to 2.97 ns, so
-the change needs another form before stepping B can be signed off.
+stepping B. There both stages of change (a) meet setup at the slow corner, by
+at least 1.82 ns at the PT registers and 1.56 ns at the new flip-flops.
 
 Size
 ----
