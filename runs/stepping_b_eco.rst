@@ -40,22 +40,20 @@ nets whose values equal the RTL function of those registers.
        is held inverted
 
 The nor2 that reads ``state_idle`` is left out, because four nets of run 09
-already compute its output. The first builds showed two faults of the change
-(a) list, and the list was mended:
+already compute its output.
 
-- The carry out of bit 12 drove 11 loads against Liberty's 8. It is now made
-  by two nand2.
-- Lane 0's ``KP_T`` bit 0 comes from an o21ai_1 with no other polarity in the
-  netlist. With the three mux selects and a nor2 added it reached 2.62 ns of
-  slew against 2.51 at the final stage, so the three muxes now read it
-  through a spare inverter, with their data inputs swapped.
-
-The list then takes 63 gates a lane. Any mux may also take the inverse of its
-select with its data inputs swapped, where that polarity's net has fewer
-loads (five muxes do so). Each script simulates the rewired logic again and
-compares every rewired register input with the list's value (146 in each lane
-of change (a), 4 in change (b)), and fails if a changed net drives more than 8
-loads.
+The change (a) list takes 83 gates and 7 flip-flops a lane. Its round-up
+decisions read ``err_timing[4:0]`` and its enable reads the shifter's decodes
+and ``srst``. The list's cells are placed by the first net of each name they
+read, so change (a) orders a name's nets by their distance from the lane's PT
+registers. By load count the first ``srst`` net of lane 1 was driven about
+1 mm away, and the enable's mux2 took a spare on the way to it. Any mux may
+also take the inverse of its select with its data inputs swapped, where that
+polarity's net has fewer loads. Four do so: the mux2 on the decodes in both
+lanes, lane 0's mux2 on ``srst`` and one round-up decision of lane 1. Each
+script simulates the rewired logic again and compares every
+rewired register input with the list's value (151 in each lane of change (a),
+4 in change (b)), and fails if a changed net drives more than 8 loads.
 
 Spares
 ------
@@ -75,29 +73,29 @@ Spares
      - 1,013
    * - ``nand2_1``
      - 1,064
-     - 20
+     - 36
      - 24
-     - 1,020
+     - 1,004
    * - ``nor2_1``
      - 1,032
+     - 30
      - 24
-     - 24
-     - 984
+     - 978
    * - ``xor2_1``
      - 1,064
-     - 26
+     - 48
      - 0
-     - 1,038
+     - 1,016
    * - ``mux2_1``
      - 1,040
-     - 34
+     - 30
      - 6
-     - 1,000
+     - 1,004
    * - ``sdfrbpq_1``, ``clk_dsp``
      - 1,028
-     - 4
+     - 14
      - 0
-     - 1,024
+     - 1,014
    * - ``sdfrbpq_1``, ``hclk``
      - 4
      - 0
@@ -117,28 +115,28 @@ the changes emptied the clusters round the PT registers and ``ahb_regs``:
      - farthest cell, stepping B
      - stepping A
    * - inv
-     - 1,010
-     - 93.2 um
+     - 1,012
+     - 95.3 um
      - 41.5 um
    * - nand2
-     - 997
+     - 993
      - 126.7 um
      - 41.7 um
    * - nor2
-     - 984
-     - 125.9 um
+     - 978
+     - 139.1 um
      - 41.7 um
    * - xor2
-     - 1,018
-     - 97.0 um
+     - 1,011
+     - 125.5 um
      - 41.5 um
    * - mux2
-     - 1,000
-     - 95.8 um
+     - 1,004
+     - 117.4 um
      - 41.3 um
    * - flop
-     - 1,026
-     - 67.2 um
+     - 1,016
+     - 90.8 um
      - 41.7 um
 
 Routing
@@ -146,9 +144,10 @@ Routing
 
 The routing step runs a plain detailed route on the patched database. It
 reads stepping A's wires as the router wrote them, because nothing has
-extracted the database, so its first passes lay only the 459 changed nets that
-have pins and no wire, and the later ones mend markers where they are. The wire check (``make stepping-b-wires``) compares every other net's
-drawn shapes with stepping A's.
+extracted the database, so its first passes lay only the 506 changed nets that
+have pins and no wire, and the later ones mend markers where they are. The
+wire check (``make stepping-b-wires``) compares every other net's drawn shapes
+with stepping A's.
 
 .. list-table::
    :header-rows: 1
@@ -156,113 +155,132 @@ drawn shapes with stepping A's.
    * - figure
      - result
    * - time, 3 threads
-     - 4,617 s for the detailed route (27 min of it pin access), 4,730 s for
-       the step
+     - 3,871 s for the step, 21 min of it pin access
    * - markers
-     - 1,523, 438, 392, 2, then 0
+     - 1,438, 477, 414, 5, 1, 1, then 0
    * - nets of stepping A whose shapes changed
-     - 199 of 124,790, 128 of them clock nets
+     - 202 of 124,762, 126 of them clock nets
    * - antenna violations
-     - 7 nets (8 pins), all of them changed nets, cumulative ratios from 202
-       to 568 against 200
+     - 3 nets (3 pins), cumulative ratios 227 to 360 against 200: one net of
+       change (b) and two that neither change lists
 
 The router lays stepping A's wires again where the new nets cross them, and
-it does so on clock nets too. To keep every other wire, a scratch session held
-every net but the changed ones as special wiring (124,644 nets, 1,544,700
-shapes) and routed the changed nets alone. It stopped improving at 89 markers
-(Metal2 spacing and shorts) after 12 passes and 44 minutes, and was given up.
-The antennas were not mended. ``repair_antennas -jumper_only`` works on global
-routes, and after the detailed route it found the nets and put in no jumper on
-the first build, so the routing step now only reports them.
+it does so on clock nets too. An earlier build of both changes tried to keep
+every other wire: a scratch session held every net but the changed ones as
+special wiring and routed the changed nets alone. It stopped improving at 89
+markers (Metal2 spacing and shorts) after 12 passes and 44 minutes, and was
+given up. The antennas were not mended. ``repair_antennas -jumper_only`` works
+on global routes, and after the detailed route it put in no jumper, so the
+routing step only reports them.
 
 Final stage
 -----------
 
-The flow's final stage wrote B's views and GDS (323 s, GDS 39 s). With the
-changed nets named (``ECO_NETS``) it counts only the misses on them:
+The flow's final stage wrote B's views and GDS (223 s). With the changed nets
+named (``ECO_NETS``) it counts only the misses on them:
 
 - func, slow: 0 slew, capacitance or fanout violations on changed nets; the 26
-  listed violators are stepping A's own (15 slew, 8 capacitance, 3 fanout);
-- shift: 0 on changed nets, and no hold or removal miss at a changed endpoint.
-
-On the first build the stage stopped on lane 0's ``KP_T`` bit 0 (2.62 ns of
-slew against 2.51), which led to the inverter in the list.
+  listed violators are stepping A's own (15 slew pins, 8 capacitance);
+- shift: 0 slew, capacitance or fanout violations, and no hold or removal miss
+  (clk_dsp +0.036 ns at fast);
+- setup of the whole design at slow: -0.443 ns on 8 endpoints, all of them
+  stepping A's own (A's extraction gives -0.444 ns on 8).
 
 Timing of change (a)
 --------------------
 
-``make eco-slack-b`` times the stage from the error register and the new
-flip-flops to the PT registers at the slow corner, on the final SPEF. Both
-stages of the change miss setup:
+Change (a) has two stages in each lane. The decision stage ends at the seven
+new flip-flops and starts anywhere in stepping A, so it is timed from every
+start point. The increment stage runs from the error register and the new
+flip-flops to the PT registers. Both were first judged on the database that
+the change script writes, with stepping A's extraction for every net the
+change leaves and the placement estimate for the changed nets (a scratch
+session, not a make target). The routed figures come from B's final
+extraction at the slow corner:
 
-.. list-table::
+- ``make eco-slack-b`` for the increment stage (``word_`` to ``pt[``);
+- ``make eco-slack-b ECO_FROM= ECO_TO='word_(round_up_|kp_bit|rounds)'`` for
+  the decision stage, where an empty ``ECO_FROM`` takes every start point.
+
+.. list-table:: Setup slack at the slow corner
    :header-rows: 1
 
    * - stage
+     - lane
      - stepping A
-     - lane 0
-     - lane 1
-   * - error register to PT (the increment)
-     - +4.891 / +4.823 ns
+     - earlier form, routed
+     - this form, estimated
+     - this form, routed
+   * - increment, to the PT registers
+     - 0
+     - +4.891 ns
      - -1.033 ns
+     - +1.762 ns
+     - +1.820 ns
+   * - increment, to the PT registers
+     - 1
+     - +4.823 ns
      - -1.895 ns
-   * - error word to the round and sticky flip-flops
-     - 
+     - +1.729 ns
+     - +2.214 ns
+   * - decision, to the new flip-flops
+     - 0
+     -
      - -1.046 ns
+     - +1.605 ns
+     - +1.734 ns
+   * - decision, to the new flip-flops
+     - 1
+     -
      - -2.972 ns
+     - +1.428 ns
+     - +1.556 ns
 
-The increment's ripple is 16 gates of drive 1 between spares up to 100 um
-apart, 0.30 to 0.70 ns a gate with 20 to 70 fF of wire each, about 7.3 ns from
-clock to D against the 3.8 ns of the plan's estimate. The PT registers' gated
-clock also arrives 0.6 ns before the error register's. Ahead of the round and
-sticky flip-flops, lane 1's ``KP_T`` decode arrives 6.3 ns after the clock in
-stepping A's own logic, which leaves 0.13 ns for the three spare gates, and
-those drive 64 to 143 fF each (about 1 ns a gate). Neither stage can close by
-placement alone. The lock-loss flags have 7.1 ns of slack. Hold on every
-rewired register input is met (+0.216 ns worst, fast corner).
+The worst routed increment path of lane 0 runs from ``word_pt[1]`` through
+the tree to bit 9 (``ones_n[0]``, ``ones[4]``, ``ones_n[8]``, ``carry[8]``,
+``carry_n[9]``, the xor2), six spare gates of 0.43 to 1.02 ns with 18 to 76 fF
+each. Lane 1's runs from ``word_pt[5]`` to bit 17 through the carry out.
+Paths from the new flip-flops through the pick keep +1.914 ns (lane 0) and
++2.532 ns (lane 1), with ``ECO_FROM='word_(round_up_|kp_bit|rounds)'``. In
+both lanes the decision stage's worst path ends at
+``word_rounds``: stepping A's ``KP_T`` decode arrives 7.9 to 8.1 ns after the
+clock edge at the port, and the two mux2 of the enable add about 0.55 ns. The
+other six flip-flops keep at least 3.0 ns.
+
+Hold at the fast corner, from the same session on B's final extraction, is
+met on every rewired input: +0.233 ns (lane 0) and +0.269 ns (lane 1) at the
+PT registers, +0.177 and +0.086 ns at the new flip-flops, where
+``word_kp_bit1`` takes ``KP_T`` bit 1 with no spare gate between.
 
 Sign-off
 --------
 
-``signoff validate signoff/quillback_dfe_b.toml`` accepts the configuration.
-On B's final database:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-   * - ``frozen`` against run 09's ``6_final.odb``
-     - PASS, 7 of 7 items (ports, placement, base layers, pins, pin order,
-       outline, clock tree); no cell added, removed, resized or moved, so
-       ``except`` is empty
-   * - ``equiv`` against the synthesis of B's RTL
-     - FAIL, 5 of 6 items: 14,826 of 14,828 registers proved, but the next
-       states of ``u_regs.hrdata[16]`` and ``hrdata[17]`` differ
-   * - ``rtl`` against B's RTL
-     - PASS, 7 of 7 items; 134 of 49,837 points rest on random cycles (the
-       derotator sums, as in stepping A), the ``hrdata`` bits are proved
-
-The cause of the ``equiv`` difference was not found. The final netlist proves
-equal to B's RTL, and a simulation of the logic in front of ``hrdata[18:15]``
-in both netlists, over 4,096 random patterns with every ``STATUS`` read taken
-and the state register either one-hot or free, found no difference. The
-counterexamples that the check writes hold almost every register at 0, so a
-state that the RTL cannot reach is the likely place; this is not shown.
+Sign-off has not been run on this build. On the earlier build of both
+changes, ``signoff validate signoff/quillback_dfe_b.toml`` accepted the
+configuration, ``frozen`` passed 7 of 7 items against run 09's
+``6_final.odb``, ``rtl`` passed 7 of 7, and ``equiv`` failed on the next states
+of ``u_regs.hrdata[16]`` and ``hrdata[17]`` (14,826 of 14,828 registers
+proved). The cause of that difference was not found. The counterexamples that
+the check writes hold almost every register at 0, so a state that the RTL
+cannot reach is the likely place; this is not shown.
 
 Not done
 --------
 
-- Change (a) misses setup in both stages, and needs another form: a carry
-  lookahead with fewer levels, or round and sticky bits taken from registered
-  values. Stepping B cannot be signed off as it is.
-- The 7 antenna nets are not mended.
-- The 199 nets of stepping A that the router laid again were not timed apart
-  from the whole design; the change (a) figures above include them.
-- Stepping B's bench ran on its RTL only. Its routed netlist has no gate simulation, scan shift, DRC,
-  LVS, front-end XOR or whole sign-off run.
-- The routed database of the step (``5_route_b.odb``) was later deleted by a
-  rebuild started in error, so ``make stepping-b`` lays it again (about 80
-  minutes at 3 threads). B's final views and GDS are those of the build above,
-  and the final stage's log was overwritten by a run without ``ECO_NETS``,
-  which lists the same 26 violators as stepping A's own.
+- Sign-off (``frozen``, ``equiv``, ``rtl`` and the rest) was not run on this
+  build, and the ``equiv`` difference on ``hrdata[17:16]`` of the earlier build
+  is not explained.
+- The 3 antenna nets are not mended.
+- The router laid 202 of stepping A's nets again, 126 of them clock nets, so
+  ``make stepping-b-wires`` fails. They were not timed apart from the whole
+  design; the figures above include them.
+- Spare reach after both changes fails on every kind, 90.8 to 139.1 um
+  against 50, worse than the earlier build (67.2 to 126.7 um) because change
+  (a) now takes 180 spares where it took 130.
+- Stepping B's bench ran on its RTL only. Its routed netlist has no gate
+  simulation, scan shift, DRC, LVS or front-end XOR run.
+- A mutant whose enable ignores ``srst`` passes the bench (``rounding``,
+  ``reset_dsp``, ``settings_in_reset``, ``reset_writeback``). It differs only
+  in the first cycle of a reset, when the gains still hold their old value and
+  PT may take one LSB; the next cycle clears PT again, so no port shows it as
+  long as ``srst`` lasts two cycles or more.

@@ -197,17 +197,18 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   synchronizer's first stage, and the bench flushes a part burst on every
   channel, which kills the flush mutant.
 - Stepping B is laid out (`make stepping-b`, record in
-  `runs/stepping_b_eco.rst`) but not ready. Both stages of change (a) miss
-  setup at the slow corner: the increment by 1.03 ns in lane 0 and 1.90 ns in
-  lane 1, and the round and sticky bits by 1.05 and 2.97 ns, since a ripple of
-  drive-1 spares 100 um apart takes about 7.3 ns where the plan allowed 3.8,
-  and lane 1's `KP_T` decode already arrives late in stepping A. Seven changed
-  nets break the antenna rule (ratios up to 568 against 200), which the
-  routing step does not mend. The router also laid 199 of stepping A's nets
-  again, 128 of them clock nets. Its bench passes 15 of 15 on its RTL
-  (`make stepping-b-bench`). Sign-off's `equiv` check of B's final netlist
-  fails on the next state of `hrdata[17:16]`, while `rtl` proves that netlist
-  equal to B's RTL; the cause is not found.
+  `runs/stepping_b_eco.rst`) but not signed off. Change (a) registers its four
+  round-up decisions, `KP_T[1:0]` and its enable in spare flip-flops and adds
+  in blocks of four bits after the register, so both of its stages meet setup
+  at the slow corner on B's extraction: +1.82 and +2.21 ns at the PT registers
+  (`make eco-slack-b`), +1.73 and +1.56 ns at the new flip-flops (the same
+  target with `ECO_FROM=` and `ECO_TO='word_(round_up_|kp_bit|rounds)'`).
+  Three routed nets break the antenna rule (ratios up to 360 against 200),
+  which the routing step does not mend, and the router laid 202 of stepping
+  A's nets again, 126 of them clock nets. Its bench passes 15 of 15 on its RTL
+  (`make stepping-b-bench`). Sign-off was not run on this build; on the
+  earlier one `equiv` failed on the next state of `hrdata[17:16]` while `rtl`
+  proved the netlist equal to B's RTL, and the cause is not found.
 - The settings bridge raises no request until the acknowledge has read 0 on
   two consecutive `hclk` cycles after `hresetn`. That keeps a stale
   acknowledge out only while three `clk_dsp` cycles are shorter than about two
