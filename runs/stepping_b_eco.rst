@@ -255,21 +255,33 @@ PT registers, +0.177 and +0.086 ns at the new flip-flops, where
 Sign-off
 --------
 
-Sign-off has not been run on this build. On the earlier build of both
-changes, ``signoff validate signoff/quillback_dfe_b.toml`` accepted the
-configuration, ``frozen`` passed 7 of 7 items against run 09's
-``6_final.odb``, ``rtl`` passed 7 of 7, and ``equiv`` failed on the next states
-of ``u_regs.hrdata[16]`` and ``hrdata[17]`` (14,826 of 14,828 registers
-proved). The cause of that difference was not found. The counterexamples that
-the check writes hold almost every register at 0, so a state that the RTL
-cannot reach is the likely place; this is not shown.
+On B's final database of this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``frozen`` against run 09's ``6_final.odb``
+     - PASS, 7 of 7 items (ports, placement, base layers, pins, pin order,
+       outline, clock tree), 242 s
+   * - ``rtl`` against B's RTL
+     - PASS, 7 of 7 items, 838 s; 129 of 49,867 points rest on random cycles
+       (the derotator sums, as in stepping A), none of them in the loop filter
+
+So the seven new flip-flops of each lane and the PT registers behind the
+spare gates prove equal to the patched RTL. The other checks were not run on
+this build. On the earlier build ``equiv`` failed on the next states of
+``u_regs.hrdata[16]`` and ``hrdata[17]`` (14,826 of 14,828 registers proved),
+and the cause was not found. The counterexamples that the check writes hold
+almost every register at 0, so a state that the RTL cannot reach is the
+likely place; this is not shown.
 
 Not done
 --------
 
-- Sign-off (``frozen``, ``equiv``, ``rtl`` and the rest) was not run on this
-  build, and the ``equiv`` difference on ``hrdata[17:16]`` of the earlier build
-  is not explained.
+- Sign-off ran only ``frozen`` and ``rtl`` on this build, and the ``equiv``
+  difference on ``hrdata[17:16]`` of the earlier build is not explained.
 - The 3 antenna nets are not mended.
 - The router laid 202 of stepping A's nets again, 126 of them clock nets, so
   ``make stepping-b-wires`` fails. They were not timed apart from the whole
