@@ -268,20 +268,24 @@ On B's final database of this build:
    * - ``rtl`` against B's RTL
      - PASS, 7 of 7 items, 838 s; 129 of 49,867 points rest on random cycles
        (the derotator sums, as in stepping A), none of them in the loop filter
+   * - ``equiv`` against the synthesis of B's RTL (``make stepping-b-synth``,
+       140 s)
+     - FAIL, 5 of 6 items, 228 s: 14,836 of 14,838 registers proved, but the
+       next states of ``u_regs.hrdata[16]`` and ``hrdata[17]`` differ, as on
+       the earlier build
 
 So the seven new flip-flops of each lane and the PT registers behind the
-spare gates prove equal to the patched RTL. The other checks were not run on
-this build. On the earlier build ``equiv`` failed on the next states of
-``u_regs.hrdata[16]`` and ``hrdata[17]`` (14,826 of 14,828 registers proved),
-and the cause was not found. The counterexamples that the check writes hold
-almost every register at 0, so a state that the RTL cannot reach is the
-likely place; this is not shown.
+spare gates prove equal to the patched RTL and to its synthesis. The other
+checks were not run on this build. The cause of the ``hrdata`` difference was
+not found. The counterexamples that the check writes hold almost every
+register at 0, so a state that the RTL cannot reach is the likely place; this
+is not shown.
 
 Not done
 --------
 
-- Sign-off ran only ``frozen`` and ``rtl`` on this build, and the ``equiv``
-  difference on ``hrdata[17:16]`` of the earlier build is not explained.
+- Sign-off ran only ``frozen``, ``rtl`` and ``equiv`` on this build, and the
+  ``equiv`` difference on ``hrdata[17:16]`` is not explained.
 - The 3 antenna nets are not mended.
 - The router laid 202 of stepping A's nets again, 126 of them clock nets, so
   ``make stepping-b-wires`` fails. They were not timed apart from the whole

@@ -207,8 +207,9 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   which the routing step does not mend, and the router laid 202 of stepping
   A's nets again, 126 of them clock nets. Its bench passes 15 of 15 on its RTL
   (`make stepping-b-bench`). On this build sign-off's `frozen` and `rtl`
-  pass; on the earlier one `equiv` failed on the next state of
-  `hrdata[17:16]`, and the cause is not found.
+  pass, and `equiv` proves every register but `hrdata[17:16]`, whose next
+  states differ from B's synthesis as on the earlier build; the cause is not
+  found.
 - The settings bridge raises no request until the acknowledge has read 0 on
   two consecutive `hclk` cycles after `hresetn`. That keeps a stale
   acknowledge out only while three `clk_dsp` cycles are shorter than about two
