@@ -143,16 +143,8 @@ puts "after final ECO: [sta::max_fanout_violation_count] pins over max fanout"
 legalize_changed [lindex $snapshot 0] "final ECO repairs"
 
 # UNROUTED NETS
-# A net that reaches this stage without a wire had no guides in the route before. One pin of each is
-# joined again, so that the incremental global route gives it guides.
-set unrouted [unrouted_nets]
-foreach net $unrouted {
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-  puts "final ECO: [$net getName] has no wire and is routed here"
-}
-puts "final ECO: [llength $unrouted] nets without wires"
+# A net that reaches this stage without a wire had no guides in the route before.
+renew_unrouted_nets "final ECO"
 eco_reroute_changed $snapshot 5_eco_fix
 restore_routed_wires [setting STAGE_IN] "final ECO"
 

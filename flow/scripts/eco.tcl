@@ -189,3 +189,27 @@ proc unrouted_nets {} {
   }
   return $nets
 }
+
+# Joining a pin again does not bring a net into the incremental global route, and a net that it does not
+# know gets no guides. Each net without a wire is therefore made anew, with its name, type and pins, inside
+# the incremental window. Call between global_route -start_incremental and -end_incremental.
+proc renew_unrouted_nets {label} {
+  set names {}
+  foreach net [unrouted_nets] {
+    set name [$net getName]
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach bterm $bterms {
+      $bterm connect $net
+    }
+    lappend names $name
+  }
+  puts "$label: [llength $names] nets without wires made anew for routing: [join [lrange $names 0 9] {, }]"
+}
