@@ -93,11 +93,36 @@ add_source state_error_last [[[lindex $error_last 0] findITerm Q] getNet]
 puts "state_idle traced: inverse of [[lindex $idle 0] getName]/Q, which no net of stepping A carries"
 puts "state_error_last traced: [[lindex $error_last 0] getName]/Q, whose D is another state flop's Q"
 
+# Synthesis loads hrdata from a STATUS read only while ERROR_FIRST and SETTINGS_WAIT are low, and the
+# equivalence check compares every code of the state flops, one-hot or not, so the list reads both flops.
+# ERROR_FIRST drives ERROR_LAST's D, and SETTINGS_WAIT is the flop left whose D reads haddr[10].
+set error_last_d [[[[lindex $error_last 0] findITerm D] getNet] getName]
+set error_first {}
+set settings_wait {}
+foreach inst $state_registers {
+  set q [[[$inst findITerm Q] getNet] getName]
+  if {$q eq $error_last_d} {
+    lappend error_first $inst
+  } elseif {$inst ni [concat $idle $error_last]} {
+    set cone [logic_cone [list [[$inst findITerm D] getNet]] {}]
+    if {[dict exists $cone haddr\[10\]]} {
+      lappend settings_wait $inst
+    }
+  }
+}
+if {[llength $error_first] != 1 || [llength $settings_wait] != 1} {
+  error "no single ERROR_FIRST flop or no single SETTINGS_WAIT flop among the state flops"
+}
+add_source state_error_first [[[lindex $error_first 0] findITerm Q] getNet]
+add_source state_settings_wait [[[lindex $settings_wait 0] findITerm Q] getNet]
+puts "state_error_first traced: [[lindex $error_first 0] getName]/Q, which ERROR_LAST's D reads"
+puts "state_settings_wait traced: [[lindex $settings_wait 0] getName]/Q, the state flop left whose D reads haddr\[10\]"
+
 # TRACED NAMES
 # Each is the net whose value over the random words equals its RTL function of the registers and ports above.
 set targets [dict create]
 foreach name {hwdata[16] hwdata[17] hresetn hsize[0] hsize[1] hsize[2] haddr[0] haddr[1] register_write_q \
-    index_q[0] index_q[1] state_error_last} {
+    index_q[0] index_q[1] state_error_last state_error_first state_settings_wait} {
   dict set targets $name [dict get $words $name]
 }
 for {set chan 0} {$chan < 12} {incr chan} {

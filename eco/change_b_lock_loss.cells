@@ -6,6 +6,7 @@ nor2  status_clear            status_index_n          write_strobe_n
 
 # STATUS READ, SHARED
 nor2  idle_or_last_n          state_idle              state_error_last
+nor2  no_error_or_wait        state_error_first       state_settings_wait
 nand2 byte_or_even            hsize[0]                haddr[0]
 nor2  word_address            haddr[0]                haddr[1]
 mux2  word_size               word_address            tie0                    hsize[0]
@@ -13,8 +14,9 @@ mux2  size_aligned            byte_or_even            word_size               hs
 mux2  aligned                 size_aligned            tie0                    hsize[2]
 nor2  take_status             take_n                  status_n
 mux2  page_aligned            tie0                    aligned                 page
-nand2 status_read_n           take_status             page_aligned
-nor2  status_read             status_read_n           idle_or_last_n
+nand2 status_page_n           take_status             page_aligned
+nor2  status_taken            status_page_n           idle_or_last_n
+nand2 status_read_n           status_taken            no_error_or_wait
 
 # LANE 0 LOSS
 nand2 held_enabled_n[0]       enable_q[0]             lock_held_q[0]
@@ -40,7 +42,7 @@ nand2 kept_n[0]               loss_q[0]               clear_n[0]
 nand2 loss_next[0]            kept_n[0]               loss_set_n[0]
 flop  loss_q[0]               loss_next[0]
 inv   kept[0]                 kept_n[0]
-mux2  hrdata_next[16]         hrdata_d[16]            kept[0]                 status_read
+mux2  hrdata_next[16]         kept[0]                 hrdata_d[16]            status_read_n
 
 # LANE 1 LOSS
 nand2 held_enabled_n[6]       enable_q[6]             lock_held_q[6]
@@ -66,4 +68,4 @@ nand2 kept_n[1]               loss_q[1]               clear_n[1]
 nand2 loss_next[1]            kept_n[1]               loss_set_n[1]
 flop  loss_q[1]               loss_next[1]
 inv   kept[1]                 kept_n[1]
-mux2  hrdata_next[17]         hrdata_d[17]            kept[1]                 status_read
+mux2  hrdata_next[17]         kept[1]                 hrdata_d[17]            status_read_n

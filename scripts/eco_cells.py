@@ -149,7 +149,9 @@ def check_lock_loss(cells, count=1 << 20, seed=1):
     offset = nets["haddr[0]"].astype(int) + 2 * nets["haddr[1]"]
     state = rng.integers(0, 5, count)
     nets["state_idle"] = state == 0
+    nets["state_error_first"] = state == 1
     nets["state_error_last"] = state == 2
+    nets["state_settings_wait"] = state == 3
     take = draw(0.8)
     page = draw(0.7)
     status = nets["haddr[3]"] & ~nets["haddr[2]"]
