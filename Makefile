@@ -225,6 +225,13 @@ eco-cells-bad:
 stepping-b-synth: stepping-b-rtl
 	$(MAKE) flow-synth FLOW_BUILD=$(abspath $(STEPB_BUILD)) VERILOG_FILES="$(abspath $(STEPB_RTL))"
 
+# Stepping B's constraints against its synthesized netlist, for CI. Nothing is placed, so no taps are judged.
+.PHONY: stepping-b-early
+STEPB_NETLIST := $(STEPB_BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base/1_2_yosys.v
+
+stepping-b-early: stepping-b-synth
+	signoff run signoff/$(DESIGN)_b.toml --early $(STEPB_NETLIST) --out build/signoff/ci_early_b
+
 # STEPPING B LAYOUT
 # Each change is a script on the database before it that reconnects spare cells and routes the changed nets
 # globally. The routing step then lays their wires, and the flow's final stage writes B's views.
