@@ -35,6 +35,10 @@ nets whose values equal the RTL function of those registers.
      - traced: 1 or 2 nets each
    * - ``state_error_last``
      - the state flip-flop whose D is another state flip-flop's Q
+   * - ``state_error_first``
+     - the state flip-flop whose Q is that D
+   * - ``state_settings_wait``
+     - of the two state flip-flops left, the one whose D reads ``haddr[10]``
    * - ``state_idle``
      - no net: the state register is one-hot, and ``IDLE`` (``_DFF_PN1_``)
        is held inverted
@@ -76,13 +80,13 @@ Spares
    * - ``nand2_1``
      - 1,064
      - 20
-     - 24
-     - 1,020
+     - 25
+     - 1,019
    * - ``nor2_1``
      - 1,032
      - 24
-     - 24
-     - 984
+     - 25
+     - 983
    * - ``xor2_1``
      - 1,064
      - 26
@@ -146,40 +150,91 @@ Routing
 
 The routing step runs a plain detailed route on the patched database. It
 reads stepping A's wires as the router wrote them, because nothing has
-extracted the database, so its first passes lay only the 459 changed nets that
-have pins and no wire, and the later ones mend markers where they are. The wire check (``make stepping-b-wires``) compares every other net's
-drawn shapes with stepping A's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - result
-   * - time, 3 threads
-     - 4,617 s for the detailed route (27 min of it pin access), 4,730 s for
-       the step
-   * - markers
-     - 1,523, 438, 392, 2, then 0
-   * - nets of stepping A whose shapes changed
-     - 199 of 124,790, 128 of them clock nets
-   * - antenna violations
-     - 7 nets (8 pins), all of them changed nets, cumulative ratios from 202
-       to 568 against 200
+extracted the database, so its first passes lay only the 463 changed nets that
+have pins and no wire, and the later ones mend markers where they are. The
+wire check (``make stepping-b-wires``) compares every other net's drawn shapes
+with stepping A's.
 
 The router lays stepping A's wires again where the new nets cross them, and
 it does so on clock nets too. To keep every other wire, a scratch session held
 every net but the changed ones as special wiring (124,644 nets, 1,544,700
 shapes) and routed the changed nets alone. It stopped improving at 89 markers
 (Metal2 spacing and shorts) after 12 passes and 44 minutes, and was given up.
-The antennas were not mended. ``repair_antennas -jumper_only`` works on global
-routes, and after the detailed route it found the nets and put in no jumper on
-the first build, so the routing step now only reports them.
+
+Antennas
+~~~~~~~~
+
+The first build left 7 changed nets above the antenna rule (cumulative ratios
+202 to 568 against 200). Every driver of the kit has more than 0.16 um2 of
+diffusion, so a layer is safe once the driver is joined, and a violation is a
+long run on Metal2 or Metal3 that reaches a gate before the driver does.
+``repair_antennas -jumper_only`` cannot mend them, because it puts in jumpers
+only while no net of the design has detailed wires.
+
+The step therefore puts the jumpers into the guides itself. For each changed
+net it estimates the cumulative ratio of every gate from the guides, and where
+that passes 100 it moves each Metal2 or Metal3 run longer than one cell two
+layers up. The cells at the run's ends and where another guide meets it keep
+the lower layer and the one between, for the via stack. Nets driven from a
+port are left alone when the jumpers do not lower their estimate. The router
+does not keep to the guides' layers, so after the detailed route each net that
+still breaks the rule loses its wires and is laid once more on jumper guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first route
+     - second route
+   * - nets laid
+     - 463 (20 of them on jumper guides)
+     - 5, all on jumper guides
+   * - detailed route, 3 threads
+     - 3,741 s (22 min pin access)
+     - 3,317 s (22 min pin access)
+   * - markers after each pass
+     - 1,371, 442, 393, 3, then 0
+     - 239, 202, 201, 2, then 0
+   * - antenna violations (``check_antennas``)
+     - 5 nets, 6 pins
+     - 0
+
+None of the 20 nets with jumpers broke the rule. The 5 left after the first
+route had low estimates (3 to 35, and 148 for the port net ``haddr[0]``), so
+the router had left their guides' layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst pin, layer
+     - cumulative ratio
+   * - ``net38833`` (change (a))
+     - ``place38832/A``, Metal3
+     - 496.7
+   * - ``g_enable_sync[0].u_sync.d`` (``enable_q[0]``)
+     - ``spare_c515_nand/A``, Metal4
+     - 371.4
+   * - ``_059354_`` (a net of stepping A, laid again)
+     - ``place36824/A``, Metal3
+     - 360.3
+   * - ``haddr[0]`` (port)
+     - ``spare_c1029_nor/A``, Metal4
+     - 224.1
+   * - ``_059318_`` (``hrdata_d[16]``)
+     - ``spare_c569_mux/A1``, Metal3
+     - 213.9
+
+For this record the second route started from the first route's database, as
+the step does when it reaches the antenna check. The whole step on a fresh
+database therefore takes about two hours at 3 threads.
 
 Final stage
 -----------
 
-The flow's final stage wrote B's views and GDS (323 s, GDS 39 s). With the
-changed nets named (``ECO_NETS``) it counts only the misses on them:
+The flow's final stage wrote B's views and GDS (212 s, GDS 25 s, on the
+database of the second route). With the changed nets named (``ECO_NETS``) it
+counts only the misses on them:
 
 - func, slow: 0 slew, capacitance or fanout violations on changed nets; the 26
   listed violators are stepping A's own (15 slew, 8 capacitance, 3 fanout);
@@ -224,31 +279,74 @@ rewired register input is met (+0.216 ns worst, fast corner).
 Sign-off
 --------
 
-``signoff validate signoff/quillback_dfe_b.toml`` accepts the configuration.
-On B's final database:
+The whole sign-off ran on B's final database from the second route
+(``signoff run signoff/quillback_dfe_b.toml -j 3 --out build/signoff/b_r09``):
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - ``frozen`` against run 09's ``6_final.odb``
-     - PASS, 7 of 7 items (ports, placement, base layers, pins, pin order,
-       outline, clock tree); no cell added, removed, resized or moved, so
-       ``except`` is empty
+   * - ``design``, ``size``, ``structure``
+     - PASS, 14, 2 and 7 items
    * - ``equiv`` against the synthesis of B's RTL
-     - FAIL, 5 of 6 items: 14,826 of 14,828 registers proved, but the next
-       states of ``u_regs.hrdata[16]`` and ``hrdata[17]`` differ
-   * - ``rtl`` against B's RTL
-     - PASS, 7 of 7 items; 134 of 49,837 points rest on random cycles (the
-       derotator sums, as in stepping A), the ``hrdata`` bits are proved
+     - PASS, 6 of 6 items (414 s)
+   * - ``bench``
+     - PASS, 15 of 15 items
+   * - ``placement``, ``frozen`` against run 09's ``6_final.odb``
+     - PASS, 3 and 7 items
+   * - ``antenna``
+     - PASS
+   * - ``coverage``
+     - PASS, 3 of 3 items
+   * - ``lvs``
+     - PASS, 11 of 11 items (2,068 s), the SRAMs as black boxes
 
-The cause of the ``equiv`` difference was not found. The final netlist proves
-equal to B's RTL, and a simulation of the logic in front of ``hrdata[18:15]``
-in both netlists, over 4,096 random patterns with every ``STATUS`` read taken
-and the state register either one-hot or free, found no difference. The
-counterexamples that the check writes hold almost every register at 0, so a
-state that the RTL cannot reach is the likely place; this is not shown.
+``make stepping-b-early`` holds B's constraints to the limits on its
+synthesized netlist for CI. It took 111 s with synthesis up to date and ended
+SIGNOFF PARTIAL, with ``sdc`` (21 items), ``constrained`` (19) and
+``exceptions`` (3) passing and ``placement`` not applicable to a netlist.
+
+Equivalence of change (b)
+-------------------------
+
+The first build failed ``equiv`` on ``u_regs.hrdata[16]`` and ``hrdata[17]``
+(14,826 of 14,828 registers proved). The check compares each register's next
+state with every register free, so the five state flip-flops of ``ahb_regs``
+may hold any code, not only the one-hot codes that the transfer state machine
+reaches. In the synthesized netlist a read loads ``hrdata`` only while
+ERROR_FIRST (``state_q[3]``) and SETTINGS_WAIT (``state_q[4]``) are low. The
+first list loaded the loss flag on every STATUS read in IDLE or ERROR_LAST,
+whatever the other flip-flops held. The two agree in every one-hot code and
+differ only where two flip-flops are set, such as IDLE with SETTINGS_WAIT
+during a STATUS read. The IDLE flip-flop is held inverted, so a counterexample
+with almost every register at 0 already has IDLE set, and one more state bit
+makes two.
+
+The check's counterexamples (``equiv/abc.cases``) name no inputs, so we
+extracted the cone of each bit from both netlists, with the registers as free
+inputs, and compared them with Yosys's SAT solver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - next state of ``hrdata[16]`` and ``hrdata[17]``
+     - result
+   * - first list against the synthesis of B's RTL
+     - differ, for example with IDLE and SETTINGS_WAIT set, a halfword read
+       of STATUS at offset 2, the loss flag at 0 and ``hrdata[16]`` at 1
+   * - the same, at most one state flip-flop set
+     - equal
+   * - first list with its read gated by ``state_q[3]`` and ``state_q[4]``
+     - equal in every code
+
+Random patterns rarely combine a two-hot code with a STATUS read, which is why
+the earlier simulation saw nothing, and ``rtl`` passes because it maps the
+RTL's binary state onto the one-hot flip-flops. The list now reads
+``state_error_first`` and ``state_settings_wait``, with a nor2 of the two and
+a nand2 that gates the read, and the two muxes take the read's inverse with
+their data inputs swapped. ``make eco-cells`` still passes (1,048,576 cases,
+0 wrong), and ``equiv`` passes 6 of 6 items on the change database (131 s).
 
 Not done
 --------
@@ -256,13 +354,10 @@ Not done
 - Change (a) misses setup in both stages, and needs another form: a carry
   lookahead with fewer levels, or round and sticky bits taken from registered
   values. Stepping B cannot be signed off as it is.
-- The 7 antenna nets are not mended.
-- The 199 nets of stepping A that the router laid again were not timed apart
-  from the whole design; the change (a) figures above include them.
-- Stepping B's bench ran on its RTL only. Its routed netlist has no gate simulation, scan shift, DRC,
-  LVS, front-end XOR or whole sign-off run.
-- The routed database of the step (``5_route_b.odb``) was later deleted by a
-  rebuild started in error, so ``make stepping-b`` lays it again (about 80
-  minutes at 3 threads). B's final views and GDS are those of the build above,
-  and the final stage's log was overwritten by a run without ``ECO_NETS``,
-  which lists the same 26 violators as stepping A's own.
+- The change (a) slack above, the coverage of free spares and the count of
+  stepping A's nets that the router laid again are those of the first build.
+  ``make eco-slack-b``, ``spare-coverage-b`` and ``stepping-b-wires`` were not
+  run on this one, whose two routes moved other wires again.
+- The routing step takes about two hours at 3 threads when the second route
+  is needed. The jumper estimate missed all 5 nets that the second route
+  mended, and one of them was a net of stepping A.
