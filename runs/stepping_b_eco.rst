@@ -301,6 +301,18 @@ The whole sign-off ran on B's final database from the second route
      - PASS, 3 of 3 items
    * - ``lvs``
      - PASS, 11 of 11 items (2,068 s), the SRAMs as black boxes
+   * - ``crossings``
+     - PASS, 8 of 8 items
+   * - ``drc``
+     - PASS, 3 of 3 items, without the kit's extra decks and density, the
+       SRAMs as black boxes
+   * - ``gatesim``
+     - PASS, 22 of 22 items
+   * - ``grid``
+     - PASS, 7 of 7 items
+   * - ``rtl`` against B's RTL
+     - PASS, 7 of 7 items; 134 of 49,837 points rest on random cycles (the
+       derotator sums, as in stepping A)
 
 ``make stepping-b-early`` holds B's constraints to the limits on its
 synthesized netlist for CI. It took 111 s with synthesis up to date and ended
