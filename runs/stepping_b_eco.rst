@@ -313,6 +313,23 @@ The whole sign-off ran on B's final database from the second route
    * - ``rtl`` against B's RTL
      - PASS, 7 of 7 items; 134 of 49,837 points rest on random cycles (the
        derotator sums, as in stepping A)
+   * - ``power``, ``parasitics``, ``corners``, ``macros``
+     - PASS, 4, 3, 12 and 11 items
+   * - ``slack``
+     - FAIL, 40 of 42 items: setup in func at the slow corner, -2.885 ns from
+       ``u_lane1.error_word[30]`` to a change (a) flip-flop, 179 of 32,046
+       endpoints; removal in shift at the fast corner, -0.022 ns from
+       ``dsp_rst_n`` to ``u_dsp_reset.stage1_q``, 2 of 165 endpoints
+   * - ``electrical``
+     - FAIL, 3 of 19 items: 15 slew and 8 capacitance pins at the slow corner
+       in func (worst ``_291458_/A2``, 7.42 ns), and in shift also
+       ``_249967_/Y`` with a fanout of 9 and 781 fF
+
+The final stage counts the same 15 slew and 8 capacitance pins in func, all on
+nets that the changes left as they were. Whether the shift-mode pin of
+``_249967_`` and the removal miss of ``u_dsp_reset`` are stepping A's own was
+not checked. The run had not ended when this record was written, with
+``routing``, part of the timing, and the remaining checks still running.
 
 ``make stepping-b-early`` holds B's constraints to the limits on its
 synthesized netlist for CI. It took 111 s with synthesis up to date and ended
