@@ -315,8 +315,15 @@ The whole sign-off ran on B's final database from the second route
        derotator sums, as in stepping A)
    * - ``power``, ``parasitics``, ``corners``, ``macros``
      - PASS, 4, 3, 12 and 11 items
-   * - ``routing``, ``mutants``
-     - PASS, 6 and 2 items
+   * - ``routing``, ``mutants``, ``ir``, ``goals``
+     - PASS, 6, 2, 2 and 5 items
+   * - ``sdc``, ``constrained``, ``exceptions``
+     - PASS, 21, 19 and 3 items
+   * - ``clocks``
+     - FAIL, 14 of 16 items: clock slew of 157.8 ps against 150 at the
+       typical corner, at ``u_lane0.u_engine.bank_din[225]`` (2 of 15,854 pins)
+   * - ``record``
+     - ERROR, ``runs/signoff.csv`` has no row for ``quillback_dfe_b``
    * - ``slack``
      - FAIL, 40 of 42 items: setup in func at the slow corner, -2.885 ns from
        ``u_lane1.error_word[30]`` to a change (a) flip-flop, 179 of 32,046
@@ -330,10 +337,10 @@ The whole sign-off ran on B's final database from the second route
 The final stage counts the same 15 slew and 8 capacitance pins in func, all on
 nets that the changes left as they were. Whether the shift-mode pin of
 ``_249967_`` and the removal miss of ``u_dsp_reset`` are stepping A's own was
-not checked. The run had not ended when this record was written, with ``ir``,
-part of the timing and the remaining checks (``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults``,
-``record``) still running.
+not checked, and neither was whether the clock slew miss comes from the
+clock wires that the two routes laid again. The run took 89 minutes and ended
+SIGNOFF FAIL, with 26 checks passed and ``slack``, ``clocks``, ``electrical``
+and ``record`` failed.
 
 ``make stepping-b-early`` holds B's constraints to the limits on its
 synthesized netlist for CI. It took 111 s with synthesis up to date and ended
