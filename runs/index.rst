@@ -130,4 +130,4 @@ DRC counts need routing and are not available before it.
 
 Each run has a record of the same number and title in this folder, except
 run 11, which has none until it ends; the timing study of run 09 that decided
-its changes is in ``r09_correlation.rst``, and stepping B's record is ``stepping_b_eco.rst``.
+its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.

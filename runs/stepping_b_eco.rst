@@ -284,9 +284,13 @@ is not shown.
 Not done
 --------
 
-- Sign-off ran only ``frozen``, ``rtl`` and ``equiv`` on this build, and the
-  ``equiv`` difference on ``hrdata[17:16]`` is not explained.
-- The 3 antenna nets are not mended.
+- Sign-off ran only ``frozen``, ``rtl`` and ``equiv`` on this build. The
+  ``equiv`` difference on ``hrdata[17:16]`` and the antenna nets were settled
+  on a separate build with the earlier change (a), recorded in
+  ``stepping_b_change_b.rst``: the change (b) list now gates its ``STATUS``
+  read as synthesis does, and the routing step adds jumper guides. No build
+  holds both the present change (a) and the mended change (b) yet.
+- The 3 antenna nets of this build are not mended on it.
 - The router laid 202 of stepping A's nets again, 126 of them clock nets, so
   ``make stepping-b-wires`` fails. They were not timed apart from the whole
   design; the figures above include them.

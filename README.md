@@ -207,9 +207,13 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   which the routing step does not mend, and the router laid 202 of stepping
   A's nets again, 126 of them clock nets. Its bench passes 15 of 15 on its RTL
   (`make stepping-b-bench`). On this build sign-off's `frozen` and `rtl`
-  pass, and `equiv` proves every register but `hrdata[17:16]`, whose next
-  states differ from B's synthesis as on the earlier build; the cause is not
-  found.
+  pass, and `equiv` proves every register but `hrdata[17:16]`. A separate
+  build with the earlier change (a) (`runs/stepping_b_change_b.rst`) found the
+  cause: the change (b) list loaded the loss flags on a `STATUS` read in state
+  codes with two state flip-flops set, which synthesis gates with
+  `ERROR_FIRST` and `SETTINGS_WAIT`. With the mended list `equiv` passed 6 of
+  6 there, and jumper guides before routing left 0 antenna nets. No build
+  holds both mended changes yet.
 - The settings bridge raises no request until the acknowledge has read 0 on
   two consecutive `hclk` cycles after `hresetn`. That keeps a stale
   acknowledge out only while three `clk_dsp` cycles are shorter than about two
