@@ -109,15 +109,15 @@ DRC counts need routing and are not available before it.
      - 0
      - 0 router markers, no antenna net (flow)
      - 2,183,973 (fill aside)
-   * - 11 fitted wire estimates, channel blockages, setup margins
+   * - 11 fitted wire estimates, channel blockages, setup margins, final ECO
      - as run 07
-     - global route; detailed route under way at the time of writing
-     - -0.262 at global route, -0.466 before its repair (run 09: -0.500 and -1.316)
-     - -5.55 at global route (run 09: -63.47)
-     - +0.042 at global route
+     - GDS; whole sign-off: SIGNOFF PASS (29 passed)
+     - +0.022 (sign-off); -0.262 at global route (run 09: -0.500)
      - 0
-     - not routed yet
-     - 2,173,733 (global route)
+     - +0.024 at fast (sign-off)
+     - 0
+     - 0 router markers, no antenna net; sign-off drc clean (main deck)
+     - 2,180,270 (fill aside)
    * - stepping B on run 09's spares
      - run 07 with both patches
      - GDS; sign-off frozen and rtl pass, equiv fails on hrdata[17:16]
@@ -128,6 +128,5 @@ DRC counts need routing and are not available before it.
      - 0 router markers, 7 antenna nets
      - as run 09
 
-Each run has a record of the same number and title in this folder, except
-run 11, which has none until it ends; the timing study of run 09 that decided
+Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
 its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.

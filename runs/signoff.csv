@@ -6,11 +6,11 @@ quillback_dfe,core_area_um2,4.80662e+06
 quillback_dfe,die_area_um2,4.93874e+06
 quillback_dfe,excepted_endpoints,750
 quillback_dfe,exceptions,14
-quillback_dfe,hold_slack_ns,0.024256
+quillback_dfe,hold_slack_ns,0.02426
 quillback_dfe,max_delays_ns,47.293
 quillback_dfe,period_ns,7.293
-quillback_dfe,power_mw,197.877
-quillback_dfe,setup_slack_ns,0.022284
+quillback_dfe,power_mw,197.878
+quillback_dfe,setup_slack_ns,0.022006
 quillback_dfe,synth_cells,175452
 quillback_dfe,timed_endpoints,64653
-quillback_dfe,wire_length_um,6.52889e+06
+quillback_dfe,wire_length_um,6.5289e+06

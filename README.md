@@ -8,65 +8,64 @@ timing NCO, carrier derotation, and a PI loop pair per channel closed by error
 words from the back end) and send the resampled samples south. Settings and
 lock status are on AHB-Lite. The block is built flat in IHP SG13G2 for
 137.12 MHz with 12 SRAMs, to be taped out as stepping A with spare cells and
-respun metal-only as stepping B. It is not yet signed off: the status below
-says which targets the last routed run meets and which stand open.
+respun metal-only as stepping B. Stepping A is signed off: the whole
+`signoff run` on run 11 gives SIGNOFF PASS. Stepping B is not yet built on
+that database and is not signed off.
 
 ![Routed layout](doc/routed.png)
 
-The routed block (4408.8 x 1120.2 um die) of run 09, drawn by
+The routed block (4408.8 x 1120.2 um die) of run 11, drawn by
 `make routed-picture`: the routed layers below Metal5, faded, under the SRAM
 macros (grey, labelled), the regions of the units by the placement of their
 named cells, and the spare clusters (red dots). The context banks lie against
 the north and south edges with the dual-port macros 60 um inside them, lane 0
 west and lane 1 mirrored east.
 
-**Status: not signed off.** The last whole `signoff run` is on run 09, the
-routed design of the RTL of commit 20e8387 (`runs/signoff.csv`). Its misses
-stand in `signoff/pending`, each with its figure: setup at the slow corner on
-8 endpoints, removal on the reset synchronizer in `shift` at the fast corner,
-clock slew on 2 pins at the typical corner, and slew, capacitance and fanout
-on routed nets. Run 10 repaired run 09's routed design again, in both modes
-and without delay cells as buffers: the flow's extraction reads setup
--0.271 ns on 1 endpoint and removal met in `shift`, but its final stage
-stopped on 14 electrical violations, so it has no GDS and no sign-off. Run 11,
-with wire estimates fitted on run 09's extraction, reads -0.262 ns at global
-route where run 09 read -0.500 ns, and was still routing when this was
-written.
+**Status.** Stepping A is signed off on run 11, the routed design of the
+RTL of commit 20e8387: `signoff run signoff/quillback_dfe.toml --record` gave
+SIGNOFF PASS with 29 checks passed (`runs/signoff.csv`,
+`runs/r11_final_eco.rst`), and the project's own checks pass on the same
+database, each with its bad case, except the front-end XOR, which needs
+stepping B and is the one row of the pending list. Run 11 was built in three steps with three flow commits, which its record
+names; a build of the present flow from a clean checkout has not been run.
+Stepping B's two changes are written, and each was built and checked on run
+09's database in a build of its own; B has not been built on run 11's
+database, so it is not signed off, and release 1.0 is not reached.
 The RTL is frozen at commit 20e8387 (see the plan, section RTL freeze).
 
 ## Targets and measured results
 
-Figures are from run 09 (`runs/`), the routed design of the RTL of commit
-20e8387 built at 12 threads with the flow of commit 4567626, and from the whole
-sign-off run on it, unless the source column says otherwise.
+Figures are from run 11 (`runs/r11_final_eco.rst`), the routed design of the
+RTL of commit 20e8387, and from the whole sign-off run on it
+(`runs/signoff.csv`), unless the source column says otherwise.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns | -0.444 ns, 8 of 32,040 endpoints, TNS -1.24 ns (run 08: -0.866 ns on 13); +1.53 ns typical, +2.23 ns fast. Run 10: -0.271 ns on 1 endpoint (flow, extracted) | sign-off `slack`, run 09; flow, run 10 |
-| hold, every corner, both modes | 0 ns | met at every corner in both modes: +0.036 ns fast, +0.070 ns typical, +0.135 ns slow | sign-off `slack`, run 09 |
-| recovery and removal, every corner, both modes | 0 ns | removal -0.022 ns on 2 endpoints in `shift` at fast (`dsp_rst_n` to its synchronizer); met elsewhere, +0.199 ns worst in `func`. Run 10: +0.176 ns in `shift` at fast (flow, extracted) | sign-off `slack`, run 09; `6_shift` check, run 10 |
-| hclk setup, `func`, slow corner | 0 ns | +2.26 ns (flow) | run 09 `6_final` |
-| `shift` mode timing (25 MHz) | 0 ns | setup +17.9 ns at slow, hold +0.036 ns at fast | sign-off `slack`, run 09 |
+| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns | +0.022 ns, no endpoint failing (run 09: -0.444 ns on 8 endpoints); +1.57 ns typical, +2.26 ns fast | sign-off `slack` |
+| hold, every corner, both modes | 0 ns | met at every corner in both modes: +0.024 ns fast fast, +0.072 ns typical typical, +0.187 ns slow slow | sign-off `slack` |
+| recovery and removal, every corner, both modes | 0 ns | met; removal +0.227 ns in `shift` at fast (`dsp_rst_n` to its synchronizer; run 09: -0.022 ns), +0.294 ns in `func` at fast | sign-off `slack` |
+| hclk setup, `func`, slow corner | 0 ns | +3.34 ns (flow) | run 11 `6_final` |
+| `shift` mode timing (25 MHz) | 0 ns | setup +21.07 ns at slow, hold +0.024 ns at fast | sign-off `slack` |
 | burst length including the context swap | at most 18 cycles | 18 (`FIGURE burst_cycles`) | bench `workload`, sign-off `goals` |
 | accepted rate of the slower lane | at least 120 MS/s | 121.88 MS/s (`FIGURE lane_msps`) | bench `workload`, sign-off `goals` |
-| starting utilization | 52% | 51.93% (cells after scan replacement and macros over the core, spares aside) | conformance script, run 09 floorplan |
-| outline | 4:1; die at most 4.94e6 um2 (the specification's goal from RTL freeze) | 4384.8 x 1096.2 um core, 4408.8 x 1120.2 um die (4.939e6 um2); the die-area goal joined the limits after run 09's sign-off, so sign-off has not judged it yet | run 09 |
-| spare cells | at least 3% of cell area, every cell within 50 um of each kind | 5.92% of the other cells' area, farthest cell 41.7 um from a spare of each kind (routed); 6.72% and 41.7 um placed | spare check, run 09 |
-| change (a) stage slack (plan) | at least 4.5 ns | 4.89 ns lane 0, 4.82 ns lane 1 (routed, extracted, slow-corner capacitance) | change (a) slack script, run 09 |
-| static IR drop per rail | at most 3% (2% design target) | 0.10% (1.19 mV) on `VDD` and 0.10% (1.17 mV) on `VSS` at the typical corner with the bench workload (198 mW), fed at the assumed TopMetal2 crossings | sign-off `ir`, run 09 |
-| clock slew | at most 150 ps | 157.8 ps on 2 of 15,854 clock pins at the typical corner; met at slow and fast | sign-off `clocks`, run 09 |
-| routing | no marker | no marker, open or short (125,110 signal nets, 6.51 m of wire; the flow counts 815,270 vias); the flow's router also ended with no marker | sign-off `routing`, run 09 |
-| antennas | none | none | sign-off `antenna`, run 09 |
-| DRC and LVS | clean | DRC clean on the kit's main deck (590 rules; the extra decks and density not run, see Open items); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 09 |
-| cells (synthesized, buffers and ties aside) | at most 1.5 x 66,000 | 84,188 (run 08: 75,577); 175,452 cells in all | sign-off `size` |
-| bench, gate simulation, coverage, mutants | pass | pass: 15 bench items; coverage 99.8% of lines and 99.5% of branches; mutants 29 of 30 and 18 of 20 caught; gate simulation of the synthesized and final netlists passes (22 items) | sign-off, run 09 |
-| equivalence, final netlist against synthesis | proved | proved (6 of 6 items) | sign-off `equiv`, run 09 |
-| final netlist against the RTL | proved | proved, with 125 of 49,819 compare points resting on 20,000 random cycles rather than a full proof (run 08: 2,781 registers and 488 macro inputs not proved) | sign-off `rtl`, run 09 |
-| scan shift through every chain | all 16 chains | all 16 chains shift (15 of 1,038 or 1,039 flip-flops on clk_dsp, 1 of 275 on hclk) | scan shift script, run 09 routed netlist |
-| SRAM output load | at most 64 fF (Liberty) | 10.9 fF largest of 768 outputs, at slow | `6_final` report, run 09 |
-| slew, capacitance and fanout | Liberty's limits (fanout 8) | run 09: 15 slew pins at slow (worst 7.42 ns), 8 outputs over 300 fF in `func` and 9 in `shift`; run 10: 14 pins in both modes (SRAM inputs at up to 0.81 ns against 0.6, outputs at up to 340 fF, two buffers with 13 and 10 loads) | sign-off `electrical`, run 09; `6_final` and `6_shift`, run 10 |
-| front-end XOR of steppings A and B | empty | not run: stepping B is not built; the script passes A against itself and fails on A with one spare inverter moved (Activ, GatPoly, Cont, pSD, NWell) | `make front-end-xor-bad`, run 09 GDS |
-| both steppings signed off | SIGNOFF PASS | not signed off | |
+| starting utilization | 52% | 51.93% (cells after scan replacement and macros over the core, spares aside) | conformance script, run 11 floorplan |
+| outline | 4:1; die at most 4.94e6 um2 (the specification's goal from RTL freeze) | 4384.8 x 1096.2 um core, 4408.8 x 1120.2 um die (4.939e6 um2) | sign-off `goals` |
+| spare cells | at least 3% of cell area, every cell within 50 um of each kind | 5.93% of the other cells' area, farthest cell 43.1 um from a spare of each kind (routed); 6.74% and 41.7 um placed | spare check, run 11 |
+| change (a) stage slack (plan) | at least 4.5 ns | 4.93 ns lane 0, 4.88 ns lane 1 (routed, extracted, slow-corner capacitance) | change (a) slack script, run 11 |
+| static IR drop per rail | at most 3% (2% design target) | 0.19% (2.25 mV) on `VDD` and 0.13% (1.56 mV) on `VSS` at the typical corner with the bench workload (197.9 mW), fed at the assumed TopMetal2 crossings | sign-off `ir` |
+| clock slew | at most 150 ps at typical | 45.1 ps, the worst of 15,854 clock pins at typical in both modes (run 09: 157.8 ps on 2 pins) | sign-off `clocks` |
+| routing | no marker, no open | no marker, open or short (124,719 signal nets, 6.53 m of wire, 812,043 vias) | sign-off `routing` |
+| antennas | none | none | sign-off `antenna` |
+| DRC and LVS | clean | DRC clean on the kit's main deck (590 rules; the extra decks and density not run, see Open items); LVS clean (11 of 11 items) | sign-off `drc`, `lvs` |
+| cells (synthesized, buffers and ties aside) | at most 1.5 x 66,000 | 84,188; 175,452 cells in all | sign-off `size` |
+| bench, gate simulation, coverage, mutants | pass | pass: 15 bench items; coverage 99.8% of lines and 99.5% of branches; mutants 30 of 30 and 19 of 20 caught; gate simulation of the synthesized and final netlists passes (22 items) | sign-off |
+| equivalence, final netlist against synthesis | proved | proved (6 of 6 items, 14,822 registers) | sign-off `equiv` |
+| final netlist against the RTL | proved | proved, with 121 of 49,819 compare points resting on 20,000 random cycles rather than a full proof | sign-off `rtl` |
+| scan shift through every chain | all 16 chains | all 16 chains shift (15 of 1,038 or 1,039 flip-flops on clk_dsp, 1 of 275 on hclk) | scan shift script, run 11 routed netlist |
+| SRAM output load | at most 64 fF (Liberty) | 10.9 fF largest of 768 outputs, at slow | `6_final` report, run 11 |
+| slew, capacitance and fanout | Liberty's limits (fanout 8) | met in both modes at every corner; worst slew 0.587 ns against 0.595 on an SRAM input at slow | sign-off `electrical` |
+| front-end XOR of steppings A and B | empty | not run on A and B: stepping B is not built on run 11; the script passes A against itself and fails on A with one spare inverter moved | `make front-end-xor-bad` |
+| both steppings signed off | SIGNOFF PASS | stepping A: SIGNOFF PASS on run 11; stepping B not signed off | sign-off |
 
 ## Layout of the repository
 
@@ -133,18 +132,18 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 
 ## Open items
 
-- The block is not signed off. The whole sign-off run on run 09 ended with
-  SIGNOFF FAIL: besides the misses above, three rows of the pending list
-  (the antenna nets and the two `rtl` rows of run 08) no longer had anything
-  failing under them, and the removal and clock slew misses were not yet
-  listed. The list was corrected, and a run of those groups alone then found
-  every failing item under a row of it (see the run 09 record). No later run
-  has reached sign-off.
-- Run 10 left 14 slew, capacitance and fanout violations, and its final stage
-  stops on them by design. Two are buffers from the setup repair with 13 and
-  10 loads (the setup repair ignores the fanout limit, and no repair of the
-  design follows it); the rest are long nets into the macros, which the second
-  route made longer than the repair had estimated.
+- Stepping B is not signed off and not built on run 11's database, so the
+  front-end XOR, B's hand-off views and release 1.0 wait for it. Stepping A's
+  hand-off views are built from run 11 (`make handoff`, 33 of 33 arcs within
+  1.4 ps of flat timing); the figures in the integration notes are still run
+  09's.
+- Run 11 was built in three steps with three flow commits (its record
+  gives them): the stages through the second detailed route, then the final
+  ECO, then the routing of four clock nets that the final ECO had left open.
+  The present flow makes the sink buffers of those nets inside the
+  incremental global route and routes any net left without a wire in the
+  final ECO, so a build from a clean checkout takes neither the open nets nor
+  the extra step. That build has not been run end to end yet.
 - The repair stage on the routed design (`5_eco`) reads the routed parasitics
   from SPEF, so the resizer has no wire estimate for a net that it creates
   (`EST-0027`) and sizes new buffers for their pins alone. Run 08 showed a
@@ -156,21 +155,26 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   no paths. The routed repair therefore runs in `shift` first, in a session of
   its own (`5_eco_shift`), and the final shift check (`6_shift`) likewise.
 - The typical corner is not timed by the flow, so the clock slew limit at
-  typical is judged by sign-off alone.
+  typical is judged by sign-off alone. The final ECO gives a clock sink over
+  0.15 ns of slew at the slow corner a buffer of its own, a threshold taken
+  from the ratio of slow to typical slew on run 11's two worst clock pins.
 - The wire estimates before routing are fitted on run 09's extraction
   (`runs/r09_correlation.rst`); they were tried at the slow corner on one
   netlist, and the clock wires, hold and the fast corner were not correlated.
-- This OpenROAD's detailed router misreads the routed wires of a database
-  (`DRT-1010` on 56 nets, then 908,808 markers in its first pass with those
-  nets cleared), so `5_eco_drt` routes every signal net again from its
-  guides. A repair on the routed design therefore costs a full detailed route
-  (5,297 s at 12 threads on run 09, with three antenna rounds) and changes
-  every wire.
+- The extraction reorders every wire of a database and drops the router's
+  minimum-area patches, and this OpenROAD's detailed router then reads some
+  turns as diagonal segments (`DRT-1010`). The repair stages extract in
+  session, so the second detailed route (`5_eco_drt`) still lays every signal
+  net afresh from its guides (about 79 minutes at 12 threads on run 11). The
+  final ECO (`5_eco_fix`) copies the router's own wires back from its input
+  database and routes only the nets it changed; on run 11 it took 83 minutes
+  at 8 threads, a third of it pin access, which the router repeats for every
+  call (the changed nets and two antenna rounds).
 - `drc` runs the kit's main deck only. The extra rule decks are left out in
   the sign-off configuration: on run 07 four of them ended clean and two had
   not ended after more than two hours. Density is not checked by the command.
-- The `rtl` proof rests on random simulation for 125 of 49,819 compare points
-  (derotator sums), which the check reports as not a full proof.
+- The `rtl` proof rests on random simulation for 121 of 49,819 compare points
+  (derotator sums) on run 11, which the check reports as not a full proof.
 - The tree builder balances the gated branches only coarsely: registers behind
   some of the 74 clock gates are clocked up to about 0.7 ns before the free
   ones (run 05), which costs setup on paths into them and hold buffers on
