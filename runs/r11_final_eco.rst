@@ -17,10 +17,11 @@ built in three steps:
   again from its result (``FLOW_FINAL_IN``), at 12 threads with the flow of
   commit d20b7d8.
 
-Commit d20b7d8 also moves the start of ``5_eco``'s incremental global route
-ahead of its clock-sink buffers and makes the final ECO route such nets
-itself, so a build from that commit takes neither the open nets nor the extra
-step. Run 11's earlier stages were not built again with it.
+Commit b833980 moves the start of ``5_eco``'s incremental global route ahead
+of its clock-sink buffers, and commit d20b7d8 makes the final ECO route such
+nets itself, so a build from the later commit should take neither the open
+nets nor the extra step. Run 11's earlier stages were not built again with
+them.
 
 Stages
 ------
