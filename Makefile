@@ -58,6 +58,7 @@ scan-shift-bad:
 # CONTINUOUS INTEGRATION
 ci: model-test
 	$(MAKE) stepping-b-rtl eco-cells eco-cells-bad stepping-b-bench stepping-b-bench-on-a
+	$(MAKE) stepping-b-early
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) ci-flow
 	signoff run $(CONFIG) --early build/$(DESIGN)/3_scan_stitch.odb --out build/signoff/ci_early
@@ -73,18 +74,21 @@ xcheck: $(FLOW_NETLIST)
 	python3 scripts/reset_xcheck.py tests/cases/xcheck_bad/quillback_dfe.v --expect-fail --workdir build/xcheck/bad
 
 # FULL SIGN-OFF
-# Rebuilds the block from the checkout to GDS, runs the command on every check, then the project's own
-# checks. Every step runs even when one before it fails, and the target fails if any did.
+# Rebuilds stepping A from the checkout to GDS and stepping B from A's final database, runs the command on
+# each stepping, then the project's own checks. Every step runs even when one before it fails, and the
+# target fails if any did.
 signoff: flow-gds
 	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) stepping-b stepping-b-synth || status=1; \
+	signoff run $(CONFIG) -j $(NUM_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN)_b.toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)_b || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # The project's own checks, on the placed and the routed design; each also runs on its bad case.
 OWN_CHECKS := conformance conformance-bad xcheck spare-coverage spare-coverage-routed spare-coverage-bad \
   eco-slack-routed eco-slack-bad scan-shift-routed scan-shift-bad handoff-check handoff-check-bad \
-  front-end-xor front-end-xor-bad
+  front-end-xor front-end-xor-bad spare-coverage-b eco-slack-b stepping-b-wires stepping-b-wires-bad handoff-check-b
 
 own-checks:
 	@failed=""; \
@@ -280,6 +284,14 @@ spare-coverage-b:
 eco-slack-b:
 	$(MAKE) --no-print-directory eco-slack $(STEPB_FINAL) ECO_DB=$(STEPB_FLOW)/6_final.odb \
 	  ECO_SPEF=$(STEPB_FLOW)/6_final.slow.spef ECO_SLACK_MIN=0
+
+# Stepping B's hand-off views, checked as stepping A's are.
+.PHONY: handoff-b handoff-check-b
+handoff-b:
+	$(MAKE) --no-print-directory handoff HANDOFF_STEPPING=b
+
+handoff-check-b:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_STEPPING=b
 
 # Every net that the changes leave keeps stepping A's wires exactly, and every changed net is routed.
 .PHONY: stepping-b-wires stepping-b-wires-bad

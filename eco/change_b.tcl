@@ -68,7 +68,8 @@ for {set b 0} {$b < 2} {incr b} {
 
 # STATE REGISTER
 # Synthesis recoded the transfer state one-hot. ERROR_FIRST always goes on to ERROR_LAST, so ERROR_LAST
-# is the state flop whose D is another state flop's Q. Yosys names each register after its cell type, and
+# is the state flop whose D is another state flop's Q, through a hold delay cell where the flow added one
+# (run 11). Yosys names each register after its cell type, and
 # IDLE is the one that resets to 1 (_DFF_PN1_), which the scan flop, resetting to 0, holds inverted.
 set state_registers [find_registers {^u_regs\.state_q\[[0-9]+\]\$}]
 set state_q_nets {}
@@ -81,7 +82,7 @@ foreach inst $state_registers {
   if {[regexp {_DFF_PN1_$} [$inst getName]]} {
     lappend idle $inst
   }
-  if {[[[$inst findITerm D] getNet] getName] in $state_q_nets} {
+  if {[[unbuffered [[$inst findITerm D] getNet]] getName] in $state_q_nets} {
     lappend error_last $inst
   }
 }
@@ -96,7 +97,7 @@ puts "state_error_last traced: [[lindex $error_last 0] getName]/Q, whose D is an
 # Synthesis loads hrdata from a STATUS read only while ERROR_FIRST and SETTINGS_WAIT are low, and the
 # equivalence check compares every code of the state flops, one-hot or not, so the list reads both flops.
 # ERROR_FIRST drives ERROR_LAST's D, and SETTINGS_WAIT is the flop left whose D reads haddr[10].
-set error_last_d [[[[lindex $error_last 0] findITerm D] getNet] getName]
+set error_last_d [[unbuffered [[[lindex $error_last 0] findITerm D] getNet]] getName]
 set error_first {}
 set settings_wait {}
 foreach inst $state_registers {

@@ -304,6 +304,14 @@ proc driver_function {net} {
   return [cell_function [[[$driver getInst] getMaster] getName] [[$driver getMTerm] getName]]
 }
 
+# The net that drives this one through buffers and hold delay cells
+proc unbuffered {net} {
+  while {[driver_function $net] eq {$v(A)}} {
+    set net [[[[net_driver $net] getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 # The logic behind a set of nets back to registers, ports and the given sources, with the buffer and
 # inverter trees that hang on it.
 proc logic_cone {nets sources} {
@@ -540,6 +548,35 @@ proc nearest_net {nets point} {
   return $best
 }
 
+# A name whose every net has one load left below the fanout limit is read through a pair of spare
+# inverters placed next to its driver, which takes that last load, and later readers share the copy.
+# On run 11 the error register's bit 2 drove six loads in both lanes, and change (a) reads it three times.
+proc buffered_copy {net name prefix spares_name} {
+  upvar $spares_name spares
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+    set inverted ${prefix}${base}_copy_n\[$bit\]
+    set copy ${prefix}${base}_copy\[$bit\]
+  } else {
+    set inverted ${prefix}${name}_copy_n
+    set copy ${prefix}${name}_copy
+  }
+  set source [net_source_point $net]
+  set stages {}
+  foreach output [list $inverted $copy] {
+    lassign [take_nearest spares inv "" $source] inst offset
+    set output_net [new_net $output]
+    reconnect [$inst findITerm Y] $output_net
+    lappend ::eco_taken [list inv $inst $output]
+    lappend stages $inst $output_net $offset
+  }
+  lassign $stages first first_net first_offset second second_net second_offset
+  reconnect [$first findITerm A] $net
+  reconnect [$second findITerm A] $first_net
+  puts [format "  %s is read through %s (%.1f um from its driver) and %s (%.1f um)" [$net getName] \
+    [$first getName] $first_offset [$second getName] $second_offset]
+  return $second_net
+}
+
 # Each cell of the list takes the nearest free spare of its kind to its ideal point. Its output gets a
 # new net under the prefix, or keeps a flop's Q net under the new register's name, so that the scan
 # chain through the flop stays as it is. bindings maps names of the list to nets of stepping A.
@@ -564,6 +601,13 @@ proc map_cells {cells bindings sinks prefix clock spares_name} {
     dict set bindings $output [list $net]
     lappend placed [list $cell $inst $offset]
     lappend ::eco_taken [list $kind $inst $prefix$output]
+  }
+  set reads [dict create]
+  foreach entry $placed {
+    foreach input [dict get [lindex $entry 0] inputs] {
+      dict incr reads $input
+      dict incr reads ~$input
+    }
   }
   foreach entry $placed {
     lassign $entry cell inst
@@ -593,7 +637,15 @@ proc map_cells {cells bindings sinks prefix clock spares_name} {
         }
         continue
       }
-      reconnect [$inst findITerm $pin] [nearest_net [dict get $bindings $input] $point]
+      dict incr reads $input -1
+      set nets [dict get $bindings $input]
+      set net [nearest_net $nets $point]
+      set others [nets_with_room [lsearch -all -inline -exact -not $nets $net]]
+      if {[llength [net_loads $net]] == $::eco_max_fanout - 1 && [dict get $reads $input] > 0 && ![llength $others]} {
+        set net [buffered_copy $net $input $prefix spares]
+        dict lappend bindings $input $net
+      }
+      reconnect [$inst findITerm $pin] $net
     }
   }
   return $placed
