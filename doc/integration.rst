@@ -22,9 +22,9 @@ for B. The views go to ``build/handoff/<stepping>/`` with a manifest of their
 checksums, the source folder and the flow's commit.
 
 The views delivered so far are stepping A's, written from the routed database
-of run 09. Stepping B has not been built. Its views will be written by the same
-target from B's own database once it exists, and no figure in these notes holds
-for B before then.
+of run 11, on which stepping A is signed off. Stepping B has not yet been built
+on that database. Its views will be written by the same target from B's own
+final database, and no figure in these notes holds for B before then.
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +53,12 @@ for B before then.
      - ``quillback_dfe_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``write_timing_model`` in ``func``, one OpenROAD session per corner
 
-``make handoff NUM_THREADS=2`` took 484 s and 517 s in two runs on run 09's
-database, with the same checksums for every view. Most of it goes to the six
-sessions for the Liberty models (about 2 minutes a corner) and the two for the
-constraints (1 minute each).
+``make handoff`` took about 330 s on run 11's database, from its first file to
+the manifest, and its OpenROAD sessions 323 s of that. Most of it goes to the
+six sessions for the Liberty models (74 to 82 s a corner, the slew session
+included) and the two for the constraints (35 and 39 s). That run was made once
+and its thread count is not recorded. On run 09 two runs with two threads gave
+the same checksums for every view.
 
 Corners
 ~~~~~~~
@@ -87,12 +89,14 @@ Constraints
 
 The source constraints take each port budget from the mean clock arrival at
 the block's registers through a helper that the top level does not have. The
-written SDC gives every budget against the clock pin of one register instead
-(``spare_c1007_flop/CLK`` in both modes on run 09) and needs nothing else. The
-``func`` file is identical to the ``6_final.sdc`` of run 09. Because the budgets
-refer to an internal pin, the SDC serves an analysis of the block's netlist and
-SPEF inside the top level. An analysis with the Liberty models takes the
-models' arcs instead.
+written SDC gives every budget against the clock pin of one register of its
+clock instead and needs nothing else. On run 11 these are
+``u_lane1.u_datapath.cfg_bypass$_DFF_P_/CLK`` for the ``clk_dsp`` budgets and
+``u_bridge0.payload_chan_q[1]$_DFFE_PP_/CLK`` for the ``hclk`` budgets, in both
+modes. The ``func`` file is identical to the ``6_final.sdc`` of run 11. Because
+the budgets refer to internal pins, the SDC serves an analysis of the block's
+netlist and SPEF inside the top level. An analysis with the Liberty models
+takes the models' arcs instead.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -100,18 +104,20 @@ Liberty models
 The models are written in ``func`` (``scan_en`` and ``test_mode`` at 0), each
 corner in an OpenROAD session of its own. ``write_timing_model`` takes the
 clock-to-output delay as the latest arrival over every corner loaded. On run
-09 a fast model written with the slow corner loaded as well gave 3.79 ns from
-``clk_dsp`` to ``out0_data[0]`` instead of 1.70 ns, while its setup and hold
-values were the fast ones, which would hide hold misses at the top level.
+11 a fast model written with the slow corner loaded as well (``-scene fast``)
+gave 4.05 ns from ``clk_dsp`` to ``out0_data[0]`` at the table's smallest load
+instead of 1.79 ns, while its setup and hold values were the fast ones, which
+would hide hold misses at the top level.
 
 ``write_timing_model`` counts the delay of a port's driving cell into that
 port's arcs, and the delay of a clock port's driving cell into every arc of
-the clock. On run 09 at the slow corner the ``sg13g2_buf_4`` of the constraints
-moved every ``clk_dsp`` arc by 0.29 ns and every ``hclk`` arc by 0.25 ns. The
-top level times its own driver into the pin again, so the models are written
-without driving cells. Each input keeps the transition that its ``buf_4``
-gave it at sign-off instead (``clk_dsp`` 0.29 ns rising at slow), measured in
-a session of its own before the model.
+the clock. On run 11 at the slow corner the ``sg13g2_buf_4`` of the constraints
+moved the ``clk_dsp`` arcs by 0.15 to 0.19 ns (0.185 ns on every
+clock-to-output arc) and the ``hclk`` arcs by 0.12 to 0.15 ns. The top level
+times its own driver into the pin again, so the models are written without
+driving cells. Each input keeps the transition that its ``buf_4`` gave it at
+sign-off instead (``clk_dsp`` 0.31 ns rising at slow on run 11), measured in a
+session of its own before the model.
 
 The models carry no derating and no clock uncertainty, so the 5% on-chip
 variation that sign-off applied inside the block is not in them, and the top
@@ -139,7 +145,7 @@ module with the same ports. An arc fails if it is missing on either side or
 differs by more than 20 ps or 5% of the flat path's delay, whichever is
 larger. Setup is the period less the setup slack with the input at the clock
 edge, hold the negated hold slack, and late and early the latest and earliest
-arrival at the output after the clock edge. Run 09, all 33 arcs pass:
+arrival at the output after the clock edge. On run 11 all 33 arcs pass:
 
 .. list-table::
    :header-rows: 1
@@ -152,103 +158,104 @@ arrival at the output after the clock edge. Run 09, all 33 arcs pass:
      - fast flat (ns)
      - fast diff (ps)
    * - ``in0_data[0]`` setup, ``clk_dsp``
-     - -1.600
+     - -1.941
      - 0.0
-     - -1.150
+     - -1.343
      - 0.0
-     - -0.918
+     - -1.030
      - 0.0
    * - ``in0_data[0]`` hold, ``clk_dsp``
-     - 1.773
+     - 2.170
      - 0.0
-     - 1.271
+     - 1.487
      - 0.0
-     - 0.989
+     - 1.116
      - 0.0
    * - ``err0_data[0]`` setup, ``clk_dsp``
-     - -1.997
+     - -2.267
      - 0.0
-     - -1.346
+     - -1.505
      - 0.0
-     - -0.996
-     - 0.1
+     - -1.096
+     - 0.0
    * - ``err0_data[0]`` hold, ``clk_dsp``
-     - 2.106
+     - 2.380
      - 0.0
-     - 1.409
+     - 1.576
      - 0.0
-     - 1.033
+     - 1.132
      - 0.0
    * - ``out0_data[0]`` late, ``clk_dsp``
-     - 3.962
-     - -1.0
-     - 2.542
+     - 4.238
+     - -1.4
+     - 2.706
      - -1.2
-     - 1.760
-     - -1.2
+     - 1.861
+     - -1.1
    * - ``out0_data[0]`` early, ``clk_dsp``
-     - 3.936
-     - -0.8
-     - 2.523
-     - -1.0
-     - 1.751
+     - 4.201
+     - -1.2
+     - 2.680
+     - -1.1
+     - 1.848
      - -1.1
    * - ``err0_ready`` late, ``clk_dsp``
-     - 4.424
-     - -1.1
-     - 2.803
-     - -1.1
-     - 1.912
+     - 4.437
      - -0.9
+     - 2.819
+     - -0.9
+     - 1.928
+     - -1.0
    * - ``hwdata[0]`` setup, ``hclk``
-     - 0.069
+     - 0.558
      - 0.0
-     - -0.005
+     - 0.274
      - 0.0
-     - -0.054
+     - 0.124
      - 0.0
    * - ``hwdata[0]`` hold, ``hclk``
-     - 0.412
+     - -0.004
      - 0.0
-     - 0.303
+     - 0.061
      - 0.0
-     - 0.249
+     - 0.091
      - 0.0
    * - ``hrdata[0]`` late, ``hclk``
-     - 2.757
-     - -0.4
-     - 1.737
+     - 2.696
      - -0.2
-     - 1.161
+     - 1.677
      - -0.3
+     - 1.109
+     - -0.4
    * - ``hrdata[0]`` early, ``hclk``
-     - 2.663
+     - 2.591
+     - -0.1
+     - 1.604
      - -0.2
-     - 1.668
-     - 0.0
-     - 1.129
+     - 1.075
      - -0.2
 
-With a ``buf_4`` driving every input on both sides instead
-(``HANDOFF_CHECK_CONTEXT=driven``), the model's clock arrives later than the
-flat one by 32 ps at slow, 26 ps at typical and 20 ps at fast on ``clk_dsp``,
-and by 35, 27 and 22 ps on ``hclk``. The top level sees the clock pin as one
-lumped capacitance (178 fF on ``clk_dsp`` at slow), where the flat driver sees
-the resistive net behind the pin. The model is optimistic by that amount for
-setup into the block and for hold out of it, and the top level should keep
-that margin. In this context two fast arcs exceed the limit (``err0_data[0]``
-setup and hold, 20.4 and 20.3 ps against 20 ps).
+The driven context has not been run on run 11's views, so the figures of this
+paragraph are run 09's. With a ``buf_4`` driving every input on both sides
+instead (``HANDOFF_CHECK_CONTEXT=driven``), the model's clock arrives later
+than the flat one by 32 ps at slow, 26 ps at typical and 20 ps at fast on
+``clk_dsp``, and by 35, 27 and 22 ps on ``hclk``. The top level sees the clock
+pin as one lumped capacitance (178 fF on ``clk_dsp`` at slow), where the flat
+driver sees the resistive net behind the pin. The model is optimistic by that
+amount for setup into the block and for hold out of it, and the top level
+should keep that margin. In this context two fast arcs exceed the limit
+(``err0_data[0]`` setup and hold, 20.4 and 20.3 ps against 20 ps).
 
 ``make handoff-check-bad`` compares the fast model with slow flat timing
-(``tests/cases/handoff_bad``) and must fail on every arc. On run 09 it failed
-all 11, by 0.12 to 2.5 ns.
+(``tests/cases/handoff_bad``) and must fail on every arc. On run 11 it failed
+all 11, by 0.095 to 2.51 ns.
 
 Pins and layers
 ---------------
 
 Every signal pin is a 0.2 x 0.72 um rectangle on the die edge, upright Metal2
 on the north and south edges and Metal3 on the west edge. The east edge has no
-pin. Positions are from the die's lower left corner (run 09).
+pin. Positions are from the die's lower left corner (run 11).
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +281,7 @@ pin. Positions are from the die's lower left corner (run 09).
 
 The abstract obstructs Metal1 to Metal5 over the whole block (4408.8 x 1120.2
 um). ``write_abstract_lef -bloat_occupied_layers`` covers each layer in use
-with the block's bounding box, which on run 09 ends 12 um short of the east
+with the block's bounding box, which on run 11 ends 12 um short of the east
 edge and on TopMetal1 covers the supply pins. The flow therefore replaces its
 obstructions: Metal1 to Metal5 over the die, and TopMetal1 everywhere except
 the supply straps and a clearance of the layer's spacing (1.64 um) around them,
@@ -304,7 +311,7 @@ Clocks and resets
      - 0 in functional use; 1 in scan shift, where both clocks run at 25 MHz
 
 The insertion delays in the models run from the clock pin to the earliest and
-latest clock pin in the tree, rising edge (run 09):
+latest clock pin in the tree, rising edge (run 11):
 
 .. list-table::
    :header-rows: 1
@@ -314,13 +321,13 @@ latest clock pin in the tree, rising edge (run 09):
      - typ (ns)
      - fast (ns)
    * - ``clk_dsp``
-     - 2.06 to 3.61
-     - 1.36 to 2.36
-     - 0.97 to 1.68
+     - 2.11 to 3.86
+     - 1.37 to 2.49
+     - 0.97 to 1.73
    * - ``hclk``
-     - 1.01 to 1.22
-     - 0.65 to 0.80
-     - 0.45 to 0.57
+     - 1.10 to 1.18
+     - 0.71 to 0.77
+     - 0.49 to 0.55
 
 In the models ``dsp_rst_n`` has a setup arc to ``clk_dsp`` and no hold arc,
 since ``func`` times no hold from it. ``hresetn`` has setup and hold arcs to
@@ -355,22 +362,22 @@ Power
 -----
 
 The supply pins are the TopMetal1 vertical straps of the block's grid (nets
-``VDD`` and ``VSS``), 2.2 um wide, one pair every 37.8 um. The abstract gives
-115 straps a net, ``VSS`` from x = 49.7 um and ``VDD`` from x = 54.1 um, each
-running from y = 11.1 um to 1107.8 um (31 of the ``VSS`` straps 0.4 um further
-at each end). TopMetal2 is left free for the top level. The block's static
-IR-drop limit is 3% per rail, and its grid is designed for 2%. The block's drop is judged with the supply fed only where the
-top level's TopMetal2 straps are assumed to cross the block's TopMetal1
-straps:
+``VDD`` and ``VSS``), 2.2 um wide, one pair every 37.8 um. On run 11 the
+abstract gives 115 straps a net, ``VSS`` from x = 49.7 um and ``VDD`` from
+x = 54.1 um, each running from y = 11.1 um to 1107.8 um (31 of the ``VSS``
+straps 0.4 um further at each end). TopMetal2 is left free for the top level. The
+block's static IR-drop limit is 3% per rail, and its grid is designed for 2%.
+The block's drop is judged with the supply fed only where the top level's
+TopMetal2 straps are assumed to cross the block's TopMetal1 straps:
 
 - horizontal TopMetal2 straps, 100 um apart for each net, ``VDD`` and ``VSS``
   alternating 50 um apart;
 - the first ``VDD`` strap 25 um above the lower edge of the core (36.3 um above
   the die's lower edge), so 1,265 crossings a net.
 
-At these feed points sign-off measured a static drop of 0.10% on each rail at
-the typical corner with the bench workload (198 mW): 1.19 mV on ``VDD`` and
-1.17 mV on ``VSS`` (run 09). That is about 3% of the limit (36 mV at
+At these feed points sign-off measured a static drop at the typical corner
+with the bench workload (197.9 mW) of 0.19% on ``VDD`` (2.25 mV) and 0.13% on
+``VSS`` (1.56 mV) on run 11. The larger is about 6% of the limit (36 mV at
 1.20 V). A top level whose straps are farther
 apart feeds the block through longer TopMetal1 runs and must report that extra
 drop with its own, since the two drops add.
@@ -382,10 +389,10 @@ What the top level provides
   with a TopVia2 connection at every crossing of a TopMetal1 strap of the same
   net.
 - Clock drivers no weaker than a ``sg13g2_buf_4``. The ``clk_dsp`` pin loads
-  its driver with 178 fF in the slow model and 146 fF in the fast one, ``hclk``
-  with 155 fF and 127 fF.
+  its driver with 187.5 fF in the slow model and 153.2 fF in the fast one,
+  ``hclk`` with 148.5 fF and 122.5 fF (run 11).
 - Metal fill and density. The flow places filler cells but no metal or
-  active fill, and density was not checked at sign-off (run 09). The top level
+  active fill, and density was not checked at sign-off (run 11). The top level
   runs the kit's fill over the block and checks density on the whole chip. The TopMetal1 straps
   alone cover 11.6% of the block (4.4 um in 37.8 um), below the kit's 25%
   minimum, so TopMetal1 needs fill over the block at the layer's spacing from
@@ -416,8 +423,8 @@ both steppings.
      - truncates
      - rounds to nearest, ties to even
    * - views
-     - run 09
-     - from B's database, not built yet
+     - run 11
+     - from B's database
 
 The changes reconnect spare cells inside the block, so B's port arcs, SPEF and
 netlist can differ from A's although no pin moves. The top level takes B's
