@@ -293,16 +293,20 @@ handoff-b:
 handoff-check-b:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_STEPPING=b
 
-# Every net that the changes leave keeps stepping A's wires exactly, and every changed net is routed.
+# Every net that the changes leave keeps stepping A's wires, and every changed net is routed. The router
+# moves other wires where the new ones cross them, so a net may differ within one of its workers (7 gcells
+# of 7.2 um) of a changed net's wire.
 .PHONY: stepping-b-wires stepping-b-wires-bad
+WIRE_REACH := 50.4
+
 stepping-b-wires: $(STEPB_BUILD)/5_route_b.odb
-	openroad -python -no_splash scripts/wire_compare.py $(STEPPING_A_DB) $< --changed $(STEPB_ECO_NETS) \
-	  > $(STEPB_BUILD)/logs/wires.log 2>&1; status=$$?; grep -E '^(unchanged|changed|FAIL|WIRES)' $(STEPB_BUILD)/logs/wires.log; \
+	openroad -python -no_splash scripts/wire_compare.py $(STEPPING_A_DB) $< --changed $(STEPB_ECO_NETS) --reach $(WIRE_REACH) \
+	  > $(STEPB_BUILD)/logs/wires.log 2>&1; status=$$?; grep -E '^(unchanged|changed|laid|FAIL|WIRES)' $(STEPB_BUILD)/logs/wires.log; \
 	  exit $$status
 
 # The comparison must refuse stepping B when the changed nets are not named, and for that reason.
 stepping-b-wires-bad: $(STEPB_BUILD)/5_route_b.odb
-	@! openroad -python -no_splash scripts/wire_compare.py $(STEPPING_A_DB) $< > $(STEPB_BUILD)/logs/wires_bad.log 2>&1 \
+	@! openroad -python -no_splash scripts/wire_compare.py $(STEPPING_A_DB) $< --reach $(WIRE_REACH) > $(STEPB_BUILD)/logs/wires_bad.log 2>&1 \
 	  || { cat $(STEPB_BUILD)/logs/wires_bad.log; echo "wire comparison passed unnamed changes"; exit 1; }
 	@grep -E '^(unchanged|FAIL differs|WIRES)' $(STEPB_BUILD)/logs/wires_bad.log | head -4
 	@grep -q '^FAIL differs' $(STEPB_BUILD)/logs/wires_bad.log || { echo "wire comparison failed for another reason"; exit 1; }
