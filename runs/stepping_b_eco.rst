@@ -293,7 +293,17 @@ Not done
 - The 3 antenna nets of this build are not mended on it.
 - The router laid 202 of stepping A's nets again, 126 of them clock nets, so
   ``make stepping-b-wires`` fails. They were not timed apart from the whole
-  design; the figures above include them.
+  design; the figures above include them. The check now merges collinear
+  split segments and reports a net whose every differing shape lies within one
+  detailed-route worker (7 gcells of 7.2 um, 50.4 um) of a changed net's new
+  wire as laid again near changed nets. Run on a later build of both changes
+  on run 09's database (205 of stepping A's nets laid again), it put 120 nets
+  (57 of them clock nets) within that reach and 85 (58 clock nets) beyond it,
+  the farthest 551 um from any changed wire (``clknet_3_6_3_clk_dsp_regs``,
+  moved from Metal2 to Metal4), so it still fails there. The sign-off tool's
+  notes (``signoff help closing``, section ECOs) record the same behaviour:
+  the router moves neighbours and clock trunks, and neither a FIXED wire type
+  nor dont_touch holds them.
 - Spare reach after both changes fails on every kind, 90.8 to 139.1 um
   against 50, worse than the earlier build (67.2 to 126.7 um) because change
   (a) now takes 180 spares where it took 130.

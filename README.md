@@ -112,7 +112,7 @@ is not committed.
 | `make stepping-b` | stepping B's layout in `build/quillback_dfe_b`: `eco/change_a.tcl` and `eco/change_b.tcl` on stepping A's final database (`STEPPING_A_DB`, default `build/quillback_dfe/6_final.odb`), the routing step `eco/route_b.tcl`, then the flow's final stage and GDS |
 | `make stepping-b-early` | `signoff run --early` on stepping B's synthesized patched netlist |
 | `make route-open-nets` | routes nets that reach a final database without wires, then `make flow-gds FLOW_FINAL_IN=build/quillback_dfe/6_open.odb` writes the final views from it (used once, on run 11) |
-| `make stepping-b-wires` | every net that stepping B does not list keeps stepping A's wires exactly, and every listed net is routed |
+| `make stepping-b-wires` | every net that stepping B does not list keeps stepping A's wires, except shapes laid again within one detailed-route worker (`WIRE_REACH`, 50.4 um) of a listed net's new wire, and every listed net is routed |
 | `make spare-coverage-b`, `make eco-slack-b` | reach of the spares that stepping B leaves free, and the setup slack of its change (a) stage, which must not be negative |
 
 ## The project's own checks
@@ -130,7 +130,7 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 | front-end XOR of two GDS files on every layer that the kit's layer table lists below Metal1 | `scripts/front_end_xor.py` | stepping A against stepping B | `xor_bad` (one spare inverter moved) |
 | hand-off Liberty arcs against flat timing of the same paths, within 20 ps or 5% | `scripts/handoff_check.py` | hand-off views of a routed stepping | `handoff_bad` (fast model against slow timing) |
 | stepping B spare-cell lists compute the reference model's rounding and loss-flag rules (every `KP_T`, error and `srst`; 1,048,576 random cycles) | `scripts/eco_cells.py` | `eco/*.cells` (CI) | `eco_cells_bad` |
-| stepping B keeps stepping A's wires on every net that its changes do not list, and routes every listed net | `scripts/wire_compare.py` | stepping B's routed database | stepping B with its changed nets unlisted |
+| stepping B keeps stepping A's wires on every net that its changes do not list, beyond 50.4 um of a changed net's new wire, and routes every listed net | `scripts/wire_compare.py` | stepping B's routed database | stepping B with its changed nets unlisted |
 
 ## Open items
 
