@@ -27,7 +27,7 @@ SIGNOFF PASS with 29 checks passed (`runs/signoff.csv`,
 `runs/r11_final_eco.rst`), and the project's own checks pass on the same
 database, each with its bad case, except the front-end XOR, which needs
 stepping B and is the one row of the pending list. Run 11 was built in three steps with three flow commits, which its record
-names; a build of the present flow from a clean checkout has not been run.
+names; a build of the present flow from a clean checkout (run 12, `runs/r12_clean_build.rst`) ran `make signoff` end to end and failed: stepping A misses setup by 0.200 ns on one endpoint and capacitance by 0.8 fF on one pin after the final ECO, and stepping B's final stage stopped on four slew pins.
 Stepping B's two changes are written, and each was built and checked on run
 09's database in a build of its own; B has not been built on run 11's
 database, so it is not signed off, and release 1.0 is not reached.
