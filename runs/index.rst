@@ -127,9 +127,6 @@ DRC counts need routing and are not available before it.
      - 
      - 0 router markers, 7 antenna nets
      - as run 09
-
-Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
-its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.
    * - 12 ``make signoff`` from a clean checkout (``r12_clean_build.rst``)
      - 20e8387
      - stepping A final and sign-off; stepping B stopped at its final stage
@@ -137,5 +134,8 @@ its changes is in ``r09_correlation.rst``, and stepping B's records are ``steppi
      - -0.200
      - +0.016
      - 0
-     - clean (sign-off ``drc``)
-     - 
+     - sign-off drc clean (main deck)
+     - 2,180,323 (fill aside)
+
+Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
+its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.
