@@ -25,13 +25,17 @@ report_stage 5_eco_fix_before
 remove_fillers
 set snapshot [eco_snapshot]
 
+# REPAIRS
+set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
+global_route -start_incremental
+
 # CLOCK SINKS ON LONG NETS
 # Sign-off holds every clock pin to 150 ps of slew at the typical corner, which the flow does not time. On
 # run 11 a clock gate shared a leaf net with two SRAM clock buffers 2 mm from its buf_16 and saw 380 ps at
 # typical. A sink whose slew at the slow corner is over CLOCK_SINK_SLEW gets a buffer of its own beside it,
-# ahead of the repairs, which then see the later clock.
-set sink_buffer [[ord::get_db] findMaster [setting CLOCK_SINK_BUFFER]]
-set buffered 0
+# ahead of the repairs, which then see the later clock. insert_buffer is used rather than database edits,
+# so that the repairs estimate the new nets' wires instead of timing them as bare pins, as on run 12.
+set sinks {}
 foreach net [[block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -46,25 +50,46 @@ foreach net [[block] getNets] {
     if {$slew eq "" || $slew <= [setting CLOCK_SINK_SLEW]} {
       continue
     }
-    set name clkbuf_fix_[incr buffered]
-    set buffer [odb::dbInst_create [block] $sink_buffer $name]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set sink_net [odb::dbNet_create [block] ${name}_net]
-    $sink_net setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $sink_net
-    $iterm connect $sink_net
-    puts [format "clock sinks: %s on %s at %.3f ns of slew gets %s" [get_full_name $pin] [$net getName] $slew $name]
+    lappend sinks [list $pin [$net getName] $slew {*}[$inst getLocation]]
   }
+}
+set buffered 0
+foreach sink $sinks {
+  lassign $sink pin net_name slew x y
+  set name clkbuf_fix_[incr buffered]
+  insert_buffer -buffer_cell [setting CLOCK_SINK_BUFFER] -net [get_nets $net_name] -load_pins [list $pin] \
+    -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+  puts [format "clock sinks: %s on %s at %.3f ns of slew gets %s" [get_full_name $pin] $net_name $slew $name]
 }
 puts "clock sinks: $buffered given buffers of their own for slew"
 
-# REPAIRS
-set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
-global_route -start_incremental
 repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
+
+# HOLD CELLS ON LATE LAUNCHES
+# A clock-sink buffer delays its branch, and the hold cells that earlier repairs put on paths launched from
+# that branch then cost setup for nothing. On run 12 two of them (1.4 ns) sat on the one endpoint that
+# missed setup. Hold cells on paths still under the setup margin are taken out, and the hold repair at the
+# end of this stage puts back what hold still needs, within setup. remove_buffers strips every buffer in
+# the design when its list is empty, so an empty list is skipped.
+set hold_cells [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max [setting ECO_SETUP_MARGIN] -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+      dict set hold_cells [get_full_name $cell] 1
+    }
+  }
+}
+puts "hold cells on paths under the setup margin: [dict size $hold_cells] taken out"
+if {[dict size $hold_cells]} {
+  remove_buffers {*}[lmap name [dict keys $hold_cells] {sta::find_instance $name}]
+  repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
+}
 repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 
 # LEFT-OVER DRIVERS
@@ -76,6 +101,27 @@ report_check_types -violators -max_slew -max_capacitance -max_count 1000 > $repo
 set file [open $report]
 set lines [split [read $file] "\n"]
 close $file
+
+# Sign-off's extraction put run 12's worst bank register net 0.8 fF over its 300 fF limit where ours had it
+# under, so a driver within 5% of its limit is handed a buffer as well.
+set near_limit 0.95
+set_cmd_units -capacitance fF
+report_check_types -max_capacitance -max_count 2000 > $report.near
+set_cmd_units -capacitance pF
+set file [open $report.near]
+set near 0
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((MET|VIOLATED)\)\s*$} $line -> name limit load]
+      && $load > $limit * $near_limit} {
+    set net [sta::sta_to_db_net [get_nets -of_objects [sta::find_pin $name]]]
+    if {[$net getSigType] ne "CLOCK"} {
+      lappend lines "$name (VIOLATED)"
+      incr near
+    }
+  }
+}
+close $file
+puts "final ECO: $near drivers at [expr {round($near_limit * 100)}]% of their capacitance limit or over it"
 set handed [dict create]
 foreach line $lines {
   if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
