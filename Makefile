@@ -79,7 +79,8 @@ xcheck: $(FLOW_NETLIST)
 # target fails if any did.
 signoff: flow-gds
 	@status=0; \
-	$(MAKE) stepping-b stepping-b-synth || status=1; \
+	$(MAKE) stepping-b-synth || status=1; \
+	$(MAKE) stepping-b || status=1; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(DESIGN)_b.toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)_b || status=1; \
 	$(MAKE) own-checks || status=1; \
