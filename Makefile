@@ -265,7 +265,8 @@ $(STEPB_BUILD)/5_change_a.odb: $(STEPPING_A_DB) eco/change_a.tcl eco/spares.tcl 
 $(STEPB_BUILD)/5_change_b.odb: $(STEPB_BUILD)/5_change_a.odb eco/change_b.tcl eco/spares.tcl eco/change_b_lock_loss.cells
 	$(call eco_step,eco/change_b.tcl,$<,$@,ECO_CELLS=eco/change_b_lock_loss.cells)
 
-$(STEPB_BUILD)/5_route_b.odb: $(STEPB_BUILD)/5_change_b.odb eco/route_b.tcl
+$(STEPB_BUILD)/5_route_b.odb: $(STEPB_BUILD)/5_change_b.odb eco/route_b.tcl eco/hold_wires.tcl eco/route_held.tcl \
+  eco/antenna_guides.tcl
 	$(call eco_step,eco/route_b.tcl,$<,$@,ECO_NETS='$(STEPB_ECO_NETS)')
 
 .PHONY: stepping-b stepping-b-changes

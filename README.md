@@ -109,7 +109,7 @@ is not committed.
 | `make handoff`, `make handoff-check` | the hand-off views of one stepping (`HANDOFF_STEPPING`, `HANDOFF_SOURCE`) in `build/handoff/`, and their port arcs against flat timing |
 | `make front-end-xor` | KLayout XOR of stepping A's and stepping B's GDS on every layer below Metal1 |
 | `make routed-picture` | the README picture from a routed GDS and DEF |
-| `make stepping-b` | stepping B's layout in `build/quillback_dfe_b`: `eco/change_a.tcl` and `eco/change_b.tcl` on stepping A's final database (`STEPPING_A_DB`, default `build/quillback_dfe/6_final.odb`), the routing step `eco/route_b.tcl`, then the flow's final stage and GDS |
+| `make stepping-b` | stepping B's layout in `build/quillback_dfe_b`: `eco/change_a.tcl` and `eco/change_b.tcl` on stepping A's final database (`STEPPING_A_DB`, default `build/quillback_dfe/6_final.odb`), the routing step `eco/route_b.tcl` (the changed nets laid against stepping A's other wires held as fixed metal, in sessions of their own run by `eco/hold_wires.tcl` and `eco/route_held.tcl`, then the router on the whole database to clear the markers left), then the flow's final stage and GDS |
 | `make stepping-b-early` | `signoff run --early` on stepping B's synthesized patched netlist |
 | `make route-open-nets` | routes nets that reach a final database without wires, then `make flow-gds FLOW_FINAL_IN=build/quillback_dfe/6_open.odb` writes the final views from it (used once, on run 11) |
 | `make stepping-b-wires` | every net that stepping B does not list keeps stepping A's wires, except shapes laid again within one detailed-route worker (`WIRE_REACH`, 50.4 um) of a listed net's new wire, and every listed net is routed |
