@@ -213,3 +213,39 @@ proc renew_unrouted_nets {label} {
   }
   puts "$label: [llength $names] nets without wires made anew for routing: [join [lrange $names 0 9] {, }]"
 }
+
+# CLOCK SINKS ON LONG NETS
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner, which the flow does not time. On
+# run 11 a clock gate shared a leaf net with two SRAM clock buffers 2 mm from its buf_16 and saw 380 ps at
+# typical. A sink whose slew at the slow corner is over CLOCK_SINK_SLEW gets a buffer of its own beside it.
+# insert_buffer is used rather than database edits, so that the repairs estimate the new nets' wires
+# instead of timing them as bare pins. Call inside the incremental global route.
+proc buffer_slow_clock_sinks {label} {
+  set sinks {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [cell_class $inst] in {buffer_inverter physical tie}} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= [setting CLOCK_SINK_SLEW]} {
+        continue
+      }
+      lappend sinks [list $pin [$net getName] $slew {*}[$inst getLocation]]
+    }
+  }
+  set buffered 0
+  foreach sink $sinks {
+    lassign $sink pin net_name slew x y
+    set name clkbuf_fix_[incr buffered]
+    insert_buffer -buffer_cell [setting CLOCK_SINK_BUFFER] -net [get_nets $net_name] -load_pins [list $pin] \
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+    puts [format "%s: %s on %s at %.3f ns of slew gets %s" $label [get_full_name $pin] $net_name $slew $name]
+  }
+  puts "$label: $buffered given buffers of their own for slew"
+}
