@@ -102,8 +102,8 @@ foreach driver [[block] getInsts] {
 puts "clock sinks: $moved registers moved from branch nets to leaf nets, $buffered given leaf buffers of their own"
 
 # On run 13 the final ECO gave a clock gate 2 mm from its leaf buffer a buffer of its own, and the
-# repairs there, timing the new wire by estimate, saw its branch launch about 0.3 ns earlier than
-# extraction did. The buffers are therefore put in here, ahead of the second route.
+# repairs there, timing the new wire by estimate, read its worst path at no worse than -0.037 ns where
+# extraction gave -0.209 ns. The buffers are therefore put in here, ahead of the second route.
 buffer_slow_clock_sinks "clock sinks on long nets"
 
 # REPAIRS
