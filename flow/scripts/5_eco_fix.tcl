@@ -79,12 +79,25 @@ set file [open $report]
 set lines [split [read $file] "\n"]
 close $file
 
+# The violators on the extracted wires at the start of this stage are added, because the repairs' estimates
+# can hide them. On run 14 an SRAM data input at 0.62 ns of slew against 0.60 was over its limit there and
+# under it by estimate here.
+set file [open [setting REPORT_DIR]/5_eco_fix_before.electrical]
+set section ""
+foreach line [split [read $file] "\n"] {
+  regexp {^max (slew|capacitance|fanout)\s*$} $line -> section
+  if {$section in {slew capacitance}} {
+    lappend lines $line
+  }
+}
+close $file
+
 # Sign-off's extraction put run 12's worst bank register net 0.8 fF over its 300 fF limit where ours had it
-# under, so a driver within 5% of its limit is handed a buffer as well.
+# under, so a driver within 5% of its capacitance or slew limit is handed a buffer as well.
 set near_limit 0.95
-set_cmd_units -capacitance fF
-report_check_types -max_capacitance -max_count 2000 > $report.near
-set_cmd_units -capacitance pF
+set_cmd_units -capacitance fF -time ps
+report_check_types -max_capacitance -max_slew -max_count 2000 > $report.near
+set_cmd_units -capacitance pF -time ns
 set file [open $report.near]
 set near 0
 foreach line [split [read $file] "\n"] {
@@ -98,7 +111,7 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-puts "final ECO: $near drivers at [expr {round($near_limit * 100)}]% of their capacitance limit or over it"
+puts "final ECO: $near pins at [expr {round($near_limit * 100)}]% of their capacitance or slew limit or over it"
 set handed [dict create]
 foreach line $lines {
   if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
