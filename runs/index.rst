@@ -136,6 +136,24 @@ DRC counts need routing and are not available before it.
      - 0
      - sign-off drc clean (main deck)
      - 2,180,323 (fill aside)
+   * - 13 final ECO clock-sink buffers by ``insert_buffer``, stepping B held route (``r13_final_eco_clock_sinks.rst``)
+     - 20e8387
+     - stepping A final stage, then stopped; stepping B final stage and GDS
+     - -0.209 (flow, extracted)
+     - -0.209
+     - +0.016
+     - 0
+     - 0 router markers
+     - as run 12
+   * - 14 clock-sink buffers before the second route, final ECO mended (``r14_release_build.rst``)
+     - 20e8387
+     - stepping A GDS and whole sign-off: SIGNOFF PASS (30 passed); stepping B GDS and whole sign-off
+     - +0.058 (sign-off)
+     - 0
+     - +0.049 at fast (sign-off)
+     - 0
+     - 0 router markers, no antenna net; sign-off drc clean (main deck)
+     - 2,180,849 (fill aside)
 
 Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
 its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.
