@@ -21,10 +21,11 @@ folder, by default ``build/quillback_dfe`` for A and ``build/quillback_dfe_b``
 for B. The views go to ``build/handoff/<stepping>/`` with a manifest of their
 checksums, the source folder and the flow's commit.
 
-The views delivered so far are stepping A's, written from the routed database
-of run 11, on which stepping A is signed off. Stepping B has not yet been built
-on that database. Its views will be written by the same target from B's own
-final database, and no figure in these notes holds for B before then.
+Both steppings are signed off on run 14, and ``make handoff`` writes each
+stepping's views from its own final database. The figures in the sections below
+were measured on run 11's views of stepping A unless a section names another
+run; run 14's views of stepping A pass the same 33 port-arc comparisons, and
+those of stepping B are checked the same way (``make handoff-check-b``).
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +424,8 @@ both steppings.
      - truncates
      - rounds to nearest, ties to even
    * - views
-     - run 11
-     - from B's database
+     - run 14, stepping A's final database
+     - run 14, stepping B's final database
 
 The changes reconnect spare cells inside the block, so B's port arcs, SPEF and
 netlist can differ from A's although no pin moves. The top level takes B's

@@ -138,3 +138,35 @@ Own checks
    * - stepping B wires
      - fail: 44 unchanged nets (34 clock nets) differ beyond the reach, 160
        within it; 630 listed nets, 538 routed, none with pins and no wire
+   * - spare coverage left on B
+     - fail on reach, listed as pending: the free spares leave cells up to
+       150.8 um from a free inverter (999 inv, 996 nand2, 977 nor2, 1,009
+       xor2, 1,002 mux2 and 1,016 flops left)
+   * - change (a) stage slack on B
+     - pass: +1.387 ns lane 0, +2.259 ns lane 1 at the PT registers
+   * - stepping B wires, bad case (changed nets unlisted)
+     - pass (refused)
+   * - hand-off views of A, and the bad case
+     - pass: 33 of 33 port arcs within tolerance; the bad case fails on 11
+       of 11
+
+Sign-off of stepping B (``build/signoff/quillback_dfe_b``, ``-j 6
+--record``)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        42 of 42 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS quillback_dfe_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+- setup/func/slow +0.0573 ns on the CIC comb path of stepping A, hold at fast
+  +0.0439 ns, removal/shift/fast +0.236 ns;
+- ``rtl``: B's final netlist against the patched RTL, 15,363 of 15,485
+  registers' next states proved and the rest (122 of 49,867 compare points,
+  derotator sums) on 64 random runs of 20,000 cycles;
+- ``equiv``: 14,838 of 14,838 registers against B's synthesized netlist;
+- IR drop and clock slew as stepping A (0.187% and 45.0 ps).
+
+Not done on this run: stepping B's hand-off check had not ended when this
+record was written, and ``signoff run --release`` on stepping A was still
+running; it was not started on stepping B.
