@@ -35,6 +35,9 @@ pins, outline and clock tree against A's final database) and `rtl` (B's final
 netlist against the patched RTL) included, and the front-end XOR of A and B
 is empty. The project's own checks pass on both steppings except stepping
 B's wire check, which stands in the pending list (see Open items).
+This state is release 1.0 of both steppings: its figures come from run 14,
+the RTL of commit 20e8387 and the flow of commit 5147a28, with the pending
+list's two items open.
 The RTL is frozen at commit 20e8387 (see the plan, section RTL freeze).
 
 ## Targets and measured results
