@@ -167,6 +167,17 @@ Sign-off of stepping B (``build/signoff/quillback_dfe_b``, ``-j 6
 - ``equiv``: 14,838 of 14,838 registers against B's synthesized netlist;
 - IR drop and clock slew as stepping A (0.187% and 45.0 ps).
 
-Not done on this run: stepping B's hand-off check had not ended when this
-record was written, and ``signoff run --release`` on stepping A was still
-running; it was not started on stepping B.
+Stepping B's hand-off check ended after the record above was written: 33 of
+33 port arcs of B's models within tolerance.
+
+Release bars. ``signoff run --release`` was run on each stepping of this run
+after the sign-off runs above, at ``-j 3``::
+
+    A  build/signoff/quillback_dfe_release    SIGNOFF PASS quillback_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    B  build/signoff/quillback_dfe_b_release  SIGNOFF PASS quillback_dfe_b: 31 passed; not applicable: rebuilt, levels, faults
+       A took 46 min 52 s, B 3,073 s
+
+Stepping A's release run was made on the checkout of 5147a28, whose pending
+list still held the front-end XOR row; stepping B's on the checkout of
+0b00fbc. In both, ``record`` compared the figures with ``runs/signoff.csv``
+and passed.
