@@ -246,6 +246,12 @@ STEPB_ENV = $(FLOW_ENV) REPORT_DIR='$(STEPB_FLOW)/reports'
 STEPB_ECO_NETS := $(STEPB_FLOW)/reports/change_a.nets $(STEPB_FLOW)/reports/change_b.nets
 STEPB_FINAL = FLOW_BUILD=$(STEPB_FLOW) FLOW_FINAL_IN=$(STEPB_FLOW)/5_route_b.odb
 
+# The router's result depends on its thread count, so stepping B's steps run at a count of their own and
+# repeat exactly whatever NUM_THREADS the rest of the build uses.
+STEPB_THREADS := 4
+STEPB_STEPS := $(addprefix $(STEPB_BUILD)/,5_change_a.odb 5_change_b.odb 5_route_b.odb)
+$(STEPB_STEPS): override NUM_THREADS = $(STEPB_THREADS)
+
 # $(call eco_step,SCRIPT,INPUT,OUTPUT,SETTINGS) runs one step of stepping B in openroad.
 define eco_step
 	@mkdir -p $(STEPB_FLOW)/reports $(STEPB_FLOW)/logs
@@ -274,7 +280,8 @@ stepping-b-changes: $(STEPB_BUILD)/5_change_b.odb
 
 # The final stage counts only the misses on nets that the changes made or rewired.
 stepping-b: $(STEPB_BUILD)/5_route_b.odb
-	$(MAKE) --no-print-directory $(STEPB_FLOW)/6_final.gds $(STEPB_FINAL) ECO_NETS='$(STEPB_ECO_NETS)'
+	$(MAKE) --no-print-directory $(STEPB_FLOW)/6_final.gds $(STEPB_FINAL) ECO_NETS='$(STEPB_ECO_NETS)' \
+	  NUM_THREADS=$(STEPB_THREADS)
 
 # Reach of the spares that stepping B leaves free, and the setup slack of the change (a) stage, which the
 # rounding increment must keep positive.
