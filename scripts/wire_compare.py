@@ -187,4 +187,7 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # openroad -python counts any SystemExit as an error, even with status 0, so a pass ends plainly.
+    status = main()
+    if status:
+        sys.exit(status)
