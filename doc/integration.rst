@@ -21,11 +21,12 @@ folder, by default ``build/quillback_dfe`` for A and ``build/quillback_dfe_b``
 for B. The views go to ``build/handoff/<stepping>/`` with a manifest of their
 checksums, the source folder and the flow's commit.
 
-Both steppings are signed off on run 14, and ``make handoff`` writes each
-stepping's views from its own final database. The figures in the sections below
-were measured on run 11's views of stepping A unless a section names another
-run; run 14's views of stepping A pass the same 33 port-arc comparisons, and
-those of stepping B are checked the same way (``make handoff-check-b``).
+Both steppings are signed off, stepping A on run 15 and stepping B on run 16,
+and ``make handoff`` writes each stepping's views from its own final database.
+The figures in the sections below were measured on run 11's views of stepping
+A unless a section names another run; run 15's views of stepping A and run
+16's views of stepping B pass the same 33 port-arc comparisons
+(``make handoff-check``, ``make handoff-check-b``).
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +425,8 @@ both steppings.
      - truncates
      - rounds to nearest, ties to even
    * - views
-     - run 14, stepping A's final database
-     - run 14, stepping B's final database
+     - run 15, stepping A's final database (equal to run 14's)
+     - run 16, stepping B's final database
 
 The changes reconnect spare cells inside the block, so B's port arcs, SPEF and
 netlist can differ from A's although no pin moves. The top level takes B's

@@ -154,6 +154,24 @@ DRC counts need routing and are not available before it.
      - 0
      - 0 router markers, no antenna net; sign-off drc clean (main deck)
      - 2,180,849 (fill aside)
+   * - 15 one ``make signoff`` from a clean checkout of 0b00fbc (``r15_clean_signoff.rst``)
+     - 20e8387
+     - both steppings to GDS and signed off: SIGNOFF PASS (A 30 passed, B 31); own checks pass but for the two pending items
+     - +0.058 (sign-off)
+     - 0
+     - +0.049 at fast (sign-off)
+     - 0
+     - 0 router markers, no antenna net; sign-off drc clean (main deck)
+     - as run 14 (same database)
+   * - 16 stepping B routed without the clock trees' spacing rule (``r16_stepping_b_clock_rules.rst``)
+     - 20e8387, with both change patches
+     - stepping B on run 15's A, GDS and sign-off with the release bars: SIGNOFF PASS (31 passed)
+     - +0.058 (sign-off)
+     - 0
+     - +0.044 at fast (sign-off)
+     - 0
+     - 0 router markers, no antenna net
+     - as run 15 (spares reconnected only)
 
 Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
 its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.

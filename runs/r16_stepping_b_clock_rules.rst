@@ -90,3 +90,68 @@ The fix was tried first on run 14's ``5_change_b.odb`` at 3 threads::
      - 135 markers
      - 95 (6 clock)
      - 0
+
+Run 16
+------
+
+The same steps at 4 threads on run 15's stepping A took the same spares
+(change (a): mux2 30, nor2 30, inv 36, nand2 36, flop 14, xor2 48; the
+changed-net lists equal run 14's) and routed in 2,577 s::
+
+    route B: route_held.tcl took 485 s
+    route B: detailed route of the whole database took 1033 s
+    route B: second detailed route took 1060 s
+    route B: 0 antenna violations after the second route
+
+    laid again near changed nets: 95 nets (6 of them clock nets), farthest difference 18.4 um from a changed wire (net41551), reach 50.4 um
+    unchanged nets: 124288 keep their wires, 0 differ beyond the reach (0 of them clock nets)
+    WIRES PASS
+
+The wire check then failed all the same: ``openroad -python`` counts the
+``SystemExit`` of a passing script as an error, so the check had never been
+able to pass. Commit 2eb9294 ends a pass without it; the bad case (changed
+nets unlisted, 468 nets beyond the reach) is still refused.
+
+``signoff run signoff/quillback_dfe_b.toml --release -j 8``
+(``build/signoff/quillback_dfe_b_release`` of the run 16 clone, 1,439 s)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS quillback_dfe_b: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping B
+     - run 15 (rules kept, 12 threads)
+     - run 16 (rules off, 4 threads)
+   * - setup, ``func``, slow
+     - +0.0573 ns
+     - +0.0575 ns
+   * - hold, fast
+     - +0.0439 ns
+     - +0.0440 ns
+   * - removal, ``shift``, fast
+     - +0.236 ns
+     - +0.236 ns
+   * - change (a) stage slack, lane 0 / lane 1
+     - +1.387 / +2.259 ns
+     - +1.370 / +2.267 ns
+   * - wire, vias
+     - 6.5683 m, 813,947
+     - 6.5684 m, 813,823
+   * - unchanged nets beyond the reach
+     - 44
+     - 0
+
+The front-end XOR of run 15's A and run 16's B is empty (5 layers identical)
+and B's hand-off views pass 33 of 33 arcs. The spare reach after both
+changes is unchanged (150.8 um from a free inverter) and stays in the
+pending list.
+
+Not done: stepping B with this routing step has not yet been built inside one
+``make signoff``; run 16 ran its steps by ``make stepping-b-synth
+stepping-b`` on run 15's stepping A, which every stage hash of that make
+would keep.

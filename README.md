@@ -8,9 +8,9 @@ timing NCO, carrier derotation, and a PI loop pair per channel closed by error
 words from the back end) and send the resampled samples south. Settings and
 lock status are on AHB-Lite. The block is built flat in IHP SG13G2 for
 137.12 MHz with 12 SRAMs, to be taped out as stepping A with spare cells and
-respun metal-only as stepping B. Stepping A is signed off: the whole
-`signoff run` on run 14 gives SIGNOFF PASS. Stepping B is built by metal-only
-ECO on run 14's stepping A; see the status below for its verdict.
+respun metal-only as stepping B. Both steppings are signed off: one
+`make signoff` from a clean checkout (run 15) gives SIGNOFF PASS on each, and
+stepping B with the present routing step (run 16) passes the release bars.
 
 ![Routed layout](doc/routed.png)
 
@@ -21,35 +21,34 @@ named cells, and the spare clusters (red dots). The context banks lie against
 the north and south edges with the dual-port macros 60 um inside them, lane 0
 west and lane 1 mirrored east.
 
-**Status.** Stepping A is signed off on run 14 (`runs/r14_release_build.rst`),
-the routed design of the RTL of commit 20e8387 built by the flow of commit
-5147a28: `signoff run signoff/quillback_dfe.toml` gave SIGNOFF PASS with 30
-checks passed, `record` included. Run 14 is not a single `make signoff` from a
-clean checkout: it continues run 13 in the same clone, its final ECO stage was
-mended and started three times, and the sign-off runs and the project's own
-checks were started by hand side by side; its record says what ran in which
-order. Stepping B, both metal-only changes on run 14's stepping A, is signed
-off on its own: `signoff run signoff/quillback_dfe_b.toml --record` gave
-SIGNOFF PASS with 30 checks passed, `frozen` (ports, placement, base layers,
-pins, outline and clock tree against A's final database) and `rtl` (B's final
-netlist against the patched RTL) included, and the front-end XOR of A and B
-is empty. The project's own checks pass on both steppings except stepping
-B's wire check, which stands in the pending list (see Open items).
-`signoff run --release` gave SIGNOFF PASS on both steppings of run 14
-(A: 30 checks, B: 31). This state is release 1.0 of both steppings: its
-figures come from run 14, the RTL of commit 20e8387 and the flow of commit
-5147a28, with the pending list's two items open.
+**Status.** Run 15 (`runs/r15_clean_signoff.rst`) is `make signoff
+NUM_THREADS=12` from a clean checkout of commit 0b00fbc, run once to its end
+(3 h 36 min): SIGNOFF PASS on stepping A (30 checks, `record` included) and
+on stepping B (31 checks, with `frozen` against A's final database and `rtl`
+proving B's final netlist against the patched RTL), and every own check
+passing except the two that stood in that commit's pending list. Stepping
+A's final database is byte for byte run 14's. Stepping B's routing step was
+then changed (commit ba01a41) to keep the clock trees' wires, and run 16
+(`runs/r16_stepping_b_clock_rules.rst`) rebuilt B on run 15's A with it:
+`signoff run --release` gives SIGNOFF PASS (31 checks), the wire check now
+passes, and the front-end XOR of A and B is empty. `signoff run --release`
+gave SIGNOFF PASS on stepping A of run 14, whose database and netlist run 15
+repeats.
+This state is release 1.0: stepping A from run 15, stepping B from run 16,
+the RTL of commit 20e8387, with one item open in the pending list (the reach
+of the spares that B leaves free).
 The RTL is frozen at commit 20e8387 (see the plan, section RTL freeze).
 
 ## Targets and measured results
 
-Figures are from run 14 (`runs/r14_release_build.rst`), the routed design of
-the RTL of commit 20e8387 built by the flow of commit 5147a28, and from the
-whole sign-off run on each stepping, unless the source column says otherwise.
+Figures for stepping A are from run 15 (`runs/r15_clean_signoff.rst`), whose
+database equals run 14's, and for stepping B from run 16
+(`runs/r16_stepping_b_clock_rules.rst`), each from the whole sign-off run on
+that stepping unless the source column says otherwise.
 
-| target (specification) | limit | stepping A, run 14 | stepping B, run 14 | source |
+| target (specification) | limit | stepping A, run 15 | stepping B, run 16 | source |
 |---|---|---|---|---|
-| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns | +0.058 ns, no endpoint failing; +1.62 ns typical, +2.30 ns fast | +0.057 ns, no endpoint failing; +1.62 ns typical, +2.30 ns fast | sign-off `slack` |
+| clk_dsp setup, `func`, slow corner, 5% OCV, 0.22 ns uncertainty | 0 ns | +0.058 ns, no endpoint failing; +1.62 ns typical, +2.30 ns fast | +0.058 ns, no endpoint failing; +1.62 ns typical, +2.30 ns fast | sign-off `slack` |
 | hold, every corner, both modes | 0 ns | met: +0.049 ns fast, +0.110 ns typical, +0.204 ns slow | met: +0.044 ns fast, +0.108 ns typical, +0.204 ns slow | sign-off `slack` |
 | recovery and removal, every corner, both modes | 0 ns | met; removal +0.233 ns in `shift` at fast (`dsp_rst_n` to its synchronizer), +0.292 ns in `func` at fast | met; removal +0.236 ns in `shift` at fast, +0.290 ns in `func` at fast | sign-off `slack` |
 | hclk setup, `func`, slow corner | 0 ns | +3.389 ns (flow) | met (sign-off `slack`, 42 of 42 items) | `6_final` |
@@ -59,10 +58,10 @@ whole sign-off run on each stepping, unless the source column says otherwise.
 | starting utilization | 52% | 51.93% (cells after scan replacement and macros over the core, spares aside) | as A | conformance script, floorplan |
 | outline | 4:1; die at most 4.94e6 um2 (the specification's goal from RTL freeze) | 4384.8 x 1096.2 um core, 4408.8 x 1120.2 um die (4.939e6 um2) | as A (`frozen`) | sign-off `goals` |
 | spare cells | at least 3% of cell area, every cell within 50 um of each kind | 5.93% of the other cells' area, farthest cell 43.1 um from a spare of each kind (routed); 6.74% placed | free spares after both changes: 999 inv, 996 nand2, 977 nor2, 1,009 xor2, 1,002 mux2, 1,016 flops; reach from the free ones fails where the changes emptied clusters (farthest cell 150.8 um from a free inv), see the pending list | spare check |
-| change (a) stage slack | at least 4.5 ns in A (plan), not negative in B | 4.92 ns lane 0, 4.86 ns lane 1 (routed, extracted, slow) | +1.387 ns lane 0, +2.259 ns lane 1 at the PT registers (routed, extracted, slow) | change (a) slack script |
+| change (a) stage slack | at least 4.5 ns in A (plan), not negative in B | 4.92 ns lane 0, 4.86 ns lane 1 (routed, extracted, slow) | +1.370 ns lane 0, +2.267 ns lane 1 at the PT registers (routed, extracted, slow) | change (a) slack script |
 | static IR drop per rail | at most 3% (2% design target) | 0.19% (2.24 mV) on `VDD`, 0.13% (1.55 mV) on `VSS` at typical with the bench workload (197.9 mW), fed at the assumed TopMetal2 crossings | 0.19% on `VDD`, 0.13% on `VSS` (198.0 mW) | sign-off `ir` |
 | clock slew | at most 150 ps at typical | 45.0 ps worst clock pin at typical | 45.0 ps | sign-off `clocks` |
-| routing | no marker, no open | none (6.53 m of wire, 812,030 vias) | none (6.57 m of wire, 813,947 vias) | sign-off `routing` |
+| routing | no marker, no open | none (6.53 m of wire, 812,030 vias) | none (6.57 m of wire, 813,823 vias) | sign-off `routing` |
 | antennas | none | none | none | sign-off `antenna` |
 | DRC and LVS | clean | DRC clean on the kit's main deck (the extra decks and density not run, see Open items); LVS clean | as A | sign-off `drc`, `lvs` |
 | cells (synthesized, buffers and ties aside) | at most 1.5 x 66,000 | 84,188; 175,452 in all | 84,040 of the patched RTL; 175,293 in all | sign-off `size` |
@@ -71,10 +70,10 @@ whole sign-off run on each stepping, unless the source column says otherwise.
 | final netlist against the RTL | proved | proved, with 121 of 49,819 compare points resting on 20,000 random cycles | proved against the patched RTL, with 122 of 49,867 compare points resting on 20,000 random cycles | sign-off `rtl` |
 | scan shift through every chain | all 16 chains | all 16 chains shift (15,854 scan flops) | - | scan shift script, routed netlist |
 | slew, capacitance and fanout | Liberty's limits (fanout 8) | met in both modes at every corner; worst slew 0.555 ns against 0.595 on an SRAM input at slow | met; worst slew 0.555 ns against 0.595 as A | sign-off `electrical` |
-| front-end XOR of steppings A and B | empty | empty: Activ, GatPoly, Cont, pSD and NWell identical between A's and B's GDS of run 14 | | `make front-end-xor` |
-| stepping B keeps stepping A's other wires (project rule for the metal-only ECO) | none beyond 50.4 um of a changed wire | - | 44 unchanged nets (34 clock nets) differ beyond the reach; 160 more within it | `make stepping-b-wires` |
+| front-end XOR of steppings A and B | empty | empty: Activ, GatPoly, Cont, pSD and NWell identical between A's GDS of run 15 and B's of run 16 | | `make front-end-xor` |
+| stepping B keeps stepping A's other wires (project rule for the metal-only ECO) | none beyond 50.4 um of a changed wire | - | none beyond the reach; 95 laid again within it (farthest 18.4 um) | `make stepping-b-wires` |
 | both steppings signed off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, `frozen` against A's final database included) | sign-off |
-| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `signoff run --release` |
+| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS (30 checks, run 14's files) | SIGNOFF PASS (31 checks) | `signoff run --release` |
 
 ## Layout of the repository
 
@@ -118,7 +117,7 @@ is not committed.
 | `make handoff`, `make handoff-check` | the hand-off views of one stepping (`HANDOFF_STEPPING`, `HANDOFF_SOURCE`) in `build/handoff/`, and their port arcs against flat timing |
 | `make front-end-xor` | KLayout XOR of stepping A's and stepping B's GDS on every layer below Metal1 |
 | `make routed-picture` | the README picture from a routed GDS and DEF |
-| `make stepping-b` | stepping B's layout in `build/quillback_dfe_b`: `eco/change_a.tcl` and `eco/change_b.tcl` on stepping A's final database (`STEPPING_A_DB`, default `build/quillback_dfe/6_final.odb`), the routing step `eco/route_b.tcl` (the changed nets laid against stepping A's other wires held as fixed metal, in sessions of their own run by `eco/hold_wires.tcl` and `eco/route_held.tcl`, then the router on the whole database to clear the markers left), then the flow's final stage and GDS |
+| `make stepping-b` | stepping B's layout in `build/quillback_dfe_b`: `eco/change_a.tcl` and `eco/change_b.tcl` on stepping A's final database (`STEPPING_A_DB`, default `build/quillback_dfe/6_final.odb`), the routing step `eco/route_b.tcl` (the changed nets laid against stepping A's other wires held as fixed metal, in sessions of their own run by `eco/hold_wires.tcl` and `eco/route_held.tcl`, then the router on the whole database, with the clock trees' non-default rule taken off, to clear the markers left), then the flow's final stage and GDS; its steps run at 4 threads (`STEPB_THREADS`) whatever `NUM_THREADS` is |
 | `make stepping-b-early` | `signoff run --early` on stepping B's synthesized patched netlist |
 | `make route-open-nets` | routes nets that reach a final database without wires, then `make flow-gds FLOW_FINAL_IN=build/quillback_dfe/6_open.odb` writes the final views from it (used once, on run 11) |
 | `make stepping-b-wires` | every net that stepping B does not list keeps stepping A's wires, except shapes laid again within one detailed-route worker (`WIRE_REACH`, 50.4 um) of a listed net's new wire, and every listed net is routed |
@@ -143,15 +142,16 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 
 ## Open items
 
-- Run 14 was not one `make signoff` from a clean checkout (see its record).
-  Every stage of stepping A has the input hash that the present flow gives
-  it, and runs at a fixed thread count have repeated to the last digit, but a
-  single clean run of the present commit has not been made. Stepping B's
-  routing ran at 10 threads where `make signoff` uses 12.
-- Stepping B's wire check fails: 44 of stepping A's unchanged nets (34 clock
-  nets) differ beyond 50.4 um of a changed wire. It stands in the pending
-  list. The specification allows any metal to be rerouted, and B is timed on
-  its own extraction, so this is a rule of the ECO method, not a target.
+- Run 15 is one `make signoff` of commit 0b00fbc. The commits after it
+  change stepping B's routing step, the B thread count and the wire check's
+  exit, not stepping A's stages; stepping B of the present commit was built
+  by run 16 on run 15's A, not yet inside one `make signoff`.
+- Stepping B's whole-database route runs without the clock trees'
+  non-default rule (double spacing), which a fresh router session finds
+  broken at 233 places on stepping A's final database, at the pins of the
+  trees' `buf_16` drivers, though the session that laid those wires ended
+  clean. Sign-off holds these nets to the LEF's spacing. Why the two router
+  sessions differ was not found.
 - The spares left free after both changes no longer reach every cell within
   50 um (farthest cell 150.8 um from a free inverter, near the loop filters'
   PT registers and `ahb_regs`). The specification sets the 50 um rule for
@@ -250,5 +250,5 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
   were written with; with a `buf_4` driving every input, two arcs at fast are
   20.3 and 20.4 ps off, because the top level sees the clock pin as one lumped
   capacitance (see the integration notes). The models carry no on-chip
-  variation and cover `func` only. On run 14, 33 of 33 arcs of each
+  variation and cover `func` only. On runs 15 (A) and 16 (B), 33 of 33 arcs of each
   stepping's models were within tolerance.
