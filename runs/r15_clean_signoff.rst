@@ -61,6 +61,10 @@ flops within 32.4 um of ``DOUT``, reset X-check, spares 6.74% placed and
 4.918 ns (lane 0) and 4.858 ns (lane 1), scan shift through 16 chains,
 hand-off views 33 of 33 arcs; front-end XOR of A and B empty.
 
-Not covered here: ``signoff run --release`` is not part of ``make signoff``.
-It was run on run 14's steppings, whose files equal this run's for A; for B
-see run 16.
+``signoff run --release`` is not part of ``make signoff``; it was run after
+it on this run's stepping A (``build/signoff/quillback_dfe_release``,
+``-j 8``, 1,404 s)::
+
+    SIGNOFF PASS quillback_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+For stepping B with the present routing step see run 16.

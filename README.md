@@ -32,8 +32,7 @@ then changed (commit ba01a41) to keep the clock trees' wires, and run 16
 (`runs/r16_stepping_b_clock_rules.rst`) rebuilt B on run 15's A with it:
 `signoff run --release` gives SIGNOFF PASS (31 checks), the wire check now
 passes, and the front-end XOR of A and B is empty. `signoff run --release`
-gave SIGNOFF PASS on stepping A of run 14, whose database and netlist run 15
-repeats.
+gives SIGNOFF PASS on stepping A of run 15 (30 checks).
 This state is release 1.0: stepping A from run 15, stepping B from run 16,
 the RTL of commit 20e8387, with one item open in the pending list (the reach
 of the spares that B leaves free).
@@ -73,7 +72,7 @@ that stepping unless the source column says otherwise.
 | front-end XOR of steppings A and B | empty | empty: Activ, GatPoly, Cont, pSD and NWell identical between A's GDS of run 15 and B's of run 16 | | `make front-end-xor` |
 | stepping B keeps stepping A's other wires (project rule for the metal-only ECO) | none beyond 50.4 um of a changed wire | - | none beyond the reach; 95 laid again within it (farthest 18.4 um) | `make stepping-b-wires` |
 | both steppings signed off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, `frozen` against A's final database included) | sign-off |
-| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS (30 checks, run 14's files) | SIGNOFF PASS (31 checks) | `signoff run --release` |
+| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `signoff run --release` |
 
 ## Layout of the repository
 
