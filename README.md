@@ -14,7 +14,7 @@ stepping B with the present routing step (run 16) passes the release bars.
 
 ![Routed layout](doc/routed.png)
 
-The routed block (4408.8 x 1120.2 um die) of run 11, drawn by
+The routed block (4408.8 x 1120.2 um die) of run 15, drawn by
 `make routed-picture`: the routed layers below Metal5, faded, under the SRAM
 macros (grey, labelled), the regions of the units by the placement of their
 named cells, and the spare clusters (red dots). The context banks lie against
