@@ -27,7 +27,10 @@ set snapshot [eco_snapshot]
 
 # REPAIRS
 set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
-global_route -start_incremental
+# On run 17 (release 1.1's smaller die) the incremental global route behind a fanout buffer stopped the
+# stage (GRT-0232, congestion too high) and left the parasitics unusable (EST-0104). The detailed route
+# that follows judges the wires, so the incremental route may carry overflow here.
+global_route -start_incremental -allow_congestion
 
 # CLOCK SINKS ON LONG NETS
 # 5_eco gives such sinks their buffers ahead of the second route, so that this stage times them on
