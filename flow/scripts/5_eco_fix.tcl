@@ -164,20 +164,29 @@ foreach line $lines {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
     lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load $load_x $load_y]
   }
-  set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {$fanout - $limit}]]
-  set sum_x 0
-  set sum_y 0
-  set pins {}
-  foreach load $far {
-    lappend pins [lindex $load 1]
-    incr sum_x [lindex $load 2]
-    incr sum_y [lindex $load 3]
+  # Each buffer takes at most the limit, the farthest loads first, until the driver's loads and buffers
+  # are within it: on run 17 a gated branch's root drove 16 registers, and one buffer of 9 was over again.
+  set sorted [lsort -integer -decreasing -index 0 $loads]
+  set count $fanout
+  while {$count > $limit} {
+    set take [expr {min($limit, $count - $limit + 1)}]
+    set far [lrange $sorted 0 [expr {$take - 1}]]
+    set sorted [lrange $sorted $take end]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $far {
+      lappend pins [lindex $load 1]
+      incr sum_x [lindex $load 2]
+      incr sum_y [lindex $load 3]
+    }
+    set buffer eco_fanout_[incr split]
+    insert_buffer -buffer_cell [setting FIX_BUFFER] -net [get_nets -of_objects $driver] -load_pins $pins \
+      -location [list [um [expr {$sum_x / [llength $far]}]] [um [expr {$sum_y / [llength $far]}]]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts "final ECO: $name hands its [llength $far] farthest of $fanout loads to a $buffer buffer"
+    set count [expr {$count - $take + 1}]
   }
-  set buffer eco_fanout_[incr split]
-  insert_buffer -buffer_cell [setting FIX_BUFFER] -net [get_nets -of_objects $driver] -load_pins $pins \
-    -location [list [um [expr {$sum_x / [llength $far]}]] [um [expr {$sum_y / [llength $far]}]]] \
-    -buffer_name $buffer -net_name ${buffer}_net
-  puts "final ECO: $name hands its [llength $far] farthest of $fanout loads to a $buffer buffer"
 }
 
 unset_dont_use sg13g2_dlygate*
@@ -189,7 +198,33 @@ legalize_changed [lindex $snapshot 0] "final ECO repairs"
 
 # UNROUTED NETS
 # A net that reaches this stage without a wire had no guides in the route before.
-renew_unrouted_nets "final ECO"
+# Clock nets are left out: on run 17 the router crashed (signal 11 in its net removal) when a clock net made
+# by a fanout buffer inside the incremental window was destroyed to be made anew. Such a net was made
+# inside the window, so the incremental route already has it.
+set renewed {}
+set kept {}
+foreach net [unrouted_nets] {
+  set name [$net getName]
+  set type [$net getSigType]
+  if {$type eq "CLOCK"} {
+    lappend kept $name
+    continue
+  }
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create [block] $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  lappend renewed $name
+}
+puts "final ECO: [llength $renewed] nets without wires made anew for routing: [join [lrange $renewed 0 9] {, }]"
+puts "final ECO: [llength $kept] clock nets without wires kept as made: [join $kept {, }]"
 eco_reroute_changed $snapshot 5_eco_fix
 restore_routed_wires [setting STAGE_IN] "final ECO"
 
