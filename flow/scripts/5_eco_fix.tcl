@@ -24,6 +24,11 @@ report_stage 5_eco_fix_before
 
 remove_fillers
 set snapshot [eco_snapshot]
+set unrouted_at_start [dict create]
+foreach net [unrouted_nets] {
+  dict set unrouted_at_start [$net getName] 1
+}
+puts "final ECO: [dict size $unrouted_at_start] nets without wires at the start"
 
 # REPAIRS
 set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
@@ -197,19 +202,19 @@ puts "after final ECO: [sta::max_fanout_violation_count] pins over max fanout"
 legalize_changed [lindex $snapshot 0] "final ECO repairs"
 
 # UNROUTED NETS
-# A net that reaches this stage without a wire had no guides in the route before.
-# Clock nets are left out: on run 17 the router crashed (signal 11 in its net removal) when a clock net made
-# by a fanout buffer inside the incremental window was destroyed to be made anew. Such a net was made
-# inside the window, so the incremental route already has it.
+# A net that reaches this stage without a wire had no guides in the route before, and is made anew inside
+# the incremental window so that the route gives it guides. Nets made inside the window are the incremental
+# route's own and are left as they are: on run 17 destroying them to make them anew crashed the router
+# (signal 11 in its net removal), after clock-root fanout buffers had been added.
 set renewed {}
-set kept {}
+set made_here 0
 foreach net [unrouted_nets] {
   set name [$net getName]
-  set type [$net getSigType]
-  if {$type eq "CLOCK"} {
-    lappend kept $name
+  if {![dict exists $unrouted_at_start $name]} {
+    incr made_here
     continue
   }
+  set type [$net getSigType]
   set iterms [$net getITerms]
   set bterms [$net getBTerms]
   odb::dbNet_destroy $net
@@ -223,8 +228,9 @@ foreach net [unrouted_nets] {
   }
   lappend renewed $name
 }
-puts "final ECO: [llength $renewed] nets without wires made anew for routing: [join [lrange $renewed 0 9] {, }]"
-puts "final ECO: [llength $kept] clock nets without wires kept as made: [join $kept {, }]"
+puts "final ECO: [llength $renewed] nets without wires at the start made anew for routing: [join [lrange $renewed 0 9] {, }]"
+puts "final ECO: $made_here nets made inside the incremental window routed as made"
+flush stdout
 eco_reroute_changed $snapshot 5_eco_fix
 restore_routed_wires [setting STAGE_IN] "final ECO"
 
