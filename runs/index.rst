@@ -174,13 +174,13 @@ DRC counts need routing and are not available before it.
      - as run 15 (spares reconnected only)
    * - 17 release 1.1, first build of stepping A (``r17_release_1_1_first_build.rst``)
      - 20e8387
-     - stepping A with shared ties, sized clock tree and chains by clock net, through global route with repair (detailed route running when recorded); release 1.0 rebuilt beside it byte for byte
-     - -0.409 (global route)
-     - -44.1
-     - +0.054 at fast (global route)
+     - stepping A with shared ties, sized clock tree and chains by clock net, routed twice with no marker; the final ECO ran on commit fed305f after three router faults were mended, and the final stage stopped on one SRAM input slew miss (0.61 ns against 0.60); release 1.0 rebuilt beside it byte for byte
+     - -0.146 (final ECO, flow's extraction)
+     - -0.314
+     - +0.026 at fast (final ECO)
      - 0 (global route)
-     - 
-     - 1,975,187 at the tree stage (release 1.0 at the same stage: 2,162,460)
+     - 0 (both detailed routes)
+     - 1,994,174 after the final ECO (release 1.0: 2,180,849); clock power 36.56 mW of 161.25 mW (1.0: 74.14 of 197.86); 5,847 delay cells (1.0: 4,134)
 
 Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
 its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.

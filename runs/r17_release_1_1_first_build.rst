@@ -121,9 +121,9 @@ whole tree stage with both passes, on the same placement (4 threads)::
    * - tree buffers and inverters
      - 3,969 (3,634 ``buf_16``), 167,955 um2
      - 3,824 (106 ``buf_16``, 1,898 ``buf_8``, 1,531 ``buf_4``), 73,863 um2
-   * - hold buffers inserted by the stage
-     - 3,499 for 3,189 endpoints
-     - 260 for 2,544 endpoints
+   * - hold repair: insertion points reported, delay cells in the stage's database
+     - 3,499 for 3,189 endpoints; 3,496 delay cells
+     - 260 for 2,544 endpoints; 2,163 delay cells
    * - setup WNS at slow after the stage
      - -0.036 ns (3 endpoints)
      - -0.010 ns (1 endpoint)
@@ -210,9 +210,9 @@ and its tree report (``4_cts.tree``) reads::
    * - hold WNS at fast
      - -0.021 ns (5 endpoints)
      - +0.013 ns
-   * - hold buffers inserted
-     - 3,499
-     - 328
+   * - hold repair: insertion points reported, delay cells in the stage's database
+     - 3,499; 3,496 delay cells
+     - 328; 5,267 delay cells
    * - buffers and inverters, all kinds
      - 25,840, 357,520 um2
      - 26,981, 280,579 um2
@@ -304,14 +304,176 @@ After the stage's repairs (``5_grt.rpt``, 1,982 s):
    * - hold WNS at fast
      - +0.042 ns
      - +0.054 ns
-   * - hold buffers inserted, tree and global-route stages
-     - 3,499 + 249
-     - 328 + 515
+   * - delay cells after the stage (insertion points reported by the tree and global-route stages)
+     - 3,744 (3,499 + 249)
+     - 5,720 (328 + 515)
 
 Stage times at 12 threads, shared with the release 1.0 rebuild and a CI
 rehearsal: floorplan 39 s, scan 24 s, grid 23 s, spares 79 s, global
 placement 640 s, stitching 53 s, repair 320 s, detailed placement 243 s,
 tree 924 s.
+
+Detailed route and routed ECOs
+------------------------------
+
+The build went on in the same folder with ``make flow-gds NUM_THREADS=12``
+(the flow stages from the detailed route on are those of commit f8eb45a;
+before the final ECO the clone was brought to main, and the tree stage,
+whose tree report had changed since, ran again and wrote a database equal
+to the first, since the stages after it were not redone). Each stage's own
+report (``5_*.rpt``, slow setup and fast hold on the stage's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at slow
+     - hold WNS at fast
+     - hold insertion points
+     - time (s)
+   * - first detailed route (``5_drt``, extracted)
+     - +1.034 ns
+     - -0.248 ns (1,387 endpoints)
+     -
+     - 4,503
+   * - shift repair and routed ECO (``5_eco_shift``, ``5_eco``)
+     - +0.080 ns
+     - +0.050 ns
+     - 90 + 12
+     - 269 + 271
+   * - second detailed route (``5_eco_drt``)
+     - -0.497 ns (7 endpoints)
+     - +0.038 ns; ``hclk`` -0.000 ns (1 endpoint)
+     -
+     - 5,124
+
+Both detailed routes end with no marker (``5_drt.drc`` and
+``5_eco_drt.drc`` empty); release 1.0's second route read -0.030 ns (1
+endpoint). The resizer's "Inserted N hold buffers" counts insertion
+points, not cells: on run 17 a point often takes a chain of delay cells.
+The databases hold 5,267 delay cells after the tree stage (328 points),
+5,720 after global route and 5,822 after the routed ECO, against release
+1.0's 3,496, 3,744 and 4,096, where each point took one cell. The cause is
+the late gated branches: the tree stage's hold repair starts at -0.737 ns
+and -656 ns of TNS (release 1.0: -0.923 ns, -255 ns), on scan and data
+paths from free registers into registers behind a late gate, whose clock
+comes up to 0.78 ns after the launch.
+
+The final ECO (``5_eco_fix``) did not finish:
+
+1. First run: setup repair reached +0.076 ns, then a fanout buffer's
+   incremental global route stopped with ``GRT-0232`` (congestion too
+   high), caught as ``EST-0165``, and the stage ended with ``EST-0104``
+   (inconsistent parasitics state) at its hold repair. Release 1.0's
+   final ECO had one fanout fix; run 17's has five drivers over the limit
+   of 8, four of them clock roots with 16 loads each (the roots of three
+   gated branches and an ``hclk`` leaf driver), which the tree stage left.
+   Fix: the incremental route of this stage allows congestion, since the
+   detailed route after it judges the wires (commit 239d558).
+2. Second run: every repair passed (0 pins over slew or capacitance), but
+   each 16-load root had handed 9 loads to one buffer, which was over the
+   limit again (4 pins over max fanout), and the router crashed (signal 11
+   in ``grt::GlobalRouter::removeNet``) when the stage destroyed the nets
+   without wires to make them anew. Fix: a fanout split hands each buffer
+   at most the limit, in as many buffers as it takes, and clock nets are
+   not made anew (commit 6a9e28d).
+3. Third run: no pin over the fanout limit, and the same crash in the same
+   place, so not on a clock net. Fix: only nets that reach the stage
+   without wires are made anew; nets made inside the incremental window
+   are the incremental route's own (commit fed305f).
+
+With that, the final ECO ran to the end (2,306 s): setup repair to +0.076 ns
+on its estimate, nine left-over drivers buffered, five drivers over the
+fanout limit split into nine buffers (0 pins over the limit after), hold
+repair to +0.050 ns, no net without wires at the start, 95 nets made in the
+window routed as made, and a detailed route and antenna pass with no marker
+and no antenna violation. Its report (``5_eco_fix.rpt``, extracted)::
+
+    setup at slow   clk_dsp  -0.146 ns  -0.314 ns  3 failing of 31523
+    hold at fast    clk_dsp  +0.026 ns; hclk +0.028 ns
+
+The final stage (``6_final``) then stopped on one slew miss in ``func``,
+``u_lane0.u_ctx0.u_mem/A_DIN[11]`` at 0.61 ns against 0.60, so run 17 has
+no ``6_final.odb``; the database it wrote before the check
+(``6_final.part.odb``) is the one measured below. The three setup misses
+are lane 1's ``reg_rdata[6]``, ``[7]`` and ``[2]`` (-0.146, -0.10,
+-0.07 ns). The worst, timed on the final SPEF at slow (cut)::
+
+    3.845    clock network delay (propagated), launch
+    4.412 ^  u_lane1.u_engine.reg_pending_index[1]$_DFFE_PP_/Q
+    5.496 v  fanout35073/X (sg13g2_buf_8)
+    5.812 v  eco_fanout_935221/X (sg13g2_buf_4)      final ECO's fanout split
+    6.437 v  place21728/X (sg13g2_buf_1)
+    7.923 ^  _301406_/Y (sg13g2_a22oi_1)     slew 1.792 ns, 136 fF
+    9.589 v  _301409_/Y (sg13g2_nand3_1)     slew 1.259 ns
+   10.470 v  u_lane1.u_engine.reg_rdata[6]$_DFFE_PP_/D
+    3.362    clock network delay (propagated), capture
+  -0.146     slack (VIOLATED)
+
+The launch comes 0.48 ns after the capture, and an ``a22oi_1`` drives
+136 fF. The next ECO round has these to mend; it is not built.
+
+``make area-breakdown`` on that database::
+
+    kind                  cells     area_um2   share
+    logic                 61215       596836   29.9%
+    flop                  14822       941478   47.2%
+    clock gate               74         2283    0.1%
+    clock-tree buffer      3588        67819    3.4%
+    repair buffer         18623       134953    6.8%
+    delay cell             5847        95479    4.8%
+    tie                    2411        17498    0.9%
+    spare                  6026       115962    5.8%
+    spare tie              3013        21867    1.1%
+    standard cells                   1994174
+    clock-tree buffers by size: 108 buf_16, 1622 buf_8, 1558 buf_4, 300 inverters
+
+Sign-off's power check on it (``signoff run --only power -j 4`` in a clone
+of main with the database linked as ``6_final.odb``, 415 s): total
+161.25 mW (release 1.0: 197.86), clock 36.56 mW (74.14), sequential
+80.27 mW (81.04), combinational 26.77 mW (25.03), macro 17.66 mW (17.66).
+
+Against the recovery targets: clock-tree buffer area 67,819 um2 against at
+most 108,250 (met), clock power 36.56 mW against at most 49.4 (met), ties
+outside the spare clusters 2,411 against at most 2,500 (met), delay cells
+5,847 against at most 2,067 (missed; release 1.0 4,134). The spare count
+fell from 6,272 cells to 6,026 with the smaller core. None of these is a
+sign-off figure: the database fails the final stage's slew check and setup.
+
+Tree-stage trials on run 17's placement
+---------------------------------------
+
+Two changes to the tree stage were tried on run 17's ``3_dpl.odb`` outside
+the flow (3 threads each; not built into a layout). The second is kept as
+``flow/trials/4_cts_late_gates_sram_taps.patch``:
+
+- **Late gates moved.** A gated branch more than 0.1 ns after the free tree
+  has its gate's clock pin moved to the nearest net of the tree above the
+  gates (within 300 um) that arrives earlier by the lateness, and a gate-tree
+  buffer left without a load is taken out with the buffers above it that it
+  leaves bare. The first version's ``EST-0104`` came from moving pins and
+  inserting the early branches' buffers in one pass; with the moves, the
+  removals and a parasitics estimate ahead of the insertions it runs. Round
+  1 moved 47 gates and removed 13 bare buffers, round 2 moved 6; the
+  branches then lie -0.113 to +0.122 ns about the free tree at slow
+  (run 17: -0.072 to +0.778). After the stage's repairs: setup -0.097 ns at
+  slow (run 17: -0.095), hold +0.027 ns at fast, and 1,773 delay cells in
+  607 insertion points (run 17: 5,267 in 328); hold repair starts at
+  -0.412 ns and -158 ns of TNS (run 17: -0.737 ns, -656 ns).
+- **Late gates moved and SRAM clock buffers at the tap.** As above, and each
+  SRAM clock buffer stands beside the tree pin nearest its macro instead of
+  beside the macro, so the tree net carries one short stub and the buffer
+  drives the wire to the macro. After the stage's repairs: setup +0.012 ns
+  at slow, hold -0.035 ns at fast (1 endpoint), 1,673 delay cells in 126
+  insertion points (hold repair from -0.382 ns, -119 ns of TNS); free tree
+  4.160 to 4.514 ns, skew 0.402 ns at slow (run 17: 1.096), branch means
+  -0.235 to +0.141 ns. The tapped nets' worst slews fall to 0.100 to
+  0.212 ns except ``clknet_1_0_4_clk_dsp`` at 0.673 ns, whose own spread,
+  not the taps, is the cause.
+
+The second is the better start for the next build of stepping A; the
+SRAM read paths, which bind setup, gain from the clock no longer waiting on
+a loaded tree net.
 
 Clock spacing markers in a fresh router session
 -----------------------------------------------
