@@ -927,7 +927,12 @@ stage's database (``4_cts.tree``, ``4_cts.clock``):
   free tree's gets ``buf_8`` cells in series before its gate's clock pin,
   sized from the delay that the first round measures. An early branch makes
   every path from it into the free tree a hold repair, and in release 1.0
-  most hold cells sat on such scan paths.
+  most hold cells sat on such scan paths. A branch more than 0.1 ns after
+  the free tree has its gate's clock pin moved to the nearest net of the tree
+  above the gates, within 300 um, that arrives earlier by its lateness, and a
+  gate-tree buffer left without a load is taken out (run 17: late branches
+  up to 0.78 ns made the hold repair pad every path from a free register into
+  them).
 - Every tree net whose worst pin slew at slow is over 0.12 ns gets its driver
   one size up, in up to three rounds. The final ECO's own threshold is
   0.15 ns at slow, which keeps the sinks within the 150 ps limit at typical.
@@ -938,8 +943,10 @@ The SRAM clock pins are taken out of the tree builder's hands. The SRAM inputs
 need up to 1.3 ns of hold at the slow corner and the read data has about a
 nanosecond of wire to spare, so each macro is clocked 1.0 ns ahead of the
 mean register arrival: after the tree is built, each macro gets a buffer of its
-own beside its clock pins, fed from the nearest net of the main tree that
-arrives between 1.15 and 1.55 ns before the mean. Nets behind a clock gate
+own, fed from the nearest net of the main tree that arrives between 1.15 and
+1.55 ns before the mean, and standing beside that net's pin nearest the macro
+so that the tree net carries a short stub and the buffer drives the wire to
+the macro (run 17: three taps on one net left it at 0.741 ns of slew). Nets behind a clock gate
 are never used. The tapped net's driver is then sized by the slew pass, since
 the tree builder sized it for its own sinks alone. ``hclk`` is local to the
 west end and to lane 1's bridge.

@@ -41,7 +41,10 @@ estimate_parasitics -placement
 # The tree builder clocks the gates from a tree of their own and builds each gated branch apart, so a
 # branch of few flops arrives early, and hold repair then pads every path from it into the free tree.
 # A branch whose mean arrival at slow is more than CTS_BRANCH_TOLERANCE before the free tree's gets
-# buffers in series ahead of its gate's clock pin, sized by the delay the first round measured.
+# buffers in series ahead of its gate's clock pin, sized by the delay the first round measured. A branch
+# more than CTS_BRANCH_TOLERANCE after it has its gate's clock pin moved to the nearest net of the tree
+# above the gates (within 300 um) that arrives earlier by its lateness: on run 17's placement branches came
+# up to 0.78 ns late, and hold repair padded every path from a free register into them (5,267 delay cells).
 proc branch_offsets {} {
   set arrivals [dict get [::clock_arrival::latencies] clk_dsp]
   set free {}
@@ -82,12 +85,117 @@ proc branch_offsets {} {
   return $offsets
 }
 
+# Nets of the clk_dsp tree above the gates, with the slow arrival at each driver's output
+proc upper_tree_nets {} {
+  set found {}
+  set pending [list [[[block] findBTerm clk_dsp] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict exists $times clk_dsp slow]} {
+        lappend found [list $net [expr {1e9 * [dict get $times clk_dsp slow]}]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      # Buffers only, so that a moved gate keeps its clock's polarity.
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc move_late_gate {gate offset tree_nets} {
+  set inst [[block] findInst $gate]
+  set clock [$inst findITerm CLK]
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin "$gate/CLK"] vertices] 0] rise]
+  set target [expr {1e9 * [dict get $times clk_dsp slow] - $offset}]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach entry $tree_nets {
+    lassign $entry net arrival
+    if {$net eq [$clock getNet] || $arrival < $target - 0.1 || $arrival > $target + 0.05} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "" || [um $best_distance] > 300} {
+    return 0
+  }
+  set old [$clock getNet]
+  $clock disconnect
+  $clock connect $best
+
+  # A gate-tree buffer left without a load is taken out after the round.
+  set driver [$old getFirstOutput]
+  if {![llength [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] && $driver ne "NULL"
+      && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    lappend ::unloaded [[$driver getInst] getName]
+  }
+  return 1
+}
+
 set tolerance [setting CTS_BRANCH_TOLERANCE]
 set step 0.08
 set added [dict create]
+# A gate-tree buffer left without a load, and the buffers above it that the same leaves bare, are taken out.
+proc remove_unloaded {names} {
+  set removed 0
+  while {[llength $names]} {
+    set name [lindex $names 0]
+    set names [lrange $names 1 end]
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      lappend names [[$driver getInst] getName]
+    }
+  }
+  return $removed
+}
+
 for {set round 1} {$round <= 2} {incr round} {
   set offsets [branch_offsets]
   set early 0
+  set late 0
+  set tree_nets [upper_tree_nets]
+  set ::unloaded {}
+  dict for {gate offset} $offsets {
+    if {$offset > $tolerance} {
+      incr late [move_late_gate $gate $offset $tree_nets]
+    }
+  }
+  set removed [remove_unloaded $::unloaded]
+  estimate_parasitics -placement
   dict for {gate offset} $offsets {
     if {$round == 2 && [dict exists $added $gate]} {
       lassign [dict get $added $gate] count before
@@ -109,15 +217,16 @@ for {set round 1} {$round <= 2} {incr round} {
     incr early
   }
   set values [dict values $offsets]
-  puts [format "gated branches round %d: %d branches, means %+.3f to %+.3f ns about the free tree at slow, %d early given buffers" \
-    $round [dict size $offsets] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $early]
+  puts [format "gated branches round %d: %d branches, means %+.3f to %+.3f ns about the free tree at slow, %d early given buffers, %d late moved, %d bare buffers removed" \
+    $round [dict size $offsets] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $early $late $removed]
+  flush stdout
   estimate_parasitics -placement
 }
 set values [dict values [branch_offsets]]
 puts [format "gated branches: means %+.3f to %+.3f ns about the free tree at slow" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
-# Each macro gets a buffer of its own beside its clock pins, fed from the nearest net of the main tree that
-# arrives early enough for the lead. Nets behind a clock gate are never used.
+# Each macro gets a buffer of its own, fed from the nearest net of the main tree that arrives early enough
+# for the lead and standing at that tap. Nets behind a clock gate are never used.
 set registers [::clock_arrival::latencies]
 set arrivals {}
 dict for {pin corners} [dict get $registers clk_dsp] {
@@ -184,12 +293,16 @@ dict for {role pins} $sram_clocks {
       if {$distance < $best_distance} {
         set best $net
         set best_distance $distance
+        set tap_x [um [$pin_box xMin]]
+        set tap_y [um [$pin_box yMin]]
       }
     }
   }
 
+  # The buffer stands at the tap, beside the tree pin nearest the macro, so that the tree net carries one
+  # short stub and the buffer drives the wire to the macro's clock pins.
   set buffer [odb::dbInst_create [block] $buffer_master sram_clock_[string map {. _} $role]]
-  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setLocation [dbu $tap_x] [dbu $tap_y]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create [block] sram_clock_[string map {. _} $role]_net]
   $net setSigType CLOCK
