@@ -116,7 +116,8 @@ branches come up to 0.78 ns after the free tree, and the hold repair pads
 every path from a free register into a late branch (run 17 record). Moving
 the late gates up the tree and standing the SRAM clock buffers at their taps
 gave 1,673 delay cells and +0.012 ns of setup at the tree stage on the same
-placement (a trial outside the flow).
+placement (a trial outside the flow, since taken into the tree stage by
+commit 238c6da and not yet built into a layout).
 
 ## Layout of the repository
 
@@ -196,12 +197,15 @@ Release 1.1:
   -0.146 ns at slow on the flow's extraction (3 endpoints). Stepping B, the sign-off
   runs and the hand-off views of 1.1 have not been run.
 - On run 17's placement the gated branches arrive up to 0.78 ns after the
-  free tree at slow; the tree stage corrects only early branches. Moving
-  late gates up the tree and standing the SRAM clock buffers at their taps
-  was tried on run 17's placement (setup +0.012 ns against -0.095 at the
-  tree stage, 1,673 delay cells against 5,267) and is not in the flow.
+  free tree at slow, and its final database holds 5,847 delay cells. The
+  tree stage now moves late gates up the tree and stands the SRAM clock
+  buffers at their taps (commit 238c6da; on run 17's placement 1,673 delay
+  cells and +0.012 ns of setup at the tree stage); no layout has been built
+  with it yet.
 - Three SRAM clock buffers of lane 0 tap one tree net, which stays at
-  0.741 ns of slew at slow with a `buf_16` driver (run 17).
+  0.741 ns of slew at slow with a `buf_16` driver (run 17). With the
+  buffers at their taps the net still reads 0.673 ns in the trial: its own
+  spread, not the taps, is the cause.
 - The tree stage leaves four clock roots with 16 loads, twice the fanout
   limit (three gated branches' roots and an `hclk` leaf driver); the final
   ECO splits them.
