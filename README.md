@@ -200,8 +200,12 @@ Release 1.1:
   free tree at slow, and its final database holds 5,847 delay cells. The
   tree stage now moves late gates up the tree and stands the SRAM clock
   buffers at their taps (commit 238c6da; on run 17's placement 1,673 delay
-  cells and +0.012 ns of setup at the tree stage); no layout has been built
-  with it yet.
+  cells and +0.012 ns of setup at the tree stage). Run 18 builds stepping A
+  with it from run 17's placement (`make flow-gds NUM_THREADS=12` of commit
+  238c6da in run 17's folder): its tree stage equals the trial (setup
+  +0.012 ns at slow, hold -0.035 ns at fast on one endpoint, 1,673 delay
+  cells, clk_dsp skew 0.402 ns at slow); it was in global route when this
+  was written and has no record yet.
 - Three SRAM clock buffers of lane 0 tap one tree net, which stays at
   0.741 ns of slew at slow with a `buf_16` driver (run 17). With the
   buffers at their taps the net still reads 0.673 ns in the trial: its own
