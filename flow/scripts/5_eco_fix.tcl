@@ -24,11 +24,11 @@ report_stage 5_eco_fix_before
 
 remove_fillers
 set snapshot [eco_snapshot]
-set unrouted_at_start [dict create]
+set ::unrouted_at_start [dict create]
 foreach net [unrouted_nets] {
-  dict set unrouted_at_start [$net getName] 1
+  dict set ::unrouted_at_start [$net getName] 1
 }
-puts "final ECO: [dict size $unrouted_at_start] nets without wires at the start"
+puts "final ECO: [dict size $::unrouted_at_start] nets without wires at the start"
 
 # REPAIRS
 set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
@@ -206,29 +206,14 @@ legalize_changed [lindex $snapshot 0] "final ECO repairs"
 # the incremental window so that the route gives it guides. Nets made inside the window are the incremental
 # route's own and are left as they are: on run 17 destroying them to make them anew crashed the router
 # (signal 11 in its net removal), after clock-root fanout buffers had been added.
-set renewed {}
-set made_here 0
-foreach net [unrouted_nets] {
-  set name [$net getName]
-  if {![dict exists $unrouted_at_start $name]} {
-    incr made_here
-    continue
-  }
-  set type [$net getSigType]
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create [block] $name]
-  $net setSigType $type
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  foreach bterm $bterms {
-    $bterm connect $net
-  }
-  lappend renewed $name
+set made_here [llength [lmap net [unrouted_nets] {expr {[dict exists $::unrouted_at_start [$net getName]] ? [continue] : $net}}]]
+rename unrouted_nets all_unrouted_nets
+proc unrouted_nets {} {
+  lmap net [all_unrouted_nets] {expr {[dict exists $::unrouted_at_start [$net getName]] ? $net : [continue]}}
 }
-puts "final ECO: [llength $renewed] nets without wires at the start made anew for routing: [join [lrange $renewed 0 9] {, }]"
+renew_unrouted_nets "final ECO"
+rename unrouted_nets ""
+rename all_unrouted_nets unrouted_nets
 puts "final ECO: $made_here nets made inside the incremental window routed as made"
 flush stdout
 eco_reroute_changed $snapshot 5_eco_fix
