@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] eco.tcl]
 # nets that change are routed again. Setup repair comes first, since on run 10 its buffers were left
 # driving 10 and 13 loads.
 set ::clock_tree_built 1
+set stage [file rootname [file rootname [file tail [setting STAGE_OUT]]]]
 load_stage
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} [setting GRT_ADJUSTMENTS] {
@@ -16,11 +17,39 @@ foreach {layer adjustment} [setting GRT_ADJUSTMENTS] {
 set scratch [file join [file dirname [setting STAGE_OUT]] 5_eco_scratch]
 file mkdir $scratch
 
-extract_routed $scratch/fix.spef
+extract_routed $scratch/$stage.spef
 report_electrical "before final ECO"
 report_check_types -violators -max_slew -max_capacitance -max_fanout -max_count 1000 \
-  > [setting REPORT_DIR]/5_eco_fix_before.electrical
-report_stage 5_eco_fix_before
+  > [setting REPORT_DIR]/${stage}_before.electrical
+report_stage ${stage}_before
+
+# SECOND ROUND
+# The second round runs this script on the first round's routed database and repairs what that round's
+# own route left short. A database whose extraction meets setup and hold at both corners and every slew,
+# capacitance and fanout limit is passed on as it was read, since extraction reorders the wires in memory.
+if {$stage ne "5_eco_fix"} {
+  set short {}
+  foreach {group scene delay} {clk_dsp slow max hclk slow max clk_dsp fast min hclk fast min clk_dsp slow min
+      hclk slow min} {
+    set result [group_slack $group $scene $delay]
+    if {$result ne "" && [lindex $result 0] < 0} {
+      lappend short "$group $delay at $scene [format %.3f [lindex $result 0]] ns"
+    }
+  }
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+    [sta::max_fanout_violation_count]}]
+  if {$electrical} {
+    lappend short "$electrical slew, capacitance or fanout violations"
+  }
+  if {![llength $short]} {
+    puts "$stage: the first round's database is clean and is passed on as it was"
+    file copy -force [setting STAGE_IN] [setting STAGE_OUT]
+    file copy -force $scratch/$stage.spef [file join [file dirname [setting STAGE_OUT]] $stage].spef
+    report_stage $stage
+    exit
+  }
+  puts "$stage: repairing [join $short {, }]"
+}
 
 remove_fillers
 set snapshot [eco_snapshot]
@@ -81,7 +110,7 @@ if {[catch {repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] -ca
 # On run 11 repair_design left a bank register driving 0.30 pF, its limit, through a channel detour round
 # an SRAM. A driver still over its slew or capacitance limit hands all its loads to a buffer beside it.
 # insert_buffer appends a number to the names given.
-set report [setting REPORT_DIR]/5_eco_fix_left.electrical
+set report [setting REPORT_DIR]/${stage}_left.electrical
 report_check_types -violators -max_slew -max_capacitance -max_count 1000 > $report
 set file [open $report]
 set lines [split [read $file] "\n"]
@@ -90,7 +119,7 @@ close $file
 # The violators on the extracted wires at the start of this stage are added, because the repairs' estimates
 # can hide them. On run 14 an SRAM data input at 0.62 ns of slew against 0.60 was over its limit there and
 # under it by estimate here.
-set file [open [setting REPORT_DIR]/5_eco_fix_before.electrical]
+set file [open [setting REPORT_DIR]/${stage}_before.electrical]
 set section ""
 foreach line [split [read $file] "\n"] {
   regexp {^max (slew|capacitance|fanout)\s*$} $line -> section
@@ -150,49 +179,60 @@ foreach line $lines {
 }
 puts "final ECO: [dict size $handed] drivers over their limits given buffers"
 
+# FANOUT
 # The setup repair can leave a buffer driving more loads than Liberty's fanout limit (11 against 8 on run
-# 11). The farthest loads over the limit go to a buffer at their centre.
-set report [setting REPORT_DIR]/5_eco_fix_left.fanout
-report_check_types -violators -max_fanout -max_count 1000 > $report
-set file [open $report]
-set lines [split [read $file] "\n"]
-close $file
-set split 0
-foreach line $lines {
-  if {![regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s+\S+\s+\(VIOLATED\)\s*$} $line -> name limit fanout]} {
-    continue
-  }
-  set driver [sta::find_pin $name]
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-  set loads {}
-  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
-    lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load $load_x $load_y]
-  }
-  # Each buffer takes at most the limit, the farthest loads first, until the driver's loads and buffers
-  # are within it: on run 17 a gated branch's root drove 16 registers, and one buffer of 9 was over again.
-  set sorted [lsort -integer -decreasing -index 0 $loads]
-  set count $fanout
-  while {$count > $limit} {
-    set take [expr {min($limit, $count - $limit + 1)}]
-    set far [lrange $sorted 0 [expr {$take - 1}]]
-    set sorted [lrange $sorted $take end]
-    set sum_x 0
-    set sum_y 0
-    set pins {}
-    foreach load $far {
-      lappend pins [lindex $load 1]
-      incr sum_x [lindex $load 2]
-      incr sum_y [lindex $load 3]
+# 11). The farthest loads over the limit go to a buffer at their centre. Each buffer takes at most the
+# limit, the farthest loads first, until the driver's loads and buffers are within it: on run 17 a gated
+# branch's root drove 16 registers, and one buffer of 9 was over again.
+proc split_over_fanout {report} {
+  report_check_types -violators -max_fanout -max_count 1000 > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s+\S+\s+\(VIOLATED\)\s*$} $line -> name limit fanout]} {
+      continue
     }
-    set buffer eco_fanout_[incr split]
-    insert_buffer -buffer_cell [setting FIX_BUFFER] -net [get_nets -of_objects $driver] -load_pins $pins \
-      -location [list [um [expr {$sum_x / [llength $far]}]] [um [expr {$sum_y / [llength $far]}]]] \
-      -buffer_name $buffer -net_name ${buffer}_net
-    puts "final ECO: $name hands its [llength $far] farthest of $fanout loads to a $buffer buffer"
-    set count [expr {$count - $take + 1}]
+    set driver [sta::find_pin $name]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+      lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load $load_x $load_y]
+    }
+    set sorted [lsort -integer -decreasing -index 0 $loads]
+    set count $fanout
+    while {$count > $limit} {
+      set take [expr {min($limit, $count - $limit + 1)}]
+      set far [lrange $sorted 0 [expr {$take - 1}]]
+      set sorted [lrange $sorted $take end]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $far {
+        lappend pins [lindex $load 1]
+        incr sum_x [lindex $load 2]
+        incr sum_y [lindex $load 3]
+      }
+      set buffer eco_fanout_[incr ::fanout_buffers]
+      insert_buffer -buffer_cell [setting FIX_BUFFER] -net [get_nets -of_objects $driver] -load_pins $pins \
+        -location [list [um [expr {$sum_x / [llength $far]}]] [um [expr {$sum_y / [llength $far]}]]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      puts "final ECO: $name hands its [llength $far] farthest of $fanout loads to a $buffer buffer"
+      set count [expr {$count - $take + 1}]
+    }
   }
 }
+set ::fanout_buffers 0
+split_over_fanout [setting REPORT_DIR]/${stage}_left.fanout
+
+# SETUP AFTER THE HAND-OVERS
+# On run 17 the worst end after this stage (-0.146 ns) ran through a fanout buffer added after the setup
+# repair above. Setup is repaired once more, and buffers that this repair leaves over the limit are split.
+# Buffer removal is left out, so that the buffers just given for slew and capacitance stay.
+repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT] \
+  -skip_buffer_removal
+split_over_fanout [setting REPORT_DIR]/${stage}_setup.fanout
 
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
@@ -216,18 +256,18 @@ rename unrouted_nets ""
 rename all_unrouted_nets unrouted_nets
 puts "final ECO: $made_here nets made inside the incremental window routed as made"
 flush stdout
-eco_reroute_changed $snapshot 5_eco_fix
+eco_reroute_changed $snapshot $stage
 restore_routed_wires [setting STAGE_IN] "final ECO"
 
 # DETAILED ROUTE
 # With wires in the database the router keeps every routed net for its first passes and lays only the
 # nets without wires, then repairs markers where they are.
 filler_placement [setting FILL_CELLS]
-detailed_route -output_drc [setting REPORT_DIR]/5_eco_fix.drc -droute_end_iter [setting DRT_END_ITERATION] -verbose 1
+detailed_route -output_drc [setting REPORT_DIR]/$stage.drc -droute_end_iter [setting DRT_END_ITERATION] -verbose 1
 
 # ANTENNAS
 set round 0
-while {[incr round] <= [setting ANTENNA_ROUNDS] && [check_antennas -report_file [setting REPORT_DIR]/5_eco_fix.antenna]} {
+while {[incr round] <= [setting ANTENNA_ROUNDS] && [check_antennas -report_file [setting REPORT_DIR]/$stage.antenna]} {
   set before_diodes [dict create]
   foreach inst [[block] getInsts] {
     dict set before_diodes [$inst getName] [cell_state $inst]
@@ -236,10 +276,10 @@ while {[incr round] <= [setting ANTENNA_ROUNDS] && [check_antennas -report_file 
   repair_antennas [setting ANTENNA_DIODE] -iterations 1 -ratio_margin [setting ANTENNA_MARGIN]
   legalize_changed $before_diodes "final ECO antennas"
   filler_placement [setting FILL_CELLS]
-  detailed_route -output_drc [setting REPORT_DIR]/5_eco_fix_antenna.drc -droute_end_iter [setting DRT_END_ITERATION] \
+  detailed_route -output_drc [setting REPORT_DIR]/${stage}_antenna.drc -droute_end_iter [setting DRT_END_ITERATION] \
     -verbose 1
 }
-check_antennas -report_file [setting REPORT_DIR]/5_eco_fix.antenna
+check_antennas -report_file [setting REPORT_DIR]/$stage.antenna
 set unrouted [unrouted_nets]
 if {[llength $unrouted]} {
   error "final ECO: [llength $unrouted] nets left without wires, first [[lindex $unrouted 0] getName]"
@@ -247,6 +287,6 @@ if {[llength $unrouted]} {
 
 save_stage
 
-extract_routed [file join [file dirname [setting STAGE_OUT]] 5_eco_fix].spef
-report_electrical 5_eco_fix
-report_stage 5_eco_fix
+extract_routed [file join [file dirname [setting STAGE_OUT]] $stage].spef
+report_electrical $stage
+report_stage $stage
