@@ -23,17 +23,25 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout -max_count 
   > [setting REPORT_DIR]/${stage}_before.electrical
 report_stage ${stage}_before
 
-# SECOND ROUND
-# The second round runs this script on the first round's routed database and repairs what that round's
+# LATER ROUNDS
+# Each later round runs this script on the round before's routed database and repairs what that round's
 # own route left short. A database whose extraction meets setup and hold at both corners and every slew,
 # capacitance and fanout limit is passed on as it was read, since extraction reorders the wires in memory.
+# A later round repairs hold only when hold is short. On run 19 the second round's hold repair toward the
+# margin added 124 insertion points and changed some 250 nets, and setup came out at -0.074 ns after its
+# route, where it had been -0.015 ns.
+set repair_hold 1
 if {$stage ne "5_eco_fix"} {
   set short {}
+  set repair_hold 0
   foreach {group scene delay} {clk_dsp slow max hclk slow max clk_dsp fast min hclk fast min clk_dsp slow min
       hclk slow min} {
     set result [group_slack $group $scene $delay]
     if {$result ne "" && [lindex $result 0] < 0} {
       lappend short "$group $delay at $scene [format %.3f [lindex $result 0]] ns"
+      if {$delay eq "min"} {
+        set repair_hold 1
+      }
     }
   }
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
@@ -42,7 +50,7 @@ if {$stage ne "5_eco_fix"} {
     lappend short "$electrical slew, capacitance or fanout violations"
   }
   if {![llength $short]} {
-    puts "$stage: the first round's database is clean and is passed on as it was"
+    puts "$stage: the database of the round before is clean and is passed on as it was"
     file copy -force [setting STAGE_IN] [setting STAGE_OUT]
     file copy -force $scratch/$stage.spef [file join [file dirname [setting STAGE_OUT]] $stage].spef
     report_stage $stage
@@ -80,8 +88,12 @@ repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_t
 # end of this stage puts back what hold still needs, within setup. remove_buffers strips every buffer in
 # the design when its list is empty, so an empty list is skipped.
 set hold_cells [dict create]
-foreach path [find_timing_paths -path_delay max -slack_max [setting ECO_SETUP_MARGIN] -group_path_count 1000 \
-    -endpoint_path_count 1] {
+set paths {}
+if {$repair_hold} {
+  set paths [find_timing_paths -path_delay max -slack_max [setting ECO_SETUP_MARGIN] -group_path_count 1000 \
+    -endpoint_path_count 1]
+}
+foreach path $paths {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[string first / [get_full_name $pin]] < 0} {
@@ -234,8 +246,10 @@ repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_t
   -skip_buffer_removal
 split_over_fanout [setting REPORT_DIR]/${stage}_setup.fanout
 
-unset_dont_use sg13g2_dlygate*
-repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+if {$repair_hold} {
+  unset_dont_use sg13g2_dlygate*
+  repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+}
 report_electrical "after final ECO"
 puts "after final ECO: [sta::max_fanout_violation_count] pins over max fanout"
 

@@ -217,7 +217,7 @@ proc renew_unrouted_nets {label} {
 # CLOCK SINKS ON LONG NETS
 # Sign-off holds every clock pin to 150 ps of slew at the typical corner, which the flow does not time. On
 # run 11 a clock gate shared a leaf net with two SRAM clock buffers 2 mm from its buf_16 and saw 380 ps at
-# typical. A sink whose slew at the slow corner is over CLOCK_SINK_SLEW gets a buffer of its own beside it.
+# typical. A sink whose slew at the slow corner is over CLOCK_SINK_SLEW gets a buffer of its own at its pin.
 # insert_buffer is used rather than database edits, so that the repairs estimate the new nets' wires
 # instead of timing them as bare pins. Call inside the incremental global route.
 proc buffer_slow_clock_sinks {label} {
@@ -236,7 +236,13 @@ proc buffer_slow_clock_sinks {label} {
       if {$slew eq "" || $slew <= [setting CLOCK_SINK_SLEW]} {
         continue
       }
-      lappend sinks [list $pin [$net getName] $slew {*}[$inst getLocation]]
+      # An SRAM's origin lies up to 780 um from its clock pin, so the buffer goes to the pin itself. On run 19
+      # a buffer at the origin left two SRAM clock pins over the threshold, and a second one followed.
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
+      lappend sinks [list $pin [$net getName] $slew $x $y]
     }
   }
   set buffered 0

@@ -1,0 +1,1 @@
+source [file join [file dirname [info script]] 5_eco_fix.tcl]

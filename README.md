@@ -278,10 +278,11 @@ Release 1.0:
   final ECO (`5_eco_fix`) copies the router's own wires back from its input
   database and routes only the nets it changed; on run 11 it took 83 minutes
   at 8 threads, a third of it pin access, which the router repeats for every
-  call (the changed nets and two antenna rounds). A second round
-  (`5_eco_fix2`) runs the same script on the first round's database and
-  passes it on unchanged when its extraction meets setup and hold at both
-  corners and every slew, capacitance and fanout limit.
+  call (the changed nets and two antenna rounds). Two later rounds
+  (`5_eco_fix2`, `5_eco_fix3`) run the same script on the database of the
+  round before and pass it on unchanged when its extraction meets setup and
+  hold at both corners and every slew, capacitance and fanout limit. A later
+  round repairs hold only when hold is short.
 - `drc` runs the kit's main deck only. The extra rule decks are left out in
   the sign-off configuration: on run 07 four of them ended clean and two had
   not ended after more than two hours. Density is not checked by the command.
