@@ -510,8 +510,10 @@ proc take_nearest {spares kind clock point} {
 }
 
 # Of the nets equal to a name, the one driven nearest the reading cell that still has room for a load.
-# Outputs of hold delay cells are taken only when nothing else computes the name, since each costs
-# about half a nanosecond of setup.
+# Outputs of hold delay cells are taken only when nothing else with room computes the name, since each
+# costs about half a nanosecond of setup. Room comes first: on release 1.1's run 19 lane 1's kp_coarse[2]
+# had one plain net, with 8 loads, and one behind a delay cell, and the mux that read the plain one took
+# it to 9.
 proc nets_with_room {nets} {
   set found {}
   foreach net $nets {
@@ -523,6 +525,10 @@ proc nets_with_room {nets} {
 }
 
 proc nearest_net {nets point} {
+  set roomy [nets_with_room $nets]
+  if {[llength $roomy]} {
+    set nets $roomy
+  }
   set plain {}
   foreach net $nets {
     set driver [net_driver $net]
@@ -575,6 +581,24 @@ proc buffered_copy {net name prefix spares_name} {
   puts [format "  %s is read through %s (%.1f um from its driver) and %s (%.1f um)" [$net getName] \
     [$first getName] $first_offset [$second getName] $second_offset]
   return $second_net
+}
+
+# A name whose nets are all at the fanout limit is read through one spare inverter from the nearest net of
+# its inverse that has room. On run 19 both nets of lane 1's kp_coarse[2] drove 8 loads.
+proc inverted_copy {net name prefix spares_name} {
+  upvar $spares_name spares
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+    set copy ${prefix}${base}_from_n\[$bit\]
+  } else {
+    set copy ${prefix}${name}_from_n
+  }
+  lassign [take_nearest spares inv "" [net_source_point $net]] inst offset
+  set copy_net [new_net $copy]
+  reconnect [$inst findITerm Y] $copy_net
+  reconnect [$inst findITerm A] $net
+  lappend ::eco_taken [list inv $inst $copy]
+  puts [format "  %s is read through %s (%.1f um from the driver of %s)" $name [$inst getName] $offset [$net getName]]
+  return $copy_net
 }
 
 # Each cell of the list takes the nearest free spare of its kind to its ideal point. Its output gets a
@@ -639,6 +663,12 @@ proc map_cells {cells bindings sinks prefix clock spares_name} {
       }
       dict incr reads $input -1
       set nets [dict get $bindings $input]
+      if {![llength [nets_with_room $nets]] && [dict exists $bindings ~$input]
+          && [llength [nets_with_room [dict get $bindings ~$input]]]} {
+        dict lappend bindings $input [inverted_copy [nearest_net [dict get $bindings ~$input] $point] $input \
+          $prefix spares]
+        set nets [dict get $bindings $input]
+      }
       set net [nearest_net $nets $point]
       set others [nets_with_room [lsearch -all -inline -exact -not $nets $net]]
       if {[llength [net_loads $net]] == $::eco_max_fanout - 1 && [dict get $reads $input] > 0 && ![llength $others]} {
