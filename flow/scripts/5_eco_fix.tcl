@@ -74,6 +74,67 @@ set_dont_use [concat [setting DONT_USE_CELLS] sg13g2_buf_1 sg13g2_buf_2 sg13g2_d
 # that follows judges the wires, so the incremental route may carry overflow here.
 global_route -start_incremental -allow_congestion
 
+# EARLY GATED BRANCHES
+# The tree stage balances the gated branches on the placement estimate. On run 19 that estimate put the
+# clock port's wire to the gate tree's root at 1.23 ns where it extracts at 0.40 ns, and three gates of lane
+# 0's loop filter, on a leaf of the early SRAM branch, clocked their flops 1.3 ns before the free tree:
+# setup -0.074 ns into them, and 7 error-return port registers 0.59 ns from the mean, over sign-off's
+# 0.5 ns. A branch whose mean arrival at slow on the extracted wires is more than 0.25 ns before the free
+# tree's gets buffers in series ahead of its gate, one for each 0.1 ns (a buffer with a short load on run
+# 19's wires). The arrivals follow the tree stage's own measure, without the SRAMs, which lead on purpose.
+proc branch_offsets {} {
+  set arrivals [dict get [::clock_arrival::latencies] clk_dsp]
+  set free {}
+  set branches [dict create]
+  dict for {pin corners} $arrivals {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    set gate ""
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(slgcp|lgcp)} $master]} {
+        set gate [$inst getName]
+        break
+      }
+      if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+        break
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+    if {$gate eq ""} {
+      lappend free [dict get $corners slow]
+    } else {
+      dict lappend branches $gate [dict get $corners slow]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set offsets [dict create]
+  dict for {gate values} $branches {
+    dict set offsets $gate [expr {1e9 * ([tcl::mathop::+ {*}$values] / [llength $values] - $mean)}]
+  }
+  return $offsets
+}
+set early 0
+dict for {gate offset} [branch_offsets] {
+  if {$offset >= -0.25} {
+    continue
+  }
+  set count [expr {int(round(-$offset / 0.1))}]
+  set clock_pin [sta::find_pin "$gate/CLK"]
+  lassign [[[block] findInst $gate] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name eco_branch_delay_[incr early]
+    insert_buffer -buffer_cell [setting CLOCK_SINK_BUFFER] -net [get_nets -of_objects $clock_pin] \
+      -load_pins $clock_pin -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "early branches: %s at %+.3f ns about the free tree at slow gets %d buffers" $gate $offset $count]
+}
+puts "early branches: $early buffers ahead of gates"
+
 # CLOCK SINKS ON LONG NETS
 # 5_eco gives such sinks their buffers ahead of the second route, so that this stage times them on
 # extracted wires. A sink that the second route leaves over the limit gets its buffer here.
