@@ -143,34 +143,10 @@ buffer_slow_clock_sinks "clock sinks"
 repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
 
 # HOLD CELLS ON LATE LAUNCHES
-# A clock-sink buffer delays its branch, and the hold cells that earlier repairs put on paths launched from
-# that branch then cost setup for nothing. On run 12 two of them (1.4 ns) sat on the one endpoint that
-# missed setup. Hold cells on paths still under the setup margin are taken out, and the hold repair at the
-# end of this stage puts back what hold still needs, within setup. remove_buffers strips every buffer in
-# the design when its list is empty, so an empty list is skipped.
-set hold_cells [dict create]
-set paths {}
-if {$repair_hold} {
-  set paths [find_timing_paths -path_delay max -slack_max [setting ECO_SETUP_MARGIN] -group_path_count 1000 \
-    -endpoint_path_count 1]
-}
-foreach path $paths {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[string first / [get_full_name $pin]] < 0} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
-      dict set hold_cells [get_full_name $cell] 1
-    }
-  }
-}
-puts "hold cells on paths under the setup margin: [dict size $hold_cells] taken out"
-if {[dict size $hold_cells]} {
-  remove_buffers {*}[lmap name [dict keys $hold_cells] {sta::find_instance $name}]
-  repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
-}
+# Hold cells on paths under the setup margin are left in place. Taking them out with remove_buffers inside
+# the incremental window stopped run 20's final ECO (GRT-0703, no routed segment at the pin), the first
+# time a 1.1 layout had such cells here; the setup repair above works around them.
+
 # On run 14 repair_design stopped before its first repair on a net whose incremental global route reached
 # one of its two pins (RSZ-0074, net35565). Its stop is reported and the stage goes on, since the passes
 # below give every driver still over its slew or capacitance limit a buffer.
