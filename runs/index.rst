@@ -181,6 +181,24 @@ DRC counts need routing and are not available before it.
      - 0 (global route)
      - 0 (both detailed routes)
      - 1,994,174 after the final ECO (release 1.0: 2,180,849); clock power 36.56 mW of 161.25 mW (1.0: 74.14 of 197.86); 5,847 delay cells (1.0: 4,134)
+   * - 18 release 1.1, tree stage with late gates moved and SRAM clock buffers at their taps (in ``r19_release_1_1_build.rst``)
+     - 20e8387
+     - tree stage and global route on run 17's placement, stopped in the first detailed route; figures equal run 19's to that point
+     - -0.400 (global route)
+     - -39.994
+     - +0.031 at fast (global route)
+     - 0
+     - not reached
+     - 1,936 delay cells after global route
+   * - 19 release 1.1, ``make signoff`` from a fresh clone of eff5558 (``r19_release_1_1_build.rst``)
+     - 20e8387
+     - stepping A to GDS (final ECO in two rounds, commit cac26b3) and whole sign-off: SIGNOFF FAIL on setup, port skew and record; stepping B stopped in change (a) on a 9-load net, then built on this A with commit 909be21 (wire check and front-end XOR pass)
+     - -0.074 (sign-off)
+     - -0.348
+     - +0.036 at fast (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs clean
+     - 1,937,280; clock power 36.54 mW of 158.92 mW; 2,391 delay cells
 
 Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
 its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.

@@ -85,39 +85,44 @@ that stepping unless the source column says otherwise.
 
 ## Release 1.1 so far
 
-Release 1.1 is not signed off. Run 17
-(`runs/r17_release_1_1_first_build.rst`) builds stepping A with the 1.1 flow
-(commit f8eb45a through the second detailed route, main from the final ECO
-on); its final ECO ran to the end on commit fed305f, and its final stage
-stopped on one slew miss. The figures below are from its databases, each
-at the stage named, beside release 1.0's (the rebuild of b0ba590 in the same
-record). They are not sign-off figures unless the source says so.
+Release 1.1 is not signed off. Run 19 (`runs/r19_release_1_1_build.rst`)
+is `make signoff NUM_THREADS=12` from a fresh clone, with the tree stage
+that moves late gates up the tree and stands the SRAM clock buffers at
+their taps, and two rounds of the final ECO. Its stepping A passes every
+sign-off check but three: setup (-0.074 ns on 16 endpoints of lane 0's
+loop filter), the port registers' skew (0.591 ns against 0.5 on 7 of 280)
+and `record` (release 1.0's figures). The first two have one cause: the
+tree stage balances the gated branches on a placement estimate that puts
+the clock port's wire to the gate tree's root 0.83 ns slower than it
+extracts, so 31 gated branches come out 0.25 to 1.04 ns early on the
+wires. Run 17 (`runs/r17_release_1_1_first_build.rst`) is the first 1.1
+build. Figures are sign-off's on run 19's final database where the source
+says so, and otherwise the flow's.
 
-| figure | release 1.0 | release 1.1, run 17 | stage of run 17 |
-|---|---|---|---|
-| die | 4408.8 x 1120.2 um (4.939e6 um2) | 4318.08 x 1097.52 um (4.739e6 um2) | floorplan |
-| starting utilization (conformance script) | 51.93% | 51.88% | floorplan |
-| tie cells outside the spare clusters (target at most 2,500) | 16,806 | 2,411 (2,427 at the floorplan) | final ECO |
-| clock-tree buffers and inverters, clk_dsp and hclk (target at most two thirds of 1.0's area) | 3,981, 168,130 um2 (3,634 `buf_16`) | 3,588, 67,819 um2 (108 `buf_16`) | final ECO |
-| standard-cell area (fill aside) | 2,180,849 um2 | 1,994,174 um2 | final ECO |
-| delay cells after the tree stage | 3,496 | 5,267 | tree |
-| setup WNS at slow after the tree stage | -0.036 ns | -0.095 ns | tree |
-| setup WNS at slow after global route and its repair | -0.262 ns (61 endpoints) | -0.409 ns (287 endpoints) | global route |
-| global-route overflow | 0 | 0 (31.7% of the routing resource used) | global route |
-| detailed-route markers, both routes | 0 | 0 | second route |
-| delay cells, final (target at most half of 1.0's: 2,067) | 4,134 | 5,847 (missed) | final ECO |
-| setup WNS at slow, flow's extraction | +0.058 ns (`6_final`) | -0.146 ns (3 endpoints) | final ECO |
-| hold WNS at fast, flow's extraction | +0.049 ns (`6_final`) | +0.026 ns | final ECO |
-| slew, capacitance, fanout | met | one SRAM input 0.61 ns against 0.60 (`u_lane0.u_ctx0.u_mem/A_DIN[11]`) | final stage |
-| clock power at typical (target at most two thirds of 1.0's) | 74.14 mW of 197.86 mW | 36.56 mW of 161.25 mW (`signoff run --only power` on that database) | final ECO |
+| figure | release 1.0 | release 1.1, run 17 | release 1.1, run 19 | source for run 19 |
+|---|---|---|---|---|
+| die | 4408.8 x 1120.2 um (4.939e6 um2) | 4318.08 x 1097.52 um (4.739e6 um2) | as run 17 | sign-off `goals` |
+| starting utilization (conformance script) | 51.93% | 51.88% | 51.88% (same floorplan) | floorplan |
+| tie cells outside the spare clusters (target at most 2,500) | 16,806 | 2,411 | 2,411 | `make area-breakdown`, final |
+| clock-tree buffers and inverters (target at most two thirds of 1.0's area, 108,250 um2) | 3,981, 168,130 um2 (3,634 `buf_16`) | 3,588, 67,819 um2 | 3,584, 67,746 um2 (109 `buf_16`) | `make area-breakdown`, final |
+| delay cells (target at most half of 1.0's, 2,067) | 4,134 | 5,847 (missed) | 2,391 (missed) | `make area-breakdown`, final |
+| standard-cell area (fill aside) | 2,180,849 um2 | 1,994,174 um2 | 1,937,280 um2 | `make area-breakdown`, final |
+| clock power at typical (target at most two thirds of 1.0's, 49.4 mW) | 74.14 mW of 197.86 mW | 36.56 mW of 161.25 mW | 36.54 mW of 158.92 mW | sign-off `power` |
+| clock slew at typical | 45.0 ps | not run | 81.4 ps | sign-off `clocks` |
+| setup WNS at slow, `func` | +0.058 ns | -0.146 ns (flow) | -0.074 ns, 16 endpoints | sign-off `slack` |
+| hold WNS at fast, typical, slow | +0.049, +0.110, +0.204 ns | +0.026 ns at fast (flow) | +0.036, +0.056, +0.050 ns | sign-off `slack` |
+| port registers' skew about the mean, slow | met | not run | 0.591 ns against 0.5 (7 of 280 over) | sign-off `clocks` |
+| static IR drop | 0.19% | not run | 0.086% (1.03 mV) | sign-off `ir` |
+| global-route overflow, detailed-route markers | 0, 0 | 0, 0 | 0, 0 | flow |
+| wire length (sign-off) | 6.53 m | not run | 6.38 m | sign-off `routing` |
+| DRC, LVS, antennas | clean | not run | clean | sign-off |
+| stepping B | signed off | not built | built on run 19's A: wire check and front-end XOR pass; sign-off not run | `make stepping-b-wires`, `make front-end-xor` |
 
-The delay cells rose instead of falling: on run 17's placement the gated
-branches come up to 0.78 ns after the free tree, and the hold repair pads
-every path from a free register into a late branch (run 17 record). Moving
-the late gates up the tree and standing the SRAM clock buffers at their taps
-gave 1,673 delay cells and +0.012 ns of setup at the tree stage on the same
-placement (a trial outside the flow, since taken into the tree stage by
-commit 238c6da and not yet built into a layout).
+The flow has since changed in its final ECO: a gated branch more than
+0.25 ns early on the extracted wires gets buffers ahead of its gate, a slow
+clock sink's buffer stands at its pin, a third round runs, and later rounds
+repair hold only when it is short. Run 20 builds it from run 19's first
+detailed route.
 
 ## Layout of the repository
 
