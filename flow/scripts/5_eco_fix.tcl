@@ -61,6 +61,46 @@ if {$stage ne "5_eco_fix"} {
 
 remove_fillers
 set snapshot [eco_snapshot]
+
+# HOLD CELLS ON LATE LAUNCHES
+# A branch delayed by this stage makes the hold cells that earlier repairs put on paths launched from it
+# cost setup for nothing. After run 20's first round two of them (1.29 ns) sat on the worst setup path,
+# launched from a branch that the round had delayed by 1.36 ns. Hold cells on paths under the setup margin
+# on the extracted wires are taken out before the incremental route starts, since remove_buffers inside it
+# stopped the stage (GRT-0703). The nets they join lose their wires and are made anew inside the window,
+# as any net without a wire is, and the round then repairs hold. remove_buffers strips every buffer in the
+# design when its list is empty, so an empty list is skipped.
+set hold_cells [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max [setting ECO_SETUP_MARGIN] -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+      dict set hold_cells [get_full_name $cell] 1
+    }
+  }
+}
+if {[dict size $hold_cells]} {
+  set joined {}
+  foreach name [dict keys $hold_cells] {
+    set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+    lappend joined [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+  }
+  remove_buffers {*}[lmap name [dict keys $hold_cells] {sta::find_instance $name}]
+  foreach name [lsort -unique $joined] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set repair_hold 1
+}
+puts "hold cells on paths under the setup margin: [dict size $hold_cells] taken out"
+
 set ::unrouted_at_start [dict create]
 foreach net [unrouted_nets] {
   dict set ::unrouted_at_start [$net getName] 1
@@ -141,11 +181,6 @@ puts "early branches: $early buffers ahead of gates"
 buffer_slow_clock_sinks "clock sinks"
 
 repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
-
-# HOLD CELLS ON LATE LAUNCHES
-# Hold cells on paths under the setup margin are left in place. Taking them out with remove_buffers inside
-# the incremental window stopped run 20's final ECO (GRT-0703, no routed segment at the pin), the first
-# time a 1.1 layout had such cells here; the setup repair above works around them.
 
 # On run 14 repair_design stopped before its first repair on a net whose incremental global route reached
 # one of its two pins (RSZ-0074, net35565). Its stop is reported and the stage goes on, since the passes
