@@ -120,8 +120,9 @@ global_route -start_incremental -allow_congestion
 # 0's loop filter, on a leaf of the early SRAM branch, clocked their flops 1.3 ns before the free tree:
 # setup -0.074 ns into them, and 7 error-return port registers 0.59 ns from the mean, over sign-off's
 # 0.5 ns. A branch whose mean arrival at slow on the extracted wires is more than 0.25 ns before the free
-# tree's gets buffers in series ahead of its gate, one for each 0.1 ns (a buffer with a short load on run
-# 19's wires). The arrivals follow the tree stage's own measure, without the SRAMs, which lead on purpose.
+# tree's gets buffers in series ahead of its gate, one for each 0.135 ns (on run 20's wires such a chain
+# of buf_4 cells measured 0.134 to 0.139 ns a stage at slow, where 0.1 ns had been assumed). The arrivals
+# follow the tree stage's own measure, without the SRAMs, which lead on purpose.
 proc branch_offsets {} {
   set arrivals [dict get [::clock_arrival::latencies] clk_dsp]
   set free {}
@@ -163,7 +164,7 @@ dict for {gate offset} [branch_offsets] {
   if {$offset >= -0.25} {
     continue
   }
-  set count [expr {int(round(-$offset / 0.1))}]
+  set count [expr {int(round(-$offset / 0.135))}]
   set clock_pin [sta::find_pin "$gate/CLK"]
   lassign [[[block] findInst $gate] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
