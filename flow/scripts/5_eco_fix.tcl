@@ -181,15 +181,20 @@ puts "early branches: $early buffers ahead of gates"
 # extracted wires. A sink that the second route leaves over the limit gets its buffer here.
 buffer_slow_clock_sinks "clock sinks"
 
-repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT]
-
-# On run 14 repair_design stopped before its first repair on a net whose incremental global route reached
-# one of its two pins (RSZ-0074, net35565). Its stop is reported and the stage goes on, since the passes
-# below give every driver still over its slew or capacitance limit a buffer.
-if {[catch {repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]} \
-    message]} {
-  puts "final ECO: repair_design stopped: $message"
+# The resizer stops on a net whose incremental global route reaches only one of its two pins (RSZ-0074):
+# repair_design did on run 14, and the setup repair of run 20's second round did. The stop is reported and
+# the round goes on to its route, since the next round starts again from the extracted wires.
+proc repair_reported {label args} {
+  if {[catch {{*}$args} message]} {
+    puts "final ECO: $label stopped: $message"
+  }
 }
+repair_reported "setup repair" repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] \
+  -repair_tns [setting TNS_END_PERCENT]
+
+# The passes below give every driver that repair_design leaves over its slew or capacitance limit a buffer.
+repair_reported "repair_design" repair_design -verbose -slew_margin [setting REPAIR_SLEW_MARGIN] \
+  -cap_margin [setting REPAIR_CAP_MARGIN]
 
 # LEFT-OVER DRIVERS
 # On run 11 repair_design left a bank register driving 0.30 pF, its limit, through a channel detour round
@@ -315,13 +320,14 @@ split_over_fanout [setting REPORT_DIR]/${stage}_left.fanout
 # On run 17 the worst end after this stage (-0.146 ns) ran through a fanout buffer added after the setup
 # repair above. Setup is repaired once more, and buffers that this repair leaves over the limit are split.
 # Buffer removal is left out, so that the buffers just given for slew and capacitance stay.
-repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] -repair_tns [setting TNS_END_PERCENT] \
-  -skip_buffer_removal
+repair_reported "second setup repair" repair_timing -setup -verbose -setup_margin [setting ECO_SETUP_MARGIN] \
+  -repair_tns [setting TNS_END_PERCENT] -skip_buffer_removal
 split_over_fanout [setting REPORT_DIR]/${stage}_setup.fanout
 
 if {$repair_hold} {
   unset_dont_use sg13g2_dlygate*
-  repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+  repair_reported "hold repair" repair_timing -hold -verbose -hold_margin [setting HOLD_MARGIN] \
+    -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
 }
 report_electrical "after final ECO"
 puts "after final ECO: [sta::max_fanout_violation_count] pins over max fanout"
