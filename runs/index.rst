@@ -199,6 +199,15 @@ DRC counts need routing and are not available before it.
      - 0
      - 0 router markers; sign-off drc and lvs clean
      - 1,937,280; clock power 36.54 mW of 158.92 mW; 2,391 delay cells
+   * - 20 release 1.1, final ECO with early gated branches delayed (``r20_final_eco_branches.rst``)
+     - 20e8387
+     - run 19's folder from the shift repair on, commits 9342635 to 90e711b; three final ECO rounds, then the final stage stopped on one fanout violation (an antenna diode on a net at the limit)
+     - +0.151 (third final ECO round, flow's extraction)
+     - 0
+     - +0.051 at fast (third round)
+     - 0
+     - 0 router markers
+     - 2,203 delay cells
 
 Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
 its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.

@@ -119,10 +119,15 @@ says so, and otherwise the flow's.
 | stepping B | signed off | not built | built on run 19's A: wire check and front-end XOR pass; sign-off not run | `make stepping-b-wires`, `make front-end-xor` |
 
 The flow has since changed in its final ECO: a gated branch more than
-0.25 ns early on the extracted wires gets buffers ahead of its gate, a slow
-clock sink's buffer stands at its pin, a third round runs, and later rounds
-repair hold only when it is short. Run 20 builds it from run 19's first
-detailed route.
+0.25 ns early on the extracted wires gets buffers ahead of its gate, hold
+cells on setup-critical paths are taken out before the incremental route,
+a slow clock sink's buffer stands at its pin, a third round runs, and later
+rounds repair hold only when it is short. Run 20
+(`runs/r20_final_eco_branches.rst`) builds it from run 19's first detailed
+route: after the third round the flow's extraction reads setup +0.151 ns
+and hold +0.051 ns at fast with 2,203 delay cells, and the final stage stops
+on one net at 9 loads against 8 (four of them antenna diodes), so run 20
+has no final database and no sign-off run.
 
 ## Layout of the repository
 
@@ -194,38 +199,35 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 
 Release 1.1:
 
-- Stepping A of release 1.1 (run 17) has been routed twice with no marker;
-  its final ECO stopped three times on router faults of the incremental
-  window, each mended in the stage's script (run 17 record, Detailed route
-  and routed ECOs). The final ECO then ran to the end; the final stage stops
-  on one slew miss at an SRAM input (0.61 ns against 0.60), and setup is
-  -0.146 ns at slow on the flow's extraction (3 endpoints). Stepping B, the sign-off
-  runs and the hand-off views of 1.1 have not been run.
-- On run 17's placement the gated branches arrive up to 0.78 ns after the
-  free tree at slow, and its final database holds 5,847 delay cells. The
-  tree stage now moves late gates up the tree and stands the SRAM clock
-  buffers at their taps (commit 238c6da; on run 17's placement 1,673 delay
-  cells and +0.012 ns of setup at the tree stage). Run 18 builds stepping A
-  with it from run 17's placement (`make flow-gds NUM_THREADS=12` of commit
-  238c6da in run 17's folder): its tree stage equals the trial (setup
-  +0.012 ns at slow, hold -0.035 ns at fast on one endpoint, 1,673 delay
-  cells, clk_dsp skew 0.402 ns at slow); it was in global route when this
-  was written and has no record yet.
-- Three SRAM clock buffers of lane 0 tap one tree net, which stays at
-  0.741 ns of slew at slow with a `buf_16` driver (run 17). With the
-  buffers at their taps the net still reads 0.673 ns in the trial: its own
-  spread, not the taps, is the cause.
-- The tree stage leaves four clock roots with 16 loads, twice the fanout
-  limit (three gated branches' roots and an `hclk` leaf driver); the final
-  ECO splits them.
+- No stepping A of release 1.1 has passed sign-off. Run 19 fails on setup
+  (-0.074 ns) and on the port registers' skew (0.591 ns against 0.5), both
+  from gated branches that the tree stage balanced on a placement estimate
+  and that come out 0.25 to 1.04 ns early on the extracted wires (run 19
+  record). The final ECO now delays such branches and removes the hold
+  cells that they leave on setup-critical paths. On run 20 this met setup
+  and hold on the flow's extraction, and the final stage stopped on one
+  fanout violation: the fanout split counts antenna diodes as loads, and
+  nothing splits again after the round's own antenna pass.
+- The tree stage's estimate of the clock port's input net (four loads,
+  0.29 pF) is 0.83 ns high to the gate tree's root and 0.30 ns high to the
+  free tree's, which is the cause the final ECO works around. The tree
+  stage itself is unchanged.
+- Delay cells stay above the target (2,391 on run 19 against at most
+  2,067; 5,847 on run 17 and 4,134 on release 1.0).
+- `duplicates` lists the gated-branch measure of the final ECO
+  (`flow/scripts/5_eco_fix.tcl`) against the tree stage's
+  (`flow/scripts/4_cts.tcl`), and the tree stage's two walks of the upper
+  tree. They are to be merged into the common script with the next change
+  to the tree stage, which reruns every stage after it.
+- Stepping B's spare mapping reads a name whose nets are all at the fanout
+  limit through one spare inverter from its inverse (commit 909be21); on
+  run 19's A the changes, the wire check and the front-end XOR pass, and
+  sign-off of a 1.1 stepping B has not been run.
 - A few tie-low groups of the sparse logic pins span far (largest half
   perimeter 3,312 um on run 17).
-- The clock spacing markers that a fresh router session finds on release
-  1.0's final database come from the router's tapered paths near pins, which
-  it writes without the rule and which a new session checks at the doubled
-  spacing (run 17 record). With the rule kept from Metal3 up only, 3 markers
-  on minimum-area patches remain, so stepping B's route still takes the
-  rule off.
+- The clock spacing markers that a fresh router session finds come from
+  the router's tapered paths near pins (run 17 record); stepping B's route
+  still takes the trees' non-default rule off and puts it back.
 
 Release 1.0:
 
