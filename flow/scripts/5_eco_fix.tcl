@@ -274,26 +274,36 @@ puts "final ECO: [dict size $handed] drivers over their limits given buffers"
 # 11). The farthest loads over the limit go to a buffer at their centre. Each buffer takes at most the
 # limit, the farthest loads first, until the driver's loads and buffers are within it: on run 17 a gated
 # branch's root drove 16 registers, and one buffer of 9 was over again.
+# Antenna diodes count as loads but stay on the net they protect, and a split net keeps one load free,
+# because the antenna repair after the route can add a diode: on run 20 a net split to 8 came out at 9.
+# The report leaves the slack column empty on some lines, so that column is optional.
 proc split_over_fanout {report} {
   report_check_types -violators -max_fanout -max_count 1000 > $report
   set file [open $report]
   set lines [split [read $file] "\n"]
   close $file
   foreach line $lines {
-    if {![regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s+\S+\s+\(VIOLATED\)\s*$} $line -> name limit fanout]} {
+    if {![regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s+(?:\S+\s+)?\(VIOLATED\)\s*$} $line -> name limit fanout]} {
+      if {[string match *VIOLATED* $line]} {
+        error "final ECO: fanout report line not understood: $line"
+      }
       continue
     }
     set driver [sta::find_pin $name]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
     set loads {}
     foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      if {[string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]]} {
+        continue
+      }
       lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
       lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load $load_x $load_y]
     }
     set sorted [lsort -integer -decreasing -index 0 $loads]
     set count $fanout
-    while {$count > $limit} {
-      set take [expr {min($limit, $count - $limit + 1)}]
+    set target [expr {$limit - 1}]
+    while {$count > $target && [llength $sorted] > 1} {
+      set take [expr {min($limit, $count - $target + 1, [llength $sorted])}]
       set far [lrange $sorted 0 [expr {$take - 1}]]
       set sorted [lrange $sorted $take end]
       set sum_x 0
