@@ -7,10 +7,10 @@ word layouts and registers are in the Quillback-DFE interface note; the
 function, floorplan and clocking are in the Quillback-DFE plan.
 
 The figures below are those of release 1.0 (stepping A of run 15, stepping B
-of run 16). Release 1.1 has a smaller die (4318.08 x 1097.52 um against
-4408.8 x 1120.2 um) and a new clock tree, so its outline, pins, straps, feed
-points and clock figures will differ; these notes are rewritten for it when
-it is signed off.
+of run 16), which is the released state. Release 1.1 is built and each of its
+steppings has passed sign-off (run 21), but it is not released until one
+``make signoff`` from a clean checkout rebuilds it. What changes for the top
+level with release 1.1 is listed under Changes in release 1.1 at the end.
 
 Hand-off views
 --------------
@@ -437,3 +437,68 @@ both steppings.
 The changes reconnect spare cells inside the block, so B's port arcs, SPEF and
 netlist can differ from A's although no pin moves. The top level takes B's
 views from B's own ``make handoff``.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 keeps the RTL, the ports, the pin layers and edges, the grid's
+pitch and the constraints of release 1.0. It has a smaller die, since the tie
+cells are shared before the core is sized, and a clock tree sized for its
+loads. The figures are from run 21's hand-off views of stepping A
+(``make handoff``), sign-off on that stepping, and the feed points that
+``make feed-points`` writes from its grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1 (run 21)
+   * - die
+     - 4408.8 x 1120.2 um
+     - 4318.08 x 1097.52 um
+   * - lane 0 stream pins, north and south edges
+     - x = 1078.5 to 1138.2 um
+     - x = 1056.0 to 1115.5 um
+   * - lane 1 stream pins, north and south edges
+     - x = 3270.6 to 3330.3 um
+     - x = 3202.6 to 3262.1 um
+   * - west edge pins (AHB, clocks, resets, scan)
+     - y = 272.9 to 846.0 um
+     - y = 273.0 to 823.2 um
+   * - TopMetal1 supply straps
+     - 115 a net, ``VSS`` from x = 49.7 um, ``VDD`` from 54.1 um, y = 11.1 to 1107.8 um
+     - 113 a net, same x and pitch (37.8 um), y = 10.7 to 1085.5 um
+   * - assumed TopMetal2 feed points
+     - 1,265 a net
+     - 1,243 on ``VDD``, 1,130 on ``VSS`` (first ``VDD`` strap at y = 36.3 um)
+   * - static IR drop at typical, bench workload
+     - 0.19% ``VDD``, 0.13% ``VSS`` (197.9 mW)
+     - 0.061% ``VDD`` (0.73 mV), 0.068% ``VSS`` (0.82 mV) (159.7 mW)
+   * - ``clk_dsp`` pin load, slow and fast model
+     - 187.5 and 153.2 fF
+     - 290.6 and 240.4 fF
+   * - ``hclk`` pin load, slow and fast model
+     - 148.5 and 122.5 fF
+     - 191.2 and 153.2 fF
+   * - ``clk_dsp`` insertion delay, slow, typ, fast
+     - 2.11 to 3.86, 1.37 to 2.49, 0.97 to 1.73 ns
+     - 1.78 to 3.82, 1.18 to 2.41, 0.83 to 1.62 ns
+   * - ``hclk`` insertion delay, slow, typ, fast
+     - 1.10 to 1.18, 0.71 to 0.77, 0.49 to 0.55 ns
+     - 1.14 to 1.59, 0.72 to 1.08, 0.49 to 0.77 ns
+   * - model checks (``make handoff-check``)
+     - 33 arcs pass
+     - 33 arcs pass, largest difference 1.1 ps
+
+In 1.1 the ``clk_dsp`` pin's net reaches the roots of two trees, one for the
+free-running registers and one for the clock gates and SRAMs, and its load is
+about 100 fF higher than in 1.0. The top level's clock driver must be sized
+for the 1.1 figure. The port budgets still count from the mean arrival at the
+port registers, whose spread about that mean is 0.407 ns at slow on
+``clk_dsp`` (at most 0.5 ns) and 0.306 ns on ``hclk``. The stream pins moved
+with the macros of the smaller die. The flat arcs of the 1.1 models at slow
+are ``in0_data[0]`` setup -1.567 ns and hold 1.759 ns, ``err0_data[0]`` setup
+-2.042 ns and hold 2.207 ns, ``out0_data[0]`` 4.224 to 4.268 ns after the
+clock, ``hwdata[0]`` setup 1.115 ns and hold 0.114 ns, and ``hrdata[0]`` 2.455
+to 2.562 ns.

@@ -208,6 +208,15 @@ DRC counts need routing and are not available before it.
      - 0
      - 0 router markers
      - 2,203 delay cells
+   * - 21 release 1.1, final ECO with the fanout split mended, and sign-off of both steppings (``r21_release_1_1_signoff.rst``)
+     - 20e8387
+     - run 19's folder from the final ECO on, commit 1171200 (third round passed on); stepping A SIGNOFF PASS with ``--record`` and ``--release``; stepping B built on it, SIGNOFF PASS with ``--record`` and ``--release``
+     - +0.112 (sign-off)
+     - 0
+     - +0.033 at fast (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs clean
+     - 1,936,155; clock power 37.36 mW of 159.69 mW; 2,205 delay cells
 
 Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
 its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.

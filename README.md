@@ -40,12 +40,15 @@ empty. `signoff run --release` gives SIGNOFF PASS on stepping A of run 15
 that B leaves free).
 
 **Release 1.1** (power and area recovery in the physical design, RTL
-unchanged) is being built on main and is not released. Its flow shares the
-tie cells before the core is sized, orders the scan chains by clock net
-before the tree, and sizes the clock trees for their loads; its figures
-stand in their own table below, each with its run. Until 1.1 signs off both
-steppings, main does not build release 1.0: use the command above. The RTL
-is frozen at commit 20e8387 (see the plan, section RTL freeze).
+unchanged) is built on main and is not released. Its flow shares the tie
+cells before the core is sized, orders the scan chains by clock net before
+the tree, sizes the clock trees for their loads, and delays in the final ECO
+the gated branches that come out early on the extracted wires. Both of its
+steppings pass sign-off on run 21, and it is released when one
+`make signoff` from a clean checkout of main passes as well. Its figures
+stand in their own table below, each with its run. Until then main does not
+build release 1.0: use the command above. The RTL is frozen at commit
+20e8387 (see the plan, section RTL freeze).
 
 ## Targets and measured results, release 1.0
 
@@ -85,49 +88,37 @@ that stepping unless the source column says otherwise.
 
 ## Release 1.1 so far
 
-Release 1.1 is not signed off. Run 19 (`runs/r19_release_1_1_build.rst`)
-is `make signoff NUM_THREADS=12` from a fresh clone, with the tree stage
-that moves late gates up the tree and stands the SRAM clock buffers at
-their taps, and two rounds of the final ECO. Its stepping A passes every
-sign-off check but three: setup (-0.074 ns on 16 endpoints of lane 0's
-loop filter), the port registers' skew (0.591 ns against 0.5 on 7 of 280)
-and `record` (release 1.0's figures). The first two have one cause: the
-tree stage balances the gated branches on a placement estimate that puts
-the clock port's wire to the gate tree's root 0.83 ns slower than it
-extracts, so 31 gated branches come out 0.25 to 1.04 ns early on the
-wires. Run 17 (`runs/r17_release_1_1_first_build.rst`) is the first 1.1
-build. Figures are sign-off's on run 19's final database where the source
-says so, and otherwise the flow's.
+Release 1.1 is not released. Run 21 (`runs/r21_release_1_1_signoff.rst`)
+built stepping A in run 19's folder from the final ECO on, with commit
+1171200, and stepping B on it. Each stepping gives SIGNOFF PASS with
+`--record` and with `--release`, and four of the five recovery targets are
+met. The one `make signoff` from a clean checkout that would release 1.1
+(run 22, commit f11a3d7) has not finished. Earlier 1.1 builds are runs 17
+to 20 (`runs/r19_release_1_1_build.rst` and the records beside it).
 
-| figure | release 1.0 | release 1.1, run 17 | release 1.1, run 19 | source for run 19 |
-|---|---|---|---|---|
-| die | 4408.8 x 1120.2 um (4.939e6 um2) | 4318.08 x 1097.52 um (4.739e6 um2) | as run 17 | sign-off `goals` |
-| starting utilization (conformance script) | 51.93% | 51.88% | 51.88% (same floorplan) | floorplan |
-| tie cells outside the spare clusters (target at most 2,500) | 16,806 | 2,411 | 2,411 | `make area-breakdown`, final |
-| clock-tree buffers and inverters (target at most two thirds of 1.0's area, 108,250 um2) | 3,981, 168,130 um2 (3,634 `buf_16`) | 3,588, 67,819 um2 | 3,584, 67,746 um2 (109 `buf_16`) | `make area-breakdown`, final |
-| delay cells (target at most half of 1.0's, 2,067) | 4,134 | 5,847 (missed) | 2,391 (missed) | `make area-breakdown`, final |
-| standard-cell area (fill aside) | 2,180,849 um2 | 1,994,174 um2 | 1,937,280 um2 | `make area-breakdown`, final |
-| clock power at typical (target at most two thirds of 1.0's, 49.4 mW) | 74.14 mW of 197.86 mW | 36.56 mW of 161.25 mW | 36.54 mW of 158.92 mW | sign-off `power` |
-| clock slew at typical | 45.0 ps | not run | 81.4 ps | sign-off `clocks` |
-| setup WNS at slow, `func` | +0.058 ns | -0.146 ns (flow) | -0.074 ns, 16 endpoints | sign-off `slack` |
-| hold WNS at fast, typical, slow | +0.049, +0.110, +0.204 ns | +0.026 ns at fast (flow) | +0.036, +0.056, +0.050 ns | sign-off `slack` |
-| port registers' skew about the mean, slow | met | not run | 0.591 ns against 0.5 (7 of 280 over) | sign-off `clocks` |
-| static IR drop | 0.19% | not run | 0.086% (1.03 mV) | sign-off `ir` |
-| global-route overflow, detailed-route markers | 0, 0 | 0, 0 | 0, 0 | flow |
-| wire length (sign-off) | 6.53 m | not run | 6.38 m | sign-off `routing` |
-| DRC, LVS, antennas | clean | not run | clean | sign-off |
-| stepping B | signed off | not built | built on run 19's A: wire check and front-end XOR pass; sign-off not run | `make stepping-b-wires`, `make front-end-xor` |
+| figure | target | release 1.0 | release 1.1 A, run 21 | release 1.1 B, run 21 | source |
+|---|---|---|---|---|---|
+| die | at most 4.94e6 um2, 4:1 | 4408.8 x 1120.2 um (4.939e6 um2) | 4318.08 x 1097.52 um (4.739e6 um2) | as A (`frozen`) | sign-off `goals` |
+| starting utilization (conformance script, floorplan) | 52% | 51.93% | 51.88% | as A | `make own-checks` |
+| setup WNS, `func`, slow, typical, fast | 0 ns | +0.058, +1.62, +2.30 ns | +0.112, +1.394, +2.138 ns | +0.110, +1.393, +2.137 ns | sign-off `slack` |
+| hold WNS, fast, typical, slow (`func`; `shift` the same) | 0 ns | +0.049, +0.110, +0.204 ns | +0.033, +0.068, +0.122 ns | +0.032, +0.066, +0.119 ns | sign-off `slack` |
+| `shift` setup at slow | 0 ns | +21.05 ns | +21.61 ns | +21.54 ns | sign-off `slack` |
+| port registers' skew at slow, `clk_dsp` and `hclk` | 0.5 and 0.6 ns | met | 0.407, 0.306 ns | 0.413, 0.305 ns | sign-off `clocks` |
+| clock slew at typical | at most 150 ps | 45.0 ps | 81.5 ps | 81.5 ps | sign-off `clocks` |
+| static IR drop, `VDD` and `VSS` | at most 3% | 0.19%, 0.13% | 0.061%, 0.068% | 0.061%, 0.068% | sign-off `ir` |
+| power at typical, bench workload | | 197.88 mW | 159.69 mW | 159.83 mW | sign-off `power` |
+| clock power | at most 49.4 mW (two thirds of 1.0) | 74.14 mW | 37.36 mW | 37.39 mW | sign-off `power` |
+| clock-tree buffers and inverters | at most 108,250 um2 (two thirds of 1.0) | 3,981, 168,130 um2 | 3,714, 69,633 um2 (109 `buf_16`) | | `make area-breakdown` |
+| delay cells | at most 2,067 (half of 1.0) | 4,134 | 2,205, missed (pending list) | | `make area-breakdown` |
+| tie cells outside the spare clusters | at most 2,500 | 16,806 | 2,411 | | `make area-breakdown` |
+| standard-cell area (fill aside) | | 2,180,849 um2 | 1,936,155 um2 | 1.938e6 um2 (sign-off) | `make area-breakdown` |
+| wire length, vias | | 6.53 m, 812,030 | 6.38 m, 798,166 | 6.43 m, 800,591 | sign-off `routing` |
+| routing, antennas, DRC, LVS, electrical | clean | clean | clean | clean | sign-off |
+| equivalence and RTL proof | proved | proved | proved (129 of 49,819 compare points on random cycles) | proved against the patched RTL (137 of 49,867 on random cycles) | sign-off `equiv`, `rtl` |
+| sign-off | SIGNOFF PASS | PASS | PASS (29 checks with `--release`) | PASS (30 checks with `--release`) | `signoff run` |
 
-The flow has since changed in its final ECO: a gated branch more than
-0.25 ns early on the extracted wires gets buffers ahead of its gate, hold
-cells on setup-critical paths are taken out before the incremental route,
-a slow clock sink's buffer stands at its pin, a third round runs, and later
-rounds repair hold only when it is short. Run 20
-(`runs/r20_final_eco_branches.rst`) builds it from run 19's first detailed
-route: after the third round the flow's extraction reads setup +0.151 ns
-and hold +0.051 ns at fast with 2,203 delay cells, and the final stage stops
-on one net at 9 loads against 8 (four of them antenna diodes), so run 20
-has no final database and no sign-off run.
+The layout of 1.1's stepping A is in `doc/routed_1_1.png`, drawn by
+`make routed-picture` from run 21's final GDS.
 
 ## Layout of the repository
 
@@ -199,30 +190,32 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 
 Release 1.1:
 
-- No stepping A of release 1.1 has passed sign-off. Run 19 fails on setup
-  (-0.074 ns) and on the port registers' skew (0.591 ns against 0.5), both
-  from gated branches that the tree stage balanced on a placement estimate
-  and that come out 0.25 to 1.04 ns early on the extracted wires (run 19
-  record). The final ECO now delays such branches and removes the hold
-  cells that they leave on setup-critical paths. On run 20 this met setup
-  and hold on the flow's extraction, and the final stage stopped on one
-  fanout violation: the fanout split counts antenna diodes as loads, and
-  nothing splits again after the round's own antenna pass.
-- The tree stage's estimate of the clock port's input net (four loads,
-  0.29 pF) is 0.83 ns high to the gate tree's root and 0.30 ns high to the
-  free tree's, which is the cause the final ECO works around. The tree
-  stage itself is unchanged.
-- Delay cells stay above the target (2,391 on run 19 against at most
-  2,067; 5,847 on run 17 and 4,134 on release 1.0).
+- Release 1.1 needs one `make signoff` from a clean checkout of main with
+  SIGNOFF PASS on both steppings and every own check passing. Run 22, that
+  command on commit f11a3d7, has not finished; run 21's steppings passed
+  sign-off in separate runs, each in its own output folder.
+- Delay cells stay above the target: 2,205 on run 21 against at most
+  2,067, after three attempts (runs 17, 19 and 21). Most come from the tree
+  stage's hold repair (1,673), which balances the gated branches on a
+  placement estimate of the clock port's input net (four loads, 0.29 pF)
+  that is 0.83 ns high to the gate tree's root and 0.30 ns high to the free
+  tree's. The final ECO delays the branches that come out early on the wires
+  and removes hold cells from setup-critical paths, and the tree stage itself
+  is unchanged. The item stands in the pending list.
+- The hand-off check's bad case (the fast model against slow flat timing)
+  expects every arc to fail; on run 21's views 10 of 11 fail, since the
+  hold arc of `hwdata[0]` reads 0.114 ns at slow and 0.115 ns at fast. The
+  check rejects the input, and the miss stands in the pending list.
+- The third final ECO round passes a clean database on with `file copy`,
+  which keeps the input's date, so every later make that needs A's final
+  database runs that round again (about 3 minutes, same checksum). B's final
+  stage is written again when `NUM_THREADS` differs from B's 4 threads (same
+  checksum on run 21).
 - `duplicates` lists the gated-branch measure of the final ECO
   (`flow/scripts/5_eco_fix.tcl`) against the tree stage's
   (`flow/scripts/4_cts.tcl`), and the tree stage's two walks of the upper
   tree. They are to be merged into the common script with the next change
   to the tree stage, which reruns every stage after it.
-- Stepping B's spare mapping reads a name whose nets are all at the fanout
-  limit through one spare inverter from its inverse (commit 909be21); on
-  run 19's A the changes, the wire check and the front-end XOR pass, and
-  sign-off of a 1.1 stepping B has not been run.
 - A few tie-low groups of the sparse logic pins span far (largest half
   perimeter 3,312 um on run 17).
 - The clock spacing markers that a fresh router session finds come from
