@@ -239,7 +239,9 @@ requirements and the released implementation.
      - Release 1.1 needs every own check of a specification target to pass;
        only the release's own recovery targets may stay listed, after three
        attempts.
-     - one clean ``make signoff`` of the release commit (not yet run)
+     - one clean ``make signoff`` of the release commit (run 22, not finished
+       when this was written); on run 21 every own check of a specification
+       target passed
    * - 22
      - The twelve SRAM clock buffers tap a built tree net. On a tree of
        ``buf_4`` leaves a tap 300 um away takes the net from 51 fF to 98 fF
@@ -249,7 +251,7 @@ requirements and the released implementation.
      - After the hook-up every tree net over the slow-corner slew target,
        tapped nets included, gets its driver sized up; the lead at every SRAM
        clock pin is reported at slow and fast before hold repair.
-     - tree stage reports ``4_cts.tree`` and ``4_cts.clock``; run 17
+     - tree stage reports ``4_cts.tree`` and ``4_cts.clock``; runs 17 and 19
    * - 23
      - Chains restitched after the tree leave the placed database, which CI
        and the placed spare check judge, with an order that is thrown away.
@@ -257,7 +259,7 @@ requirements and the released implementation.
      - Chains are ordered by clock net in leaf-sized clusters in the
        stitching stage before the tree.
      - CI conformance and placed spare check on the stitched database; scan
-       shift on the routed netlist
+       shift on the routed netlist (run 21: 16 chains pass)
    * - 24
      - The tie target of 2,500 did not say whether the spare clusters' own
        ties (three a cluster, already at the fanout floor) count.
@@ -265,4 +267,4 @@ requirements and the released implementation.
      - The target counts ties outside the spare clusters; spare ties are
        counted apart.
      - area breakdown (``make area-breakdown``) on the tree and final
-       databases
+       databases (run 21: 2,411 ties, 3,013 spare ties)

@@ -15,10 +15,9 @@ route keeps it within 8.
 Final ECO and final stage
 -------------------------
 
-The first round equals run 20's first round up to the split: 131 buffers
-ahead of 30 early gates, 6 drivers handed to buffers for slew and
-capacitance, and three gated-branch roots at 16 loads and one tree buffer
-at 13 split::
+The first round put 131 buffers ahead of 30 early gates, as on run 20,
+handed 6 drivers to buffers for slew and capacitance, and split three
+gated-branch roots at 16 loads and one tree buffer at 13::
 
     final ECO: clkbuf_0_u_lane0.u_datapath.u_farrow.gclk_shadow/X hands its 8 farthest of 16 loads to a eco_fanout_1 buffer
     final ECO: clkbuf_0_u_lane0.u_datapath.u_farrow.gclk_shadow/X hands its 3 farthest of 16 loads to a eco_fanout_2 buffer
@@ -334,8 +333,11 @@ What is open
 
 - Release 1.1 is released by one ``make signoff`` from a clean checkout.
   Run 22 is that command on commit f11a3d7, which holds the record renewed
-  here; its stages up to the resizer match run 21's databases by checksum,
-  and it had not finished when this record was written.
+  here. Its stepping A stages rebuilt run 21's databases byte for byte, the
+  final ``6_final.odb`` (sha256 ``b18ff2a4...``) and netlist included; its GDS
+  differs from run 21's in the date fields of its records alone (1,938
+  bytes, same length). Stepping B, sign-off and the own checks of run 22 had
+  not finished when this record was written.
 - Delay cells (2,205 against at most 2,067) and the hand-off check's bad
   case are in the pending list, with stepping B's spare reach from 1.0.
 - The two make defects above.

@@ -93,7 +93,8 @@ built stepping A in run 19's folder from the final ECO on, with commit
 1171200, and stepping B on it. Each stepping gives SIGNOFF PASS with
 `--record` and with `--release`, and four of the five recovery targets are
 met. The one `make signoff` from a clean checkout that would release 1.1
-(run 22, commit f11a3d7) has not finished. Earlier 1.1 builds are runs 17
+(run 22, commit f11a3d7) had rebuilt run 21's stepping A byte for byte and
+had not finished the rest. Earlier 1.1 builds are runs 17
 to 20 (`runs/r19_release_1_1_build.rst` and the records beside it).
 
 | figure | target | release 1.0 | release 1.1 A, run 21 | release 1.1 B, run 21 | source |
@@ -191,9 +192,11 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 Release 1.1:
 
 - Release 1.1 needs one `make signoff` from a clean checkout of main with
-  SIGNOFF PASS on both steppings and every own check passing. Run 22, that
-  command on commit f11a3d7, has not finished; run 21's steppings passed
-  sign-off in separate runs, each in its own output folder.
+  SIGNOFF PASS on both steppings and every own check of a specification
+  target passing. Run 22, that command on commit f11a3d7, rebuilt run 21's
+  stepping A byte for byte (`6_final.odb`, GDS apart from its record dates)
+  and had not finished stepping B, sign-off and the own checks; run 21's
+  steppings passed sign-off in separate runs, each in its own output folder.
 - Delay cells stay above the target: 2,205 on run 21 against at most
   2,067, after three attempts (runs 17, 19 and 21). Most come from the tree
   stage's hold repair (1,673), which balances the gated branches on a
