@@ -14,7 +14,7 @@ module burst_scheduler (
   output logic               release_valid,
   output logic               release_slot,
   output logic [2:0]         release_chan,
-  output logic [5:0]         flush,
+  output logic [5:0][1:0]    slot_held,      // slot of a picked or running burst
   output logic               frame_end,
   output logic               next_valid,
   output logic [2:0]         next_chan,
@@ -132,14 +132,20 @@ module burst_scheduler (
     end
   end
 
-  // SLOT RELEASE AND FLUSH
+  // SLOT RELEASE
   assign release_valid = burst_valid & (frame_cycle == 5'd15);
   assign release_chan = burst_chan;
   assign release_slot = burst_slot;
 
   always_comb begin
     for (int c = 0; c < 6; c++) begin
-      flush[c] = frame_end & ~chan_enable[c] & ~(next_valid && next_chan == 3'(c));
+      slot_held[c] = 2'b00;
+      if (next_valid && next_chan == 3'(c)) begin
+        slot_held[c][next_slot] = 1'b1;
+      end
+      if (burst_valid && burst_chan == 3'(c)) begin
+        slot_held[c][burst_slot] = 1'b1;
+      end
     end
   end
 

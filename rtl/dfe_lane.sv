@@ -43,7 +43,7 @@ module dfe_lane #(
   logic        release_valid;
   logic        release_slot;
   logic [2:0]  release_chan;
-  logic [5:0]  flush;
+  logic [5:0][1:0] slot_held;
 
   lane_input u_input (
     .clk             (clk),
@@ -64,7 +64,7 @@ module dfe_lane #(
     .release_valid   (release_valid),
     .release_slot    (release_slot),
     .release_chan    (release_chan),
-    .flush           (flush)
+    .slot_held       (slot_held)
   );
 
   // SCHEDULER
@@ -97,7 +97,7 @@ module dfe_lane #(
     .release_valid       (release_valid),
     .release_slot        (release_slot),
     .release_chan        (release_chan),
-    .flush               (flush),
+    .slot_held           (slot_held),
     .frame_end           (frame_end),
     .next_valid          (next_valid),
     .next_chan           (next_chan),

@@ -18,15 +18,17 @@ module lane_input (
   input  logic        release_valid,
   input  logic        release_slot,
   input  logic [2:0]  release_chan,
-  input  logic [5:0]  flush
+  input  logic [5:0][1:0] slot_held
 );
 
   // PORT REGISTER
   logic [30:0] port_sample;
   logic        port_valid;
+  logic [5:0]  port_enable;       // enables at the edge that took the sample
 
   always_ff @(posedge clk) begin
     port_sample <= in_data;
+    port_enable <= chan_enable;
   end
 
   always_ff @(posedge clk) begin
@@ -52,6 +54,7 @@ module lane_input (
   // Both head candidates look up their flags in parallel to keep the head
   // select out of the pop path.
   logic [30:0] queue_sample [2];
+  logic [1:0]  queue_keep;
   logic [1:0]  queue_count;
   logic        queue_nonempty;
   logic [30:0] head_sample;
@@ -60,6 +63,9 @@ module lane_input (
   logic [3:0]  head_index;
   logic        head_slot;
   logic [7:0]  enable_wide;
+  logic [7:0]  port_enable_wide;
+  logic [7:0]  port_keep_wide;
+  logic        port_keep;
   logic [7:0]  busy_wide;
   logic [5:0]  busy;
   logic        head_drop;
@@ -73,14 +79,19 @@ module lane_input (
     end
   end
 
-  // Tags 6 and 7 read as disabled and are dropped.
+  // A sample is kept only if its channel was enabled when the port took it and still
+  // is when it leaves the head, so a channel enabled while the sample waits in the queue
+  // never receives it. Tags 6 and 7 read as disabled and are dropped.
   assign enable_wide = {2'b00, chan_enable};
+  assign port_enable_wide = {2'b00, port_enable};
+  assign port_keep_wide = enable_wide & port_enable_wide;
+  assign port_keep = port_enable_wide[port_sample[30:28]];
   assign busy_wide = {2'b00, busy};
   assign queue_nonempty = queue_count != 2'd0;
   assign head_sample = queue_nonempty ? queue_sample[0] : port_sample;
   assign head_valid = queue_nonempty | port_valid;
   assign head_chan = head_sample[30:28];
-  assign head_drop = queue_nonempty ? ~enable_wide[queue_sample[0][30:28]] : ~enable_wide[port_sample[30:28]];
+  assign head_drop = queue_nonempty ? ~(queue_keep[0] & enable_wide[queue_sample[0][30:28]]) : ~port_keep_wide[port_sample[30:28]];
   assign head_blocked = queue_nonempty ? busy_wide[queue_sample[0][30:28]] : busy_wide[port_sample[30:28]];
 
   always_comb begin
@@ -111,12 +122,15 @@ module lane_input (
   always_ff @(posedge clk) begin
     if (take_queue) begin
       queue_sample[0] <= queue_sample[1];
+      queue_keep[0] <= queue_keep[1];
     end
     if (push && push_position == 2'd0) begin
       queue_sample[0] <= port_sample;
+      queue_keep[0] <= port_keep;
     end
     if (push && push_position == 2'd1) begin
       queue_sample[1] <= port_sample;
+      queue_keep[1] <= port_keep;
     end
   end
 
@@ -160,6 +174,10 @@ module lane_input (
   end
 
   // SLOT UPDATE
+  // In every cycle that a channel is disabled, its partial burst and each full slot that
+  // no picked or running burst holds are discarded, and writing resumes at the slot that
+  // will be read next. A disable of any length then leaves nothing behind. The release
+  // comes after the discard so that it still clears a held slot at the burst's end.
   always_ff @(posedge clk) begin
     if (srst) begin
       write_slot <= '0;
@@ -177,17 +195,16 @@ module lane_input (
             write_slot[c] <= ~write_slot[c];
           end
         end
+        if (!chan_enable[c]) begin
+          write_index[c] <= 4'd0;
+          write_slot[c] <= read_slot[c];
+          full[c] <= full[c] & slot_held[c];
+        end
         if (release_valid && release_chan == 3'(c)) begin
           full[c][release_slot] <= 1'b0;
         end
         if (pick_valid && pick_chan == 3'(c)) begin
           read_slot[c] <= ~read_slot[c];
-        end
-        if (flush[c]) begin
-          write_index[c] <= 4'd0;
-          write_slot[c] <= 1'b0;
-          read_slot[c] <= 1'b0;
-          full[c] <= 2'b00;
         end
       end
     end

@@ -16,6 +16,7 @@ module settings_bridge (
 
   input  logic        clk_dsp,
   input  logic        dsp_rst_n,
+  input  logic        dsp_srst,
   input  logic        dsp_ready,
   output logic        reg_req,
   output logic        reg_write,
@@ -42,6 +43,7 @@ module settings_bridge (
   logic [3:0]  payload_wstrb_q;
   logic [31:0] rdata_h_q;
   logic        ack_q;             // clk_dsp side
+  logic        ready_dsp_q;       // clk_dsp side
   logic [31:0] rdata_dsp_q;       // clk_dsp side
 
   // No reset on the payload, to keep it stable under a request through hresetn.
@@ -80,11 +82,12 @@ module settings_bridge (
     end
   end
 
-  // Cleared at once by the clk_dsp reset. Its release is harmless because dsp_ready is still low then.
+  // Cleared at once by the clk_dsp reset. Its release is harmless because ready_dsp_q,
+  // cleared by the same reset, stays low until the sweep is done.
   sync_2ff u_ready_sync (
     .clk   (hclk),
     .rst_n (dsp_rst_n),
-    .d     (dsp_ready),
+    .d     (ready_dsp_q),
     .q     (dsp_ready_h)
   );
 
@@ -164,7 +167,21 @@ module settings_bridge (
     end
   end
 
+  // LANE READY
+  // A reset pulse between two clk_dsp edges leaves the lane's sweep_done high until the
+  // second edge, the one that also releases the reset. This register is cleared at once
+  // and then held by srst, so the level behind dsp_ready_h is low before that release.
+  always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
+    if (!dsp_rst_n) begin
+      ready_dsp_q <= 1'b0;
+    end else begin
+      ready_dsp_q <= dsp_ready & ~dsp_srst;
+    end
+  end
+
   // handshake state
+  // The lane drops a request that meets its sweep without an acknowledge, so the pending
+  // flag clears with it.
   always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
     if (!dsp_rst_n) begin
       state_q        <= RELEASE;
@@ -176,7 +193,7 @@ module settings_bridge (
 
       if (start) begin
         lane_pending_q <= 1'b1;
-      end else if (reg_ack) begin
+      end else if (reg_ack || (reg_req_q && !dsp_ready)) begin
         lane_pending_q <= 1'b0;
       end
 

@@ -66,13 +66,13 @@ reason = "bit 31 of the input sample and error words is reserved by the channeli
 # CROSSINGS BETWEEN clk_dsp AND hclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge0.ack_q", "u_bridge0.request_q", "u_bridge1.ack_q", "u_bridge1.request_q", "u_lane0.lock", "u_lane0.u_engine.sweep_done", "u_lane1.lock", "u_lane1.u_engine.sweep_done", "u_regs.enable_q"]
-reason = "the settings handshake, the lock bits, the sweep-done level behind dsp_ready and the channel enables are levels, each into a two-flop synchronizer"
+from = ["u_bridge0.ack_q", "u_bridge0.request_q", "u_bridge1.ack_q", "u_bridge1.request_q", "u_lane0.lock", "u_bridge0.ready_dsp_q", "u_lane1.lock", "u_bridge1.ready_dsp_q", "u_regs.enable_q"]
+reason = "the settings handshake, the lock bits, the lane-ready level behind dsp_ready and the channel enables are levels, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_dsp_reset.stage2_q"]
-reason = "the clk_dsp reset clears the dsp_ready synchronizer in hclk at once, so that a settings access gets ERROR from the start of a clk_dsp reset"
+reason = "the clk_dsp reset clears the dsp_ready synchronizer in hclk at once, so that a settings access gets ERROR from the start of a clk_dsp reset; its release is harmless because the same reset clears the lane-ready register that feeds the synchronizer at once, and srst holds it at 0 until the sweep is done, so the synchronizer reads 0 across its release for a pulse of any width"
 
 [[crossing]]
 scheme = "qualified"
