@@ -65,7 +65,6 @@ module lane_input (
   logic [7:0]  enable_wide;
   logic [7:0]  port_enable_wide;
   logic [7:0]  port_keep_wide;
-  logic        port_keep;
   logic [7:0]  busy_wide;
   logic [5:0]  busy;
   logic        head_drop;
@@ -79,13 +78,12 @@ module lane_input (
     end
   end
 
-  // A sample is kept only if its channel was enabled when the port took it and still
-  // is when it leaves the head, so a channel enabled while the sample waits in the queue
-  // never receives it. Tags 6 and 7 read as disabled and are dropped.
+  // A sample is kept only if its channel was enabled when the port took it and in every
+  // cycle until it leaves the head, so a channel enabled while the sample waits in the
+  // queue never receives it. Tags 6 and 7 read as disabled and are dropped.
   assign enable_wide = {2'b00, chan_enable};
   assign port_enable_wide = {2'b00, port_enable};
   assign port_keep_wide = enable_wide & port_enable_wide;
-  assign port_keep = port_enable_wide[port_sample[30:28]];
   assign busy_wide = {2'b00, busy};
   assign queue_nonempty = queue_count != 2'd0;
   assign head_sample = queue_nonempty ? queue_sample[0] : port_sample;
@@ -122,15 +120,28 @@ module lane_input (
   always_ff @(posedge clk) begin
     if (take_queue) begin
       queue_sample[0] <= queue_sample[1];
-      queue_keep[0] <= queue_keep[1];
     end
     if (push && push_position == 2'd0) begin
       queue_sample[0] <= port_sample;
-      queue_keep[0] <= port_keep;
     end
     if (push && push_position == 2'd1) begin
       queue_sample[1] <= port_sample;
-      queue_keep[1] <= port_keep;
+    end
+  end
+
+  // A queued sample loses its keep flag in any cycle that its channel is disabled, so a
+  // disable shorter than its wait still discards it.
+  always_ff @(posedge clk) begin
+    queue_keep[0] <= queue_keep[0] & enable_wide[queue_sample[0][30:28]];
+    queue_keep[1] <= queue_keep[1] & enable_wide[queue_sample[1][30:28]];
+    if (take_queue) begin
+      queue_keep[0] <= queue_keep[1] & enable_wide[queue_sample[1][30:28]];
+    end
+    if (push && push_position == 2'd0) begin
+      queue_keep[0] <= port_keep_wide[port_sample[30:28]];
+    end
+    if (push && push_position == 2'd1) begin
+      queue_keep[1] <= port_keep_wide[port_sample[30:28]];
     end
   end
 
