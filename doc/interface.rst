@@ -141,8 +141,8 @@ Stream words
 ------------
 
 All three streams use valid/ready: a word is transferred in a ``clk_dsp`` cycle
-in which both valid and ready are 1. Every ready and valid output comes from a
-flip-flop.
+in which both valid and ready are 1. Between transfers a sender may drop valid
+or change data. Every ready and valid output comes from a flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -172,12 +172,15 @@ Channels are 0 to 5 in each lane. An input sample or error word tagged 6 or 7
 is accepted and discarded. An input sample of a disabled channel is accepted
 and discarded. An error word is applied whether or not its channel is enabled.
 
-When ``CONTROL`` disables a channel, the samples that it has buffered and that
-no burst has taken are discarded as well, a partly filled burst included, within
-three frames (54 ``clk_dsp`` cycles) after the write. A burst already picked
-runs to its end. Once the channel is enabled again, its next burst starts with the
-first sample accepted after the enable, and its state carries on from its last
-burst.
+``CONTROL`` may change at any time. A disable of any length, by a ``CONTROL``
+write or by ``hresetn``, discards the samples that the channel has buffered and
+that no picked burst has taken, a partly filled burst included, by the fourth
+``clk_dsp`` edge after the write's data phase ends or ``hresetn`` falls. A
+burst already picked or running runs to its end. A ``CONTROL`` write acts on
+samples taken from the fourth ``clk_dsp`` edge after its data phase ends; a
+sample taken before that edge may be treated either way. Once the channel is
+enabled again, its next burst starts with the first sample accepted after the
+enable, and its state carries on from its last burst.
 
 Input. ``inN_ready`` is 0 during ``dsp_rst_n`` and the context sweep that follows
 it. After that it falls only when a sample may find its channel's burst slot
@@ -193,7 +196,10 @@ Error returns. ``errN_ready`` is 1 except during ``dsp_rst_n`` and the sweep.
 Error words are applied in order of arrival, one a cycle. Counting the edge that
 accepts a word as edge 0, it reaches its channel's proportional terms at edge 2,
 the integrators and the lock detector at edge 3, and the corrections and the
-lock output of the lane at edge 4. Both steppings have this timing.
+lock output of the lane at edge 4. Both steppings have this timing. A burst
+takes the corrections of every error word of its channel accepted before its
+16th input sample was taken, and of none accepted after its first output word
+left; for a word in between, either.
 
 Register map
 ------------
@@ -287,8 +293,9 @@ state. This includes 0x580 to 0x5FF and 0x780 to 0x7FF (channels 6 and 7).
 The lock bits are each channel's lock detector output, passed through a
 two-flop synchronizer into ``hclk`` and then held in one more register (the
 held bit). ``STATUS`` reads the held bits. A lock bit reaches ``STATUS`` within
-four ``hclk`` cycles of changing. The loss flags of stepping B are described
-under Steppings.
+four ``hclk`` cycles of changing. A read returns ``STATUS`` as it stands at the
+end of its address phase. The loss flags of stepping B are described under
+Steppings.
 
 Settings window
 ---------------
@@ -342,15 +349,19 @@ AHB behaviour
 A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1 in the
 same cycle. ``ID``, ``CONTROL``, ``STATUS`` and unmapped addresses complete with
 no wait state. A settings access holds ``hreadyout`` at 0 in its data phase
-until the lane returns an acknowledge, typically 8 to 14 ``hclk`` cycles.
+until the lane returns an acknowledge, typically 8 to 14 ``hclk`` cycles, and
+at most 20 at the specified clocks.
 
 ERROR, as the usual two-cycle response (``hresp`` 1 with ``hreadyout`` 0, then
 ``hresp`` 1 with ``hreadyout`` 1), is given for:
 
-- an ``hsize`` above word, or an address not aligned to ``hsize``;
+- an ``hsize`` above word, or an address not aligned to ``hsize``; such an
+  access has no effect, at any address, unmapped ones included;
 - a settings access while ``DSP_READY`` is 0; no request reaches the lane;
-- a settings access in flight when ``DSP_READY`` falls; the write may or may
-  not have taken effect.
+- a settings access in flight when ``DSP_READY`` falls, unless the lane's
+  acknowledge was taken before the fall (at most two ``hclk`` cycles before the
+  data phase ends); the write may or may not have taken effect. An access that
+  ends OKAY has taken effect.
 
 Byte lanes. A byte or halfword write changes only the bytes that ``hsize`` and
 ``haddr[1:0]`` select, in ``CONTROL``, ``STATUS`` (stepping B) and the
@@ -369,8 +380,8 @@ Where requests meet
    * - case
      - outcome
    * - settings write against the burst read of the same settings word
-     - order free; the channel's next burst may use the old value, and every
-       burst after it uses the new one
+     - order free; the channel's first burst to start after the write's data
+       phase ends may use the old value, and every later burst uses the new one
    * - settings read against a burst read
      - both served; the read returns the stored value
    * - settings write against a state write-back
@@ -380,8 +391,8 @@ Where requests meet
    * - any settings access while ``dsp_rst_n`` is 0 or the sweep runs
      - ERROR, no effect
    * - ``dsp_rst_n`` asserted during a settings access
-     - ERROR; a write may or may not have taken effect; every other settings
-       word is kept
+     - ERROR, or OKAY if the acknowledge was taken first; after ERROR a write
+       may or may not have taken effect; every other settings register is kept
    * - ``dsp_rst_n`` asserted during a state write-back or in mid-traffic
      - every settings word is kept; state words are cleared by the sweep
    * - a lock loss and a write of 1 to its ``LANEn_LOSS`` in the same ``hclk``
@@ -399,7 +410,8 @@ Where requests meet
    * - first settings access after ``DSP_READY`` rises
      - served
    * - ``CONTROL`` disables a channel during its burst
-     - the burst runs to its end; the channel's buffered samples are then discarded
+     - the burst runs to its end; the channel's other buffered samples are
+       discarded without waiting for it
 
 Resets
 ------
@@ -413,12 +425,12 @@ not affected. In stepping B the reset of the lock detectors is a lock loss like
 any other (see Steppings).
 
 ``inN_ready`` and ``errN_ready`` of both lanes rise together when the sweep has
-ended, at the 28th rising edge of ``clk_dsp`` after ``dsp_rst_n`` rises (the
-first edge after the release is edge 1). ``DSP_READY`` reads 1 once the end of
-the sweep has crossed into ``hclk``. Every release takes the same 28 edges, also
-after a pulse shorter than a ``clk_dsp`` cycle or a reset asserted while the
-synchronizer is still releasing, because ``dsp_rst_n`` clears both synchronizer
-stages at once.
+ended, at the 28th rising edge (the 34th at ``HB_TAPS`` of 27 and 31) of
+``clk_dsp`` after ``dsp_rst_n`` rises (the first edge after the release is
+edge 1). ``DSP_READY`` reads 1 once the end of the sweep has crossed into
+``hclk``. Every release takes the same number of edges, also after a pulse
+shorter than a ``clk_dsp`` cycle or a reset asserted while the synchronizer is
+still releasing, because ``dsp_rst_n`` clears both synchronizer stages at once.
 
 .. list-table::
    :header-rows: 1
@@ -429,18 +441,21 @@ stages at once.
      - reset synchronizer
    * - 1
      - synchronous reset register of the lanes
-   * - 24
-     - sweep, 4 rows of state words on bank pair 0 for each of 6 channels
+   * - 6 x rows
+     - sweep, half the state words rounded up of each of 6 channels on bank
+       pair 0 (4 rows at 19 and 23 taps, 5 at 27 and 31)
    * - 1
      - ready flip-flops of the ports
 
 With ``test_mode`` at 1 the port drives the reset around the synchronizer and
-the reset register, and the ready outputs rise at edge 25.
+the reset register, and the ready outputs rise at edge 25 (31 at 27 and 31
+taps).
 
-``hresetn`` alone. ``CONTROL`` and ``STATUS`` return to 0, so every channel is
-disabled and the lanes discard their input until software enables channels
-again. In stepping B this clears both loss flags. An access in flight ends. The
-lanes keep running, and settings and loop state are kept.
+``hresetn`` alone. ``CONTROL`` returns to 0, and the lock bits and loss flags of
+``STATUS`` clear; ``DSP_READY`` is not affected. Every channel is then disabled
+and the lanes discard their input until software enables channels again. An
+access in flight ends. The lanes keep running, and settings and loop state are
+kept.
 
 Both resets may be asserted and released in any order.
 

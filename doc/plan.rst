@@ -65,8 +65,9 @@ canonical-signed-digit form of at most four digits:
    * - 31
      - 41344, -12736, 6464, -3572, 1924, -944, 386, -102
 
-They come from a Kaiser-windowed sinc (beta 5) rounded to the nearest value of
-at most four signed digits. The history holds the N-1 previous 16-bit complex
+They come from a Kaiser-windowed sinc (beta 5) over the N taps, divided by the
+sum of its taps and scaled by 2^17, each tap rounded to the nearest value of at
+most four signed digits. The history holds the N-1 previous 16-bit complex
 inputs; x[0] is the newest input and x[n] the n-th before it. For each input::
 
     y = sat16((sum over n of h[n] * x[n] + 2^16) >> 17)
@@ -351,8 +352,16 @@ Register interface and crossings
 --------------------------------
 
 ``ahb_regs`` (``hclk``) holds ``ID``, ``CONTROL`` and ``STATUS``. Channel
-enables cross to ``clk_dsp``, and lock bits to ``hclk``, as quasi-static levels
-through two-flop synchronizers.
+enables cross to ``clk_dsp``, and lock bits to ``hclk``, through two-flop
+synchronizers. An enable may change at any time. ``lane_input`` keeps a sample
+only if its channel's synchronized enable is 1 at the edge that takes the
+sample and in every cycle until the sample leaves the queue head. In every cycle in which a
+channel is disabled, its partly filled burst and each full slot that no picked
+or running burst holds are cleared. A ``CONTROL`` write therefore acts on
+samples taken from the fourth ``clk_dsp`` edge after its data phase ends,
+because the first synchronizer stage takes the new value at the first or the
+second edge, the second stage one edge later, and the port register takes it
+with the sample at the edge after that.
 
 A settings access is passed to the lane's ``settings_bridge`` as a request
 level with a payload (channel, word offset, write data, byte strobes, write)
@@ -367,10 +376,12 @@ drops the acknowledge when it sees the request low.
 - The ``hclk`` side's acknowledge synchronizer resets to 1, and no request is
   raised until it reads 0, so a stale acknowledge never completes the first
   access after ``hresetn``.
-- ``dsp_ready`` (reset released and sweep done) crosses to ``hclk`` through a
-  synchronizer that ``dsp_rst_n`` clears at once. While it reads 0 a settings
-  access gets ERROR and raises no request; a request in flight when it falls
-  ends with ERROR. The ``clk_dsp`` side's acknowledge is cleared by
+- ``dsp_ready`` (reset released and sweep done) is registered in ``clk_dsp``
+  by a flip-flop that ``dsp_rst_n`` clears at once and the lane's synchronous
+  reset holds at 0, and crosses to ``hclk`` through a synchronizer that
+  ``dsp_rst_n`` also clears at once. While it reads 0 a settings access gets
+  ERROR and raises no request; a request in flight when it falls ends with
+  ERROR. The ``clk_dsp`` side's acknowledge is cleared by
   ``dsp_rst_n``, so both sides of the handshake are idle after it.
 - The ``clk_dsp`` side returns to idle from any phase when the request falls.
 
@@ -994,5 +1005,17 @@ RTL freeze
 The RTL was frozen at commit 20e8387, after the ``KP_T`` shift was moved
 ahead of the error register for the change (a) slack. Any later RTL change
 needs a reason from a report, a review finding or a failing test, and is
-listed here with it. Stepping B's two changes are patches on the frozen RTL,
+listed here with it. Stepping B's two changes are patches on the RTL as listed here,
 applied to a copy, and leave it as it is.
+
+After the freeze, ``lane_input``, ``burst_scheduler``, ``settings_bridge``,
+``quillback_dfe`` and ``dfe_lane`` were changed in both steppings to mend three
+faults, each shown by a testbench test that fails on the frozen RTL. A short disable by ``CONTROL``
+or ``hresetn`` left a channel's waiting bursts to run after the enable, because
+the discard happened only at a frame end (``disable_short``), and a sample taken
+while its channel was disabled, or queued through a disable, was kept if the
+channel was enabled before the sample left the input queue, because the enable
+was looked up at the queue head only (``enable_queued``). A ``dsp_rst_n`` pulse shorter than a ``clk_dsp`` cycle
+could let the ``hclk`` side read ``DSP_READY`` as 1 during the sweep and leave a
+settings request unacknowledged, because the ready synchronizer was released
+while the lane's sweep-done level was still 1 (``dsp_pulse_short``).
