@@ -217,6 +217,15 @@ DRC counts need routing and are not available before it.
      - 0
      - 0 router markers; sign-off drc and lvs clean
      - 1,936,155; clock power 37.36 mW of 159.69 mW; 2,205 delay cells
+   * - 22 release 1.1, ``make signoff`` from a fresh clone of f11a3d7 (``r21_release_1_1_signoff.rst``, What is open)
+     - 20e8387
+     - stepping A to GDS, byte for byte run 21's databases; did not finish, because the build machine was replaced while it built stepping B and its folder was lost
+     - as run 21
+     - 
+     - as run 21
+     - 
+     - 
+     - as run 21
 
 Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
 its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.

@@ -336,8 +336,10 @@ What is open
   here. Its stepping A stages rebuilt run 21's databases byte for byte, the
   final ``6_final.odb`` (sha256 ``b18ff2a4...``) and netlist included; its GDS
   differs from run 21's in the date fields of its records alone (1,938
-  bytes, same length). Stepping B, sign-off and the own checks of run 22 had
-  not finished when this record was written.
+  bytes, same length). Run 22 did not finish: the build machine was
+  replaced while it built stepping B, and its folder, with its log, was lost.
+  Its stepping B, sign-off and own checks have no result, so release 1.1 was
+  never released.
 - Delay cells (2,205 against at most 2,067) and the hand-off check's bad
   case are in the pending list, with stepping B's spare reach from 1.0.
 - The two make defects above.
