@@ -66,7 +66,24 @@ ci: model-test
 	$(MAKE) spare-coverage-bad
 	$(MAKE) eco-slack eco-slack-bad ECO_DB=$(FLOW_BUILD)/3_scan_stitch.odb
 	$(MAKE) scan-shift-bad
+	$(MAKE) ready-race ready-race-bad
 	$(MAKE) xcheck
+
+# SHORT-PULSE RACE CHECK
+# The short-pulse test with 3 ns of wire on the inputs of both DSP_READY synchronizers, which
+# zero-delay RTL simulation lacks. The bad case feeds the synchronizer from the lane's sweep-done
+# level, and must fail.
+RACE_WORK := build/ready_race
+RACE_FILES = $(SRAM_MODELS) tb/ready_wire_model.sv tb/quillback_dfe_tb.sv
+
+.PHONY: ready-race ready-race-bad
+ready-race:
+	python3 scripts/ready_race.py --workdir $(RACE_WORK)/design --files $(RTL) $(RACE_FILES)
+
+ready-race-bad:
+	$(call patched_copy,$(RACE_WORK)/bad_src,tests/cases/ready_race_bad/ready_direct.patch)
+	python3 scripts/ready_race.py --workdir $(RACE_WORK)/bad --expect-fail "$$(cat tests/cases/ready_race_bad/expected.txt)" \
+	  --files $(addprefix $(RACE_WORK)/bad_src/,$(RTL)) $(RACE_FILES)
 
 # FOUR-STATE RESET CHECK
 xcheck: $(FLOW_NETLIST)
@@ -89,7 +106,7 @@ signoff: flow-gds
 # The project's own checks, on the placed and the routed design; each also runs on its bad case.
 OWN_CHECKS := conformance conformance-bad xcheck spare-coverage spare-coverage-routed spare-coverage-bad \
   eco-slack-routed eco-slack-bad scan-shift-routed scan-shift-bad handoff-check handoff-check-bad \
-  front-end-xor front-end-xor-bad spare-coverage-b eco-slack-b stepping-b-wires stepping-b-wires-bad handoff-check-b
+  ready-race ready-race-bad front-end-xor front-end-xor-bad spare-coverage-b eco-slack-b stepping-b-wires stepping-b-wires-bad handoff-check-b
 
 own-checks:
 	@failed=""; \
@@ -183,7 +200,7 @@ stepping-b-lint: stepping-b-rtl lint
 # With both patches a test may stop only at a STATUS read that differs in bits 16 and 17. The bench comes
 # from tb/, because the patched copy holds stepping B's bench.
 STEPB_SMOKE_TESTS ?= workload reset_dsp reset_hclk repeat alternate settings_in_reset byte_lanes reset_writeback \
-  lock_status disabled_channels back_to_back
+  lock_status disabled_channels back_to_back short_events
 STEPB_ROUNDING_SRC := $(STEPB_BUILD)/rounding_only
 
 stepping-b-smoke: stepping-b-rtl

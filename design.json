@@ -49,7 +49,8 @@
       "+test=reset_writeback",
       "+test=lock_status",
       "+test=disabled_channels",
-      "+test=back_to_back"
+      "+test=back_to_back",
+      "+test=short_events"
     ]
   },
   "spec": "doc/plan.rst",

@@ -192,8 +192,8 @@
      reg_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after hresetn");
      reg_expect(ADDR_STATUS, status_expected, 32'hFFFF_FFFF, "lock bits after hresetn");
      send_errors(1, error_word(3, 5000, 0), 3);
-@@ -2008,6 +2065,420 @@
-     readback_settings("settings after back-to-back transfers");
+@@ -2501,6 +2558,421 @@
+     if (faults != "") fail({"dsp_pulse_short:", faults});
    endtask
  
 +  // ROUNDING OF THE PROPORTIONAL TIMING TERM
@@ -610,13 +610,14 @@
 +    $display("INFO loss flags across resets: outputs %s", count_summary());
 +  endtask
 +
++
    // RUN SELECTION
    initial begin
      void'($value$plusargs("period_ns=%f", dsp_period));
-@@ -2035,6 +2506,10 @@
-       "lock_status": test_lock_status();
-       "disabled_channels": test_disabled_channels();
-       "back_to_back": test_back_to_back();
+@@ -2538,6 +3010,10 @@
+         fresh_lanes("short_events after enable_queued");
+         test_dsp_pulse_short();
+       end
 +      "rounding": test_rounding();
 +      "lock_loss": test_lock_loss();
 +      "loss_same_cycle": test_loss_same_cycle();

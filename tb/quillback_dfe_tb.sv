@@ -2008,6 +2008,499 @@ module quillback_dfe_tb;
     readback_settings("settings after back-to-back transfers");
   endtask
 
+  // SHORT DISABLE AND QUEUED ENABLE
+  localparam int WAIT_CHANNEL = 2;            // its bursts wait for output room
+  localparam int FILL_CHANNEL = 4;            // fills the output FIFO
+  localparam int BURST_WORDS = 16;
+  localparam int FILL_BURSTS = 16;
+  localparam int FIFO_WORDS = 256;
+  localparam int SETTLE_CYCLES = 100;
+  localparam int MAX_LOG = 512;
+  localparam logic [31:0] BIG_SAMPLE = {1'b0, 3'(WAIT_CHANNEL), 14'h2000, 14'h1FFF};
+
+  // Output words of one channel in order of leaving
+  int          logged_channel = -1;
+  logic [31:0] channel_log [LANES][MAX_LOG];
+  int          channel_log_count [LANES];
+  logic [31:0] reference_log [LANES][MAX_LOG];
+  int          reference_count [LANES];
+
+  always @(posedge clk_dsp) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (bench_armed && out_valid[lane] && out_ready[lane] && int'(out_data[lane][30:28]) == logged_channel) begin
+        if (channel_log_count[lane] < MAX_LOG) channel_log[lane][channel_log_count[lane]] = out_data[lane];
+        channel_log_count[lane]++;
+      end
+    end
+  end
+
+  function automatic void channel_log_reset(input int ch);
+    logged_channel = ch;
+    for (int lane = 0; lane < LANES; lane++) channel_log_count[lane] = 0;
+  endfunction
+
+  function automatic logic [31:0] both_lanes(input int ch);
+    return (32'h1 << ch) | (32'h1 << (8 + ch));
+  endfunction
+
+  // I and Q within 3000 of zero
+  function automatic logic [31:0] sample_word(input int ch, input int index);
+    int i_value;
+    int q_value;
+    i_value = (index * 1237 + ch * 811) % 6001 - 3000;
+    q_value = (index * 2719 + ch * 307 + 1500) % 5003 - 2500;
+    return {1'b0, 3'(ch), 14'(q_value), 14'(i_value)};
+  endfunction
+
+  function automatic void place_samples(input int position, input int ch, input int first, input int count);
+    for (int i = 0; i < count; i++) begin
+      in0_file[position + i] = sample_word(ch, first + i);
+      in1_file[position + i] = sample_word(ch, first + i);
+    end
+  endfunction
+
+  function automatic void set_input_stop(input int stop);
+    for (int lane = 0; lane < LANES; lane++) in_stop[lane] = stop;
+  endfunction
+
+  task automatic wait_accepted(input int count);
+    while (accepted[0] < count || accepted[1] < count) @(posedge clk_dsp);
+  endtask
+
+  function automatic int outputs_taken();
+    int sum;
+    sum = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) sum += got[lane][ch];
+    end
+    return sum;
+  endfunction
+
+  task automatic wait_outputs_settled();
+    int previous;
+    int current;
+    current = outputs_taken();
+    do begin
+      previous = current;
+      wait_cycles(SETTLE_CYCLES);
+      current = outputs_taken();
+    end while (current != previous);
+  endtask
+
+  // W of 0.96 without decimation gives 15 or 16 outputs a burst. 15 bursts then leave room in
+  // the output FIFO for one more, and 16 do not.
+  task automatic write_pair_settings();
+    int pair [2] = '{WAIT_CHANNEL, FILL_CHANNEL};
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (pair[k]) begin
+        xfer_clear();
+        xfer_add(settings_address(lane, pair[k], 0), 1'b1, SIZE_WORD, 32'h0000_0010);   // CIC 1, halfband bypassed
+        xfer_add(settings_address(lane, pair[k], 1), 1'b1, SIZE_WORD, 32'h00F5_C28F);   // W = 0.96
+        xfer_add(settings_address(lane, pair[k], 2), 1'b1, SIZE_WORD, 32'h0001_0AAB);
+        xfer_add(settings_address(lane, pair[k], 3), 1'b1, SIZE_WORD, k == 0 ? 32'h0002_51EB : 32'h00FD_4F2A);
+        xfer_add(settings_address(lane, pair[k], 4), 1'b1, SIZE_WORD, 32'h0000_FFFF);   // loops open
+        xfer_add(settings_address(lane, pair[k], 5), 1'b1, SIZE_WORD, 32'h0);
+        ahb_run();
+        for (int i = 0; i < xfer_count; i++) begin
+          if (xfer_resp[i] != RESP_OKAY) fail($sformatf("settings write to %03h got %s", xfer_addr[i], resp_name(xfer_resp[i])));
+          shadow_set(lane, pair[k], i, xfer_wdata[i]);
+        end
+      end
+    end
+  endtask
+
+  // Sixteen bursts of the fill channel take the output room while out_ready is 0, so both
+  // bursts of the waiting channel stay in its input slots. The waiting channel is then disabled
+  // for gap hclk cycles, or with gap 0 by one cycle of hresetn and an enable of both channels
+  // in the first cycle after it. Its old bursts must be gone when the outputs run again.
+  task automatic disable_round(input int gap, input int offset, input int round, output bit leaked, output string detail);
+    logic [31:0] enables;
+    int early [LANES];
+    enables = both_lanes(WAIT_CHANNEL) | both_lanes(FILL_CHANNEL);
+    in_total[0] = FILL_BURSTS * BURST_WORDS + 4 * BURST_WORDS;
+    in_total[1] = in_total[0];
+    place_samples(0, FILL_CHANNEL, FILL_BURSTS * BURST_WORDS * round, FILL_BURSTS * BURST_WORDS);
+    place_samples(FILL_BURSTS * BURST_WORDS, WAIT_CHANNEL, 4 * BURST_WORDS * round, 4 * BURST_WORDS);
+    stream_reset();
+    free_outputs = 1'b1;
+    out_stall = 1'b1;
+
+    set_input_stop(FILL_BURSTS * BURST_WORDS);
+    start_traffic();
+    wait_accepted(FILL_BURSTS * BURST_WORDS);
+    wait_cycles(600);
+    set_input_stop(FILL_BURSTS * BURST_WORDS + 2 * BURST_WORDS);
+    wait_accepted(FILL_BURSTS * BURST_WORDS + 2 * BURST_WORDS);
+    wait_cycles(offset);
+
+    if (gap == 0) begin
+      @(posedge hclk);
+      #(7.0);
+      hresetn = 1'b0;
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      hresetn = 1'b1;
+      ahb_drive_time = $realtime;
+      xfer_clear();
+      xfer_add(ADDR_CONTROL, 1'b1, SIZE_WORD, enables);
+    end else begin
+      xfer_clear();
+      xfer_add(ADDR_CONTROL, 1'b1, SIZE_WORD, enables & ~both_lanes(WAIT_CHANNEL));
+      for (int i = 1; i < gap; i++) xfer_add(ADDR_CONTROL, 1'b1, SIZE_WORD, 32'h0, TRANS_IDLE);
+      xfer_add(ADDR_CONTROL, 1'b1, SIZE_WORD, enables);
+    end
+    ahb_run();
+    for (int i = 0; i < xfer_count; i++) begin
+      if (xfer_trans[i] == TRANS_NONSEQ && xfer_resp[i] != RESP_OKAY) fail($sformatf("CONTROL write got %s", resp_name(xfer_resp[i])));
+    end
+    reg_expect(ADDR_CONTROL, enables, 32'hFFFF_FFFF, "CONTROL after the short disable");
+    wait_cycles(100);
+    out_stall = 1'b0;
+    wait_outputs_settled();
+
+    leaked = 1'b0;
+    detail = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (got[lane][FILL_CHANNEL] < FIFO_WORDS - BURST_WORDS) begin
+        fail($sformatf("disable_short: lane %0d ch %0d gave %0d outputs, too few to fill the output FIFO", lane,
+                       FILL_CHANNEL, got[lane][FILL_CHANNEL]));
+      end
+      early[lane] = got[lane][WAIT_CHANNEL];
+      if (early[lane] != 0) begin
+        leaked = 1'b1;
+        detail = {detail, $sformatf(" lane %0d sent %0d words of ch %0d;", lane, early[lane], WAIT_CHANNEL)};
+      end
+    end
+
+    // New samples must come out
+    set_input_stop(in_total[0]);
+    wait_accepted(in_total[0]);
+    wait_outputs_settled();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (got[lane][WAIT_CHANNEL] - early[lane] < BURST_WORDS - 1) begin
+        fail($sformatf("disable_short: lane %0d ch %0d gave %0d outputs for %0d new samples after the enable", lane,
+                       WAIT_CHANNEL, got[lane][WAIT_CHANNEL] - early[lane], 2 * BURST_WORDS));
+      end
+    end
+    stream_on = 1'b0;
+    free_outputs = 1'b0;
+  endtask
+
+  task automatic test_disable_short();
+    int rounds;
+    int leaks;
+    int gaps [7] = '{1, 2, 3, 4, 5, 6, 0};
+    int leaks_by_gap [7];
+    string first_leak;
+    string summary;
+    write_pair_settings();
+    write_control(both_lanes(WAIT_CHANNEL) | both_lanes(FILL_CHANNEL));
+    rounds = 0;
+    leaks = 0;
+    first_leak = "";
+    foreach (gaps[k]) begin
+      int gap;
+      gap = gaps[k];
+      leaks_by_gap[gap] = 0;
+      for (int offset = 40; offset < 40 + FRAME_CYCLES; offset += 2) begin
+        bit leaked;
+        string detail;
+        disable_round(gap, offset, rounds, leaked, detail);
+        rounds++;
+        if (leaked) begin
+          leaks++;
+          leaks_by_gap[gap]++;
+          if (first_leak == "") begin
+            first_leak = gap == 0 ? $sformatf("one-cycle hresetn, offset %0d:", offset)
+                                  : $sformatf("disable of %0d hclk cycles, offset %0d:", gap, offset);
+            first_leak = {first_leak, detail};
+          end
+        end
+      end
+    end
+    summary = "";
+    for (int gap = 1; gap <= 6; gap++) summary = {summary, $sformatf(" %0d", leaks_by_gap[gap])};
+    $display("INFO disable_short: rounds with old words of ch %0d out of %0d for each gap of 1 to 6 hclk cycles:%s, for hresetn: %0d",
+             WAIT_CHANNEL, rounds / $size(gaps), summary, leaks_by_gap[0]);
+    if (leaks != 0) fail($sformatf("disable_short: buffered bursts ran after the enable in %0d of %0d rounds, first %s", leaks, rounds, first_leak));
+  endtask
+
+  // The reference is the waiting channel's output for the same samples right after dsp_rst_n.
+  task automatic record_reference(input int first);
+    fresh_lanes("before the reference run");
+    write_control(both_lanes(WAIT_CHANNEL) | both_lanes(FILL_CHANNEL));
+    in_total[0] = 2 * BURST_WORDS;
+    in_total[1] = in_total[0];
+    place_samples(0, WAIT_CHANNEL, first, 2 * BURST_WORDS);
+    stream_reset();
+    channel_log_reset(WAIT_CHANNEL);
+    free_outputs = 1'b1;
+    out_stall = 1'b0;
+    start_traffic();
+    wait_accepted(in_total[0]);
+    wait_outputs_settled();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (channel_log_count[lane] <= BURST_WORDS) begin
+        fail($sformatf("enable_queued: reference run gave %0d outputs on lane %0d for %0d samples", channel_log_count[lane],
+                       lane, 2 * BURST_WORDS));
+      end
+      reference_count[lane] = channel_log_count[lane];
+      for (int i = 0; i < reference_count[lane]; i++) reference_log[lane][i] = channel_log[lane][i];
+    end
+    stream_on = 1'b0;
+    free_outputs = 1'b0;
+  endtask
+
+  // The fill channel's head sample blocks the queue, and a sample of the disabled waiting channel
+  // is taken behind it. Enabling the channel while that sample waits must not let it in.
+  task automatic queued_enable_round(input int delay, input int first, output bit differs, output string detail);
+    int stop;
+    fresh_lanes($sformatf("before the enable %0d cycles after the queued sample", delay));
+    write_control(both_lanes(FILL_CHANNEL));
+    stop = (FILL_BURSTS + 2) * BURST_WORDS;
+    in_total[0] = stop + 2 + 2 * BURST_WORDS;
+    in_total[1] = in_total[0];
+    place_samples(0, FILL_CHANNEL, 0, stop + 1);
+    in0_file[stop + 1] = BIG_SAMPLE;
+    in1_file[stop + 1] = BIG_SAMPLE;
+    place_samples(stop + 2, WAIT_CHANNEL, first, 2 * BURST_WORDS);
+    stream_reset();
+    channel_log_reset(WAIT_CHANNEL);
+    free_outputs = 1'b1;
+    out_stall = 1'b1;
+
+    set_input_stop(stop);
+    start_traffic();
+    wait_accepted(stop);
+    wait_cycles(300);
+    set_input_stop(stop + 2);
+    wait_accepted(stop + 2);
+    wait_cycles(delay);
+    $display("INFO enable_queued: queued sample taken, in_ready %b, enabling ch %0d after %0d cycles", in_ready,
+             WAIT_CHANNEL, delay);
+    reg_write(ADDR_CONTROL, both_lanes(WAIT_CHANNEL) | both_lanes(FILL_CHANNEL));
+    out_stall = 1'b0;
+    set_input_stop(in_total[0]);
+    wait_accepted(in_total[0]);
+    wait_outputs_settled();
+
+    differs = 1'b0;
+    detail = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      int mismatch;
+      mismatch = -1;
+      for (int i = 0; i < channel_log_count[lane] && i < reference_count[lane]; i++) begin
+        if (mismatch < 0 && channel_log[lane][i] != reference_log[lane][i]) mismatch = i;
+      end
+      if (mismatch >= 0 || channel_log_count[lane] != reference_count[lane]) begin
+        differs = 1'b1;
+        detail = {detail, $sformatf(" lane %0d gave %0d outputs, %0d expected", lane, channel_log_count[lane], reference_count[lane])};
+        if (mismatch >= 0) begin
+          detail = {detail, $sformatf(", output %0d is %08h, expected %08h", mismatch, channel_log[lane][mismatch],
+                                      reference_log[lane][mismatch])};
+        end
+        detail = {detail, ";"};
+      end
+    end
+    stream_on = 1'b0;
+    free_outputs = 1'b0;
+  endtask
+
+  task automatic test_enable_queued();
+    int delays [4] = '{30, 40, 50, 60};
+    int failures;
+    string first_failure;
+    write_pair_settings();
+    record_reference(5000);
+    $display("INFO enable_queued: reference gave %0d and %0d outputs of ch %0d for %0d samples", reference_count[0],
+             reference_count[1], WAIT_CHANNEL, 2 * BURST_WORDS);
+    failures = 0;
+    first_failure = "";
+    foreach (delays[k]) begin
+      bit differs;
+      string detail;
+      queued_enable_round(delays[k], 5000, differs, detail);
+      if (differs) begin
+        failures++;
+        if (first_failure == "") first_failure = {$sformatf("enable after %0d cycles:", delays[k]), detail};
+      end
+    end
+    logged_channel = -1;
+    if (failures != 0) begin
+      fail($sformatf("enable_queued: ch %0d output differs from a freshly enabled channel in %0d of %0d rounds, first %s",
+                     WAIT_CHANNEL, failures, $size(delays), first_failure));
+    end else begin
+      $display("INFO enable_queued: ch %0d output matched the reference in %0d rounds", WAIT_CHANNEL, $size(delays));
+    end
+  endtask
+
+  // SHORT DSP_RST_N PULSE
+  localparam real PULSE_WIDTH = 2.0;
+  localparam real PULSE_OFFSET = 2.0;         // after the clk_dsp edge
+  localparam real PHASE_WINDOW = 0.25;
+  localparam int  PULSE_PHASES = 20;
+  localparam int  WRITE_SHIFTS = 4;           // an ERROR retry takes 4 hclk cycles
+  localparam int  TRANSFER_BOUND = 200;       // hclk cycles in one data phase
+  localparam int  STATUS_POLLS = 30;
+  localparam int  RETRY_LIMIT = 100;
+
+  realtime hclk_rise_time = 0.0;
+  realtime port_rise_time = 0.0;
+
+  always @(posedge hclk) hclk_rise_time = $realtime;
+  always @(posedge in_ready[0]) port_rise_time = $realtime;
+
+  // The race of a short pulse shows only with a wire delay on the synchronizer inputs, and the
+  // sign-off bench must not reach inside the design, so the delay model is compiled in only by
+  // the project's own race check.
+`ifdef READY_WIRE_MODEL
+  ready_wire_model u_ready_wire ();
+`endif
+
+  // Returns at the clk_dsp edge before the one that starts a pulse phase ns after an hclk edge.
+  task automatic await_pulse_phase(input real phase);
+    real offset;
+    do begin
+      @(posedge clk_dsp);
+      offset = $realtime + dsp_period + PULSE_OFFSET - hclk_rise_time;
+      offset = offset - HCLK_PERIOD * $floor(offset / HCLK_PERIOD);
+    end while (offset < phase || offset >= phase + PHASE_WINDOW);
+  endtask
+
+  task automatic write_until_ready(input int lane, input int shift, input logic [31:0] value, input string what);
+    logic [11:0] addr;
+    logic [31:0] rdata;
+    int resp;
+    int attempts;
+    addr = settings_address(lane, 3, 14);
+    wait (!dsp_rst_n);
+    repeat (shift) @(posedge hclk);
+    attempts = 0;
+    do begin
+      attempts++;
+      if (attempts > RETRY_LIMIT) fail($sformatf("%s: settings write still refused after %0d attempts", what, RETRY_LIMIT));
+      ahb_single(addr, 1'b1, SIZE_WORD, value, rdata, resp);
+      if (resp != RESP_OKAY && resp != RESP_ERROR) fail({what, ": settings write got ", resp_name(resp)});
+    end while (resp != RESP_OKAY);
+    shadow_set(lane, 3, 14, value);
+    reg_read(addr, rdata);
+    settings_compare(lane, 3, 14, rdata, {what, ", read back"});
+  endtask
+
+  // Writes to the lane are retried after each ERROR from shift hclk cycles after the pulse on.
+  // A data phase over the bound counts as hung and is ended by a long dsp_rst_n.
+  task automatic pulse_during_writes(input int phase, input int lane, input int shift, output bit hung);
+    string what;
+    what = $sformatf("pulse %0d ns after hclk, lane %0d, shift %0d", phase, lane, shift);
+    await_pulse_phase(real'(phase));
+    forked_done = 1'b0;
+    fork
+      begin
+        write_until_ready(lane, shift, 32'hD500_0000 | (32'(phase) << 8) | (32'(lane) << 4) | 32'(shift), what);
+        forked_done = 1'b1;
+      end
+    join_none
+    pulse_dsp_reset(PULSE_OFFSET, PULSE_WIDTH);
+    wait_sweep(RELEASE_EDGES, 1'b0);
+    hung = 1'b0;
+    while (!forked_done) begin
+      @(negedge hclk);
+      if (!hung && ahb_waits_now > TRANSFER_BOUND) begin
+        hung = 1'b1;
+        $display("INFO %s: settings data phase still open after %0d hclk cycles, ended by dsp_rst_n", what, TRANSFER_BOUND);
+        assert_dsp_reset(0.5 * dsp_period);
+        wait_cycles(4);
+        release_dsp_reset(0.5 * dsp_period);
+        wait_sweep(RELEASE_EDGES, 1'b0);
+      end
+    end
+  endtask
+
+  // STATUS is read in every hclk cycle from the pulse on. DSP_READY must stay 0 until the ready
+  // ports have risen and then stay 1.
+  task automatic pulse_during_status_polls(input int phase, output bit early);
+    int first_ready;
+    await_pulse_phase(real'(phase));
+    forked_done = 1'b0;
+    fork
+      begin
+        wait (!dsp_rst_n);
+        xfer_clear();
+        for (int i = 0; i < STATUS_POLLS; i++) xfer_add(ADDR_STATUS, 1'b0, SIZE_WORD, 32'h0);
+        ahb_run();
+        forked_done = 1'b1;
+      end
+    join_none
+    pulse_dsp_reset(PULSE_OFFSET, PULSE_WIDTH);
+    wait_sweep(RELEASE_EDGES, 1'b0);
+    wait (forked_done);
+    early = 1'b0;
+    first_ready = -1;
+    for (int i = 0; i < xfer_count; i++) begin
+      realtime sampled;
+      bit ready;
+      if (xfer_resp[i] != RESP_OKAY) fail($sformatf("pulse %0d ns after hclk: STATUS read got %s", phase, resp_name(xfer_resp[i])));
+      sampled = xfer_end[i] - HCLK_PERIOD * real'(xfer_waits[i] + 1);
+      ready = xfer_rdata[i][DSP_READY_BIT];
+      if (ready && sampled <= port_rise_time) early = 1'b1;
+      if (!ready && first_ready >= 0) early = 1'b1;
+      if (ready && first_ready < 0) first_ready = i;
+    end
+    if (early) $display("INFO pulse %0d ns after hclk: STATUS read DSP_READY as 1 during the sweep", phase);
+    if (first_ready < 0) fail($sformatf("pulse %0d ns after hclk: DSP_READY still 0 after %0d STATUS reads", phase, STATUS_POLLS));
+  endtask
+
+  task automatic test_dsp_pulse_short();
+    int hangs;
+    int early_rounds;
+    string hang_list;
+    string early_list;
+    string faults;
+`ifdef READY_WIRE_MODEL
+    u_ready_wire.start();
+`else
+    $display("INFO dsp_pulse_short: no delay on the DSP_READY synchronizer inputs");
+`endif
+    hangs = 0;
+    early_rounds = 0;
+    hang_list = "";
+    early_list = "";
+    for (int phase = 0; phase < PULSE_PHASES; phase++) begin
+      bit early;
+      pulse_during_status_polls(phase, early);
+      if (early) begin
+        early_rounds++;
+        early_list = {early_list, $sformatf(" %0d", phase)};
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int shift = 0; shift < WRITE_SHIFTS; shift++) begin
+          bit hung;
+          pulse_during_writes(phase, lane, shift, hung);
+          if (hung) begin
+            hangs++;
+            hang_list = {hang_list, $sformatf(" %0d/%0d/%0d", phase, lane, shift)};
+          end
+        end
+      end
+    end
+`ifdef READY_WIRE_MODEL
+    u_ready_wire.stop();
+`endif
+    readback_settings("settings after short dsp_rst_n pulses");
+    $display("INFO dsp_pulse_short: %0d pulse phases, %0d STATUS rounds and %0d write rounds", PULSE_PHASES, PULSE_PHASES,
+             PULSE_PHASES * LANES * WRITE_SHIFTS);
+    faults = "";
+    if (early_rounds != 0) begin
+      faults = $sformatf(" STATUS read DSP_READY as 1 during the sweep in %0d of %0d rounds, pulse at ns after hclk:%s;", early_rounds,
+                         PULSE_PHASES, early_list);
+    end
+    if (hangs != 0) begin
+      faults = {faults, $sformatf(" a settings data phase stayed open for %0d hclk cycles in %0d of %0d write rounds (ns after hclk/lane/shift):%s",
+                                  TRANSFER_BOUND, hangs, PULSE_PHASES * LANES * WRITE_SHIFTS, hang_list)};
+    end
+    if (faults != "") fail({"dsp_pulse_short:", faults});
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("period_ns=%f", dsp_period));
@@ -2035,6 +2528,16 @@ module quillback_dfe_tb;
       "lock_status": test_lock_status();
       "disabled_channels": test_disabled_channels();
       "back_to_back": test_back_to_back();
+      "disable_short": test_disable_short();
+      "enable_queued": test_enable_queued();
+      "dsp_pulse_short": test_dsp_pulse_short();
+      "short_events": begin
+        test_disable_short();
+        fresh_lanes("short_events after disable_short");
+        test_enable_queued();
+        fresh_lanes("short_events after enable_queued");
+        test_dsp_pulse_short();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     if (!failed) begin
