@@ -350,7 +350,7 @@ A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1 in the
 same cycle. ``ID``, ``CONTROL``, ``STATUS`` and unmapped addresses complete with
 no wait state. A settings access holds ``hreadyout`` at 0 in its data phase
 until the lane returns an acknowledge, typically 8 to 14 ``hclk`` cycles, and
-at most 20 at the specified clocks.
+at most 32 at the specified clocks.
 
 ERROR, as the usual two-cycle response (``hresp`` 1 with ``hreadyout`` 0, then
 ``hresp`` 1 with ``hreadyout`` 1), is given for:
