@@ -239,9 +239,8 @@ requirements and the released implementation.
      - Release 1.1 needs every own check of a specification target to pass;
        only the release's own recovery targets may stay listed, after three
        attempts.
-     - one clean ``make signoff`` of the release commit (run 22, not finished
-       when this was written); on run 21 every own check of a specification
-       target passed
+     - one clean ``make signoff`` of the release commit (run 22 did not
+       finish); on run 21 every own check of a specification target passed
    * - 22
      - The twelve SRAM clock buffers tap a built tree net. On a tree of
        ``buf_4`` leaves a tap 300 um away takes the net from 51 fF to 98 fF
@@ -268,3 +267,48 @@ requirements and the released implementation.
        counted apart.
      - area breakdown (``make area-breakdown``) on the tree and final
        databases (run 21: 2,411 ties, 3,013 spare ties)
+
+Faults after the RTL freeze
+---------------------------
+
+Three faults of the frozen RTL broke rules of the interface note in both
+steppings. Each was mended at its cause (the plan, section RTL freeze) and
+the design laid out again (run 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 6 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - A ``CONTROL`` disable of 1 to 6 ``hclk`` cycles, or one cycle of
+       ``hresetn``, while two bursts of the channel wait for output room: the
+       discard ran only at a frame end, so the waiting bursts ran after the
+       enable in about half of the rounds.
+     - high
+     - A disabled channel's partial burst and every full slot that no picked
+       or running burst holds are cleared in every cycle of the disable.
+     - bench run ``short_events`` (``disable_short``), both steppings
+   * - 26
+     - A sample of a disabled channel queued behind a blocked head when the
+       channel is enabled became the first word of its next burst.
+     - medium
+     - A sample is kept only if its channel was enabled at the edge that took
+       it and in every cycle until it leaves the queue head.
+     - bench run ``short_events`` (``enable_queued``), both steppings
+   * - 27
+     - A ``dsp_rst_n`` pulse between two ``clk_dsp`` edges released the
+       ``hclk`` ready synchronizer on the edge where the lane's sweep-done
+       level fell. With 3 ns of wire on that level ``DSP_READY`` read 1 in
+       the sweep, and a request dropped by the sweeping lane held every later
+       settings access to that lane in wait states.
+     - high
+     - The synchronizer takes a ``clk_dsp`` register that the reset clears at
+       once and ``srst`` holds at 0; the bridge clears its pending flag when
+       the lane drops a request.
+     - ``make ready-race`` (3 ns wire model) and bench run ``short_events``
+       (``dsp_pulse_short``, no delay)

@@ -226,6 +226,15 @@ DRC counts need routing and are not available before it.
      - 
      - 
      - as run 21
+   * - 23 the mended RTL laid out anew on the release 1.1 flow (``r23_rtl_mend_layout.rst``)
+     - 20e8387 with the mend of cf54b4c
+     - stepping A to GDS in a fresh clone (three final ECO rounds, the third passed on); sign-off of A: SIGNOFF FAIL on the ``hclk`` port skew (0.641 ns, a fanout split in the tree), 28 checks passed; stepping B built on it
+     - +0.221 (sign-off)
+     - 0
+     - +0.051 at fast (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs clean
+     - 1,926,290; 159.98 mW
 
 Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
 its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.

@@ -40,15 +40,23 @@ empty. `signoff run --release` gives SIGNOFF PASS on stepping A of run 15
 that B leaves free).
 
 **Release 1.1** (power and area recovery in the physical design, RTL
-unchanged) is built on main and is not released. Its flow shares the tie
-cells before the core is sized, orders the scan chains by clock net before
-the tree, sizes the clock trees for their loads, and delays in the final ECO
-the gated branches that come out early on the extracted wires. Both of its
-steppings pass sign-off on run 21, and it is released when one
-`make signoff` from a clean checkout of main passes as well. Its figures
-stand in their own table below, each with its run. Until then main does not
-build release 1.0: use the command above. The RTL is frozen at commit
-20e8387 (see the plan, section RTL freeze).
+unchanged) was never released. Both of its steppings passed sign-off on run
+21, each in its own run, and its one `make signoff` from a clean checkout
+(run 22, commit f11a3d7) was lost with its build folder before it ended.
+Its flow is main's flow.
+
+**Main** holds the release 1.1 flow with the RTL mended in three places
+after the freeze (see the plan, section RTL freeze): a disable of any length
+discards a channel's buffered samples, a sample is kept only if its channel
+stays enabled from the edge that takes it until it leaves the input queue,
+and the level ahead of the `DSP_READY` synchronizer is a register that the
+`clk_dsp` reset clears at once. Main is not signed off. Run 23
+(`runs/r23_rtl_mend_layout.rst`) laid the mended RTL out anew in a fresh
+clone: stepping A passes every sign-off check but one, the `hclk` port
+registers' skew at the slow corner (0.641 ns against at most 0.6), which a
+fanout split of the final ECO in the `hclk` tree causes. The miss is in the
+pending list with its cause, and the fix (a tree net split by a copy of its
+driver) has not been run. Main's figures stand in their own table below.
 
 ## Targets and measured results, release 1.0
 
@@ -86,40 +94,43 @@ that stepping unless the source column says otherwise.
 | both steppings signed off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, `frozen` against A's final database included) | sign-off |
 | release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `signoff run --release` |
 
-## Release 1.1 so far
+## Main: targets and measured results (run 23)
 
-Release 1.1 is not released. Run 21 (`runs/r21_release_1_1_signoff.rst`)
-built stepping A in run 19's folder from the final ECO on, with commit
-1171200, and stepping B on it. Each stepping gives SIGNOFF PASS with
-`--record` and with `--release`, and four of the five recovery targets are
-met. The one `make signoff` from a clean checkout that would release 1.1
-(run 22, commit f11a3d7) had rebuilt run 21's stepping A byte for byte and
-had not finished the rest. Earlier 1.1 builds are runs 17
-to 20 (`runs/r19_release_1_1_build.rst` and the records beside it).
+Run 23 is the mended RTL laid out in a fresh clone of commit cf54b4c with
+`make flow-gds NUM_THREADS=10`; the clone then moved to e7e1d13 (tests and
+documents, no input of a stage) for stepping B and the checks, which were
+run by hand side by side rather than inside one `make signoff`. Release 1.1's
+stepping A of run 21 stands beside it; release 1.0's figures are in the
+table above. Sign-off figures are from `signoff run` on each stepping.
 
-| figure | target | release 1.0 | release 1.1 A, run 21 | release 1.1 B, run 21 | source |
+| figure | target | 1.1 A, run 21 | main A, run 23 | main B, run 23 | source |
 |---|---|---|---|---|---|
-| die | at most 4.94e6 um2, 4:1 | 4408.8 x 1120.2 um (4.939e6 um2) | 4318.08 x 1097.52 um (4.739e6 um2) | as A (`frozen`) | sign-off `goals` |
-| starting utilization (conformance script, floorplan) | 52% | 51.93% | 51.88% | as A | `make own-checks` |
-| setup WNS, `func`, slow, typical, fast | 0 ns | +0.058, +1.62, +2.30 ns | +0.112, +1.394, +2.138 ns | +0.110, +1.393, +2.137 ns | sign-off `slack` |
-| hold WNS, fast, typical, slow (`func`; `shift` the same) | 0 ns | +0.049, +0.110, +0.204 ns | +0.033, +0.068, +0.122 ns | +0.032, +0.066, +0.119 ns | sign-off `slack` |
-| `shift` setup at slow | 0 ns | +21.05 ns | +21.61 ns | +21.54 ns | sign-off `slack` |
-| port registers' skew at slow, `clk_dsp` and `hclk` | 0.5 and 0.6 ns | met | 0.407, 0.306 ns | 0.413, 0.305 ns | sign-off `clocks` |
-| clock slew at typical | at most 150 ps | 45.0 ps | 81.5 ps | 81.5 ps | sign-off `clocks` |
-| static IR drop, `VDD` and `VSS` | at most 3% | 0.19%, 0.13% | 0.061%, 0.068% | 0.061%, 0.068% | sign-off `ir` |
-| power at typical, bench workload | | 197.88 mW | 159.69 mW | 159.83 mW | sign-off `power` |
-| clock power | at most 49.4 mW (two thirds of 1.0) | 74.14 mW | 37.36 mW | 37.39 mW | sign-off `power` |
-| clock-tree buffers and inverters | at most 108,250 um2 (two thirds of 1.0) | 3,981, 168,130 um2 | 3,714, 69,633 um2 (109 `buf_16`) | | `make area-breakdown` |
-| delay cells | at most 2,067 (half of 1.0) | 4,134 | 2,205, missed (pending list) | | `make area-breakdown` |
-| tie cells outside the spare clusters | at most 2,500 | 16,806 | 2,411 | | `make area-breakdown` |
-| standard-cell area (fill aside) | | 2,180,849 um2 | 1,936,155 um2 | 1.938e6 um2 (sign-off) | `make area-breakdown` |
-| wire length, vias | | 6.53 m, 812,030 | 6.38 m, 798,166 | 6.43 m, 800,591 | sign-off `routing` |
-| routing, antennas, DRC, LVS, electrical | clean | clean | clean | clean | sign-off |
-| equivalence and RTL proof | proved | proved | proved (129 of 49,819 compare points on random cycles) | proved against the patched RTL (137 of 49,867 on random cycles) | sign-off `equiv`, `rtl` |
-| sign-off | SIGNOFF PASS | PASS | PASS (29 checks with `--release`) | PASS (30 checks with `--release`) | `signoff run` |
+| die | at most 4.94e6 um2, 4:1 | 4318.08 x 1097.52 um (4.739e6 um2) | 4318.08 x 1097.52 um (4.739e6 um2) | STEPB_DIE | sign-off `goals` |
+| starting utilization (floorplan) | 52% | 51.88% | 52.00% | as A | conformance script |
+| setup WNS, `func`, slow, typical, fast | 0 ns | +0.112, +1.394, +2.138 ns | +0.221, +1.616, +2.285 ns | STEPB_SETUP | sign-off `slack` |
+| hold WNS, fast, typical, slow (`func`; `shift` the same) | 0 ns | +0.033, +0.068, +0.122 ns | +0.051, +0.077, +0.077 ns | STEPB_HOLD | sign-off `slack` |
+| `shift` setup at slow | 0 ns | +21.61 ns | +22.14 ns | STEPB_SHIFT | sign-off `slack` |
+| port registers' skew at slow, `clk_dsp` and `hclk` | 0.5 and 0.6 ns | 0.407, 0.306 ns | 0.259 ns, **0.641 ns, missed** (pending list) | STEPB_SKEW | sign-off `clocks` |
+| clock slew at typical | at most 150 ps | 81.5 ps | 84.0 ps | STEPB_SLEW | sign-off `clocks` |
+| static IR drop, `VDD` and `VSS` | at most 3% | 0.061%, 0.068% | 0.100%, 0.095% | STEPB_IR | sign-off `ir` |
+| power at typical, bench workload | | 159.69 mW | 159.98 mW | STEPB_POWER | sign-off `power` |
+| clock power | at most 49.4 mW (release 1.1) | 37.36 mW | 38.06 mW | | `make area-breakdown` |
+| clock-tree buffers and inverters | at most 108,250 um2 (release 1.1) | 3,714, 69,633 um2 | 3,730, 71,154 um2 (106 `buf_16`) | | `make area-breakdown` |
+| delay cells | at most 2,067 (release 1.1) | 2,205 | 1,389 | | `make area-breakdown` |
+| tie cells outside the spare clusters | at most 2,500 | 2,411 | 2,413 | | `make area-breakdown` |
+| standard-cell area (fill aside) | | 1,936,155 um2 | 1,926,290 um2 | | `make area-breakdown` |
+| wire length | | 6.38 m | 6.34 m | STEPB_WIRE | sign-off `routing` |
+| routing, antennas, DRC, LVS, electrical | clean | clean | clean | STEPB_CLEAN | sign-off |
+| equivalence and RTL proof | proved | proved | proved (14,838 registers; 15,355 of 15,487 next states against the RTL, the rest on 64 random runs) | STEPB_PROOF | sign-off `equiv`, `rtl` |
+| bench, coverage, mutants | pass | pass | pass: 12 runs; 99.8% of lines, 99.5% of branches; 30 of 30 and 18 of 20 control mutants | STEPB_BENCH | sign-off |
+| spare coverage (routed) | at least 3%, 50 um to each kind | 6.45%, 48.6 um | 6.48%, 48.3 um | STEPB_SPARES | spare check |
+| change (a) stage slack | at least 4.5 ns (A), not negative (B) | met | 4.841, 4.599 ns | STEPB_ECO | change (a) slack script |
+| scan shift, routed netlist | all 16 chains | pass | pass | | scan shift script |
+| front-end XOR of A and B | empty | empty | | STEPB_XOR | `make front-end-xor` |
+| sign-off | SIGNOFF PASS | PASS | FAIL on `clocks` alone (28 checks passed) | STEPB_VERDICT | `signoff run` |
 
-The layout of 1.1's stepping A is in `doc/routed_1_1.png`, drawn by
-`make routed-picture` from run 21's final GDS.
+The layout of main's stepping A is in `doc/routed_run23.png`, drawn by
+`make routed-picture` from run 23's final GDS.
 
 ## Layout of the repository
 
@@ -168,6 +179,7 @@ is not committed.
 | `make stepping-b-early` | `signoff run --early` on stepping B's synthesized patched netlist |
 | `make route-open-nets` | routes nets that reach a final database without wires, then `make flow-gds FLOW_FINAL_IN=build/quillback_dfe/6_open.odb` writes the final views from it (used once, on run 11) |
 | `make stepping-b-wires` | every net that stepping B does not list keeps stepping A's wires, except shapes laid again within one detailed-route worker (`WIRE_REACH`, 50.4 um) of a listed net's new wire, and every listed net is routed |
+| `make ready-race`, `make ready-race-bad` | the short-pulse race check and its bad case (about 9 minutes each, mostly the Verilator build) |
 | `make spare-coverage-b`, `make eco-slack-b` | reach of the spares that stepping B leaves free, and the setup slack of its change (a) stage, which must not be negative |
 
 ## The project's own checks
@@ -186,32 +198,60 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 | hand-off Liberty arcs against flat timing of the same paths, within 20 ps or 5% | `scripts/handoff_check.py` | hand-off views of a routed stepping | `handoff_bad` (fast model against slow timing) |
 | stepping B spare-cell lists compute the reference model's rounding and loss-flag rules (every `KP_T`, error and `srst`; 1,048,576 random cycles) | `scripts/eco_cells.py` | `eco/*.cells` (CI) | `eco_cells_bad` |
 | stepping B keeps stepping A's wires on every net that its changes do not list, beyond 50.4 um of a changed net's new wire, and routes every listed net | `scripts/wire_compare.py` | stepping B's routed database | stepping B with its changed nets unlisted |
+| short `dsp_rst_n` pulses against `hclk` with 3 ns of wire on the inputs of both `DSP_READY` synchronizers (the bench run `dsp_pulse_short` with the wire model `tb/ready_wire_model.sv`): every transfer ends, `DSP_READY` never reads 1 in the sweep, and the model changed the first stage at least once | `scripts/ready_race.py` | RTL (CI) | `ready_race_bad` (synchronizer fed by the lane's sweep-done level) |
 
 ## Open items
 
-Release 1.1:
+Main (the mended RTL on the release 1.1 flow):
 
-- Release 1.1 needs one `make signoff` from a clean checkout of main with
-  SIGNOFF PASS on both steppings and every own check of a specification
-  target passing. Run 22, that command on commit f11a3d7, rebuilt run 21's
-  stepping A byte for byte (`6_final.odb`, GDS apart from its record dates)
-  and had not finished stepping B, sign-off and the own checks; run 21's
-  steppings passed sign-off in separate runs, each in its own output folder.
-- Delay cells stay above the target: 2,205 on run 21 against at most
-  2,067, after three attempts (runs 17, 19 and 21). Most come from the tree
-  stage's hold repair (1,673), which balances the gated branches on a
-  placement estimate of the clock port's input net (four loads, 0.29 pF)
-  that is 0.83 ns high to the gate tree's root and 0.30 ns high to the free
-  tree's. The final ECO delays the branches that come out early on the wires
-  and removes hold cells from setup-critical paths, and the tree stage itself
-  is unchanged. The item stands in the pending list.
+- Stepping A of run 23 misses the `hclk` port registers' skew at the slow
+  corner (0.641 ns against at most 0.6, 10 of 179 registers over). The first
+  final ECO round split a 9-load `hclk` tree net by a buffer on the driver's
+  own output, one stage more for the 3 leaves it took. A tree net must be
+  split by a copy of its driver on the driver's input instead; that changes
+  the final ECO and reruns its rounds, stepping B and both sign-offs, and has
+  not been done. The item stands in the pending list.
+- Main is signed off only by one `make signoff` from a clean checkout. Run 23
+  ran the same steps by hand in a fresh clone, side by side, and moved the
+  clone from cf54b4c to e7e1d13 (tests and documents) after stepping A's
+  stages; it is not that run.
+- Delay cells: 1,389 on run 23, within release 1.1's target of 2,067, where
+  run 21 had 2,205 after three attempts.
+- The short-pulse race of `dsp_rst_n` shows only with wire delay, so
+  `dsp_pulse_short` runs twice: in the sign-off bench without delay (it
+  catches a ready register that is not held by `srst`), and in
+  `make ready-race` with 3 ns on both synchronizer inputs, which the sign-off
+  bench may not model because it must not reach inside the design. The race
+  check and its bad case take about 9 minutes each, mostly the Verilator
+  build, and CI now takes about 40 minutes.
+- A new mutant survives the draw (18 of 20 control mutants caught): the keep
+  flag of a sample leaving the port register directly, stuck at keep. A
+  sample of a disabled channel then reaches its slot, which the discard of
+  that cycle clears, and the buffer word that it writes is index 0 of the
+  next slot to read, which no burst reads before it is written again. The one
+  sample it keeps is one taken at the edge where the synchronized enable
+  rises, which the interface note leaves free. By this reasoning no test
+  that the interface note supports can tell it from the design, so none was
+  written; no lockstep simulation has checked the reasoning.
+- The new tests have known limits: `enable_queued` compares a channel's
+  output with the same 32 samples sent to a freshly reset channel of the same
+  design, so it catches the queued sample and not a fault common to both
+  runs; `disable_short` infers from the output counts that the waiting bursts
+  were held, and at a gap of 6 `hclk` cycles only 1 of 9 rounds failed on the
+  unmended RTL; `dsp_pulse_short` starts every pulse 2.0 ns after a `clk_dsp`
+  edge, and only phases 5 to 7 ns after `hclk` showed the fault.
+- The settings wait bound in the interface note is the 32 `hclk` cycles
+  proposed for it; a count through the handshake gives 17 at worst, and no
+  bench run measures it.
 - The hand-off check's bad case (the fast model against slow flat timing)
   expects every arc to fail; on run 21's views 10 of 11 fail, since the
-  hold arc of `hwdata[0]` reads 0.114 ns at slow and 0.115 ns at fast. The
+  hold arc of `hwdata[0]` reads 0.114 ns at slow and 0.115 ns at fast (0.108
+  and 0.107 ns on run 23). The
   check rejects the input, and the miss stands in the pending list.
 - The third final ECO round passes a clean database on with `file copy`,
   which keeps the input's date, so every later make that needs A's final
-  database runs that round again (about 3 minutes, same checksum). B's final
+  database runs that round again (about 3 minutes, same checksum). Run 23 touched that round's output by hand after
+  the flow, so that the checks ran on the database as built. B's final
   stage is written again when `NUM_THREADS` differs from B's 4 threads (same
   checksum on run 21).
 - `duplicates` lists the gated-branch measure of the final ECO
