@@ -165,3 +165,22 @@ Each was run by ``make`` in the same folder, with its bad case:
    * - bad cases
      - each rejected, except the hand-off check's, where 10 of 11 arcs fail
        as on run 21 (pending list)
+
+The tests before and after the mend
+-----------------------------------
+
+The bench of e7e1d13 was built by Verilator on the RTL before the mend
+(commit 803a2c4) and run with ``scripts/stepping_b_smoke.py``::
+
+    short_events: FAIL (disable_short: buffered bursts ran after the enable in 32 of 63 rounds, first disable of 1 hclk cycles, offset 40: ...)
+    enable_queued: FAIL (enable_queued: ch 2 output differs from a freshly enabled channel in 4 of 4 rounds, ...)
+    dsp_pulse_short: pass
+
+``dsp_pulse_short`` passes there because the race needs wire delay. With the
+wire model (``make ready-race-bad``, the synchronizer fed from the lane's
+sweep-done level as before the mend) it fails::
+
+    BENCH FAIL: dsp_pulse_short: STATUS read DSP_READY as 1 during the sweep in 3 of 20 rounds, pulse at ns after hclk: 5 6 7;
+
+On the mended RTL the sign-off bench passes its 12 runs, and
+``make ready-race`` passes with 54 first-stage corrections by the model.
