@@ -184,3 +184,36 @@ sweep-done level as before the mend) it fails::
 
 On the mended RTL the sign-off bench passes its 12 runs, and
 ``make ready-race`` passes with 54 first-stage corrections by the model.
+
+Stepping B
+----------
+
+``make stepping-b-synth stepping-b`` built stepping B on this stepping A in
+62 minutes (route 3,288 s at 4 threads). ``signoff run
+signoff/quillback_dfe_b.toml -j 6`` (2,140 s) ends in SIGNOFF FAIL with 29
+checks passed, ``frozen`` included, and the same item failed, since B keeps
+A's clock tree::
+
+    fail port_skew/func/slow_1p08V_125C/hclk: 0.6516 ns (at most 0.6), u_bridge0.payload_wdata_q[30]$_DFFE_PP_/CLK at 2.236, mean 1.585; 10 of 181 port registers over
+
+Setup +0.224 ns, hold +0.051 ns at fast, power 160.09 mW, record 17 of 17.
+Its mutants catch 30 of 30 and 17 of 20 in control logic; the third control
+survivor, besides stepping A's two, is the ``srst`` of the context engine's
+register-mark pipeline stuck at 0, not yet answered with a test.
+
+Own checks of stepping B: the front-end XOR of A and B is empty (Activ,
+GatPoly, Cont, pSD and NWell identical) and refuses a moved cell; the wire
+check passes (99 nets laid again within 18.0 um of a changed wire, none
+beyond the 50.4 um reach) and refuses its bad case; the change (a) stage
+keeps +1.493 ns and +0.961 ns; the hand-off views pass 33 arcs. The reach of
+the free spares fails as in every stepping B so far (144.1 um, pending
+list). ``make spare-coverage-b`` wrote B's final stage again while B's
+sign-off ran (the known make defect); the sign-off passed every check that
+reads that database.
+
+What is open
+------------
+
+- The ``hclk`` port skew on both steppings, with the fix named above.
+- One ``make signoff`` from a clean checkout of main, which this run is not.
+- Stepping B's third control mutant survivor.

@@ -52,7 +52,7 @@ stays enabled from the edge that takes it until it leaves the input queue,
 and the level ahead of the `DSP_READY` synchronizer is a register that the
 `clk_dsp` reset clears at once. Main is not signed off. Run 23
 (`runs/r23_rtl_mend_layout.rst`) laid the mended RTL out anew in a fresh
-clone: stepping A passes every sign-off check but one, the `hclk` port
+clone: each stepping passes every sign-off check but one, the `hclk` port
 registers' skew at the slow corner (0.641 ns against at most 0.6), which a
 fanout split of the final ECO in the `hclk` tree causes. The miss is in the
 pending list with its cause, and the fix (a tree net split by a copy of its
@@ -105,29 +105,29 @@ table above. Sign-off figures are from `signoff run` on each stepping.
 
 | figure | target | 1.1 A, run 21 | main A, run 23 | main B, run 23 | source |
 |---|---|---|---|---|---|
-| die | at most 4.94e6 um2, 4:1 | 4318.08 x 1097.52 um (4.739e6 um2) | 4318.08 x 1097.52 um (4.739e6 um2) | STEPB_DIE | sign-off `goals` |
+| die | at most 4.94e6 um2, 4:1 | 4318.08 x 1097.52 um (4.739e6 um2) | 4318.08 x 1097.52 um (4.739e6 um2) | as A (`frozen`) | sign-off `goals` |
 | starting utilization (floorplan) | 52% | 51.88% | 52.00% | as A | conformance script |
-| setup WNS, `func`, slow, typical, fast | 0 ns | +0.112, +1.394, +2.138 ns | +0.221, +1.616, +2.285 ns | STEPB_SETUP | sign-off `slack` |
-| hold WNS, fast, typical, slow (`func`; `shift` the same) | 0 ns | +0.033, +0.068, +0.122 ns | +0.051, +0.077, +0.077 ns | STEPB_HOLD | sign-off `slack` |
-| `shift` setup at slow | 0 ns | +21.61 ns | +22.14 ns | STEPB_SHIFT | sign-off `slack` |
-| port registers' skew at slow, `clk_dsp` and `hclk` | 0.5 and 0.6 ns | 0.407, 0.306 ns | 0.259 ns, **0.641 ns, missed** (pending list) | STEPB_SKEW | sign-off `clocks` |
-| clock slew at typical | at most 150 ps | 81.5 ps | 84.0 ps | STEPB_SLEW | sign-off `clocks` |
-| static IR drop, `VDD` and `VSS` | at most 3% | 0.061%, 0.068% | 0.100%, 0.095% | STEPB_IR | sign-off `ir` |
-| power at typical, bench workload | | 159.69 mW | 159.98 mW | STEPB_POWER | sign-off `power` |
+| setup WNS, `func`, slow, typical, fast | 0 ns | +0.112, +1.394, +2.138 ns | +0.221, +1.616, +2.285 ns | +0.224, +1.615, +2.284 ns | sign-off `slack` |
+| hold WNS, fast, typical, slow (`func`; `shift` the same) | 0 ns | +0.033, +0.068, +0.122 ns | +0.051, +0.077, +0.077 ns | +0.051, +0.078, +0.079 ns | sign-off `slack` |
+| `shift` setup at slow | 0 ns | +21.61 ns | +22.14 ns | +22.13 ns | sign-off `slack` |
+| port registers' skew at slow, `clk_dsp` and `hclk` | 0.5 and 0.6 ns | 0.407, 0.306 ns | 0.259 ns, **0.641 ns, missed** (pending list) | 0.258 ns, **0.652 ns, missed** (pending list) | sign-off `clocks` |
+| clock slew at typical | at most 150 ps | 81.5 ps | 84.0 ps | 84.0 ps | sign-off `clocks` |
+| static IR drop, `VDD` and `VSS` | at most 3% | 0.061%, 0.068% | 0.100%, 0.095% | 0.100%, 0.095% | sign-off `ir` |
+| power at typical, bench workload | | 159.69 mW | 159.98 mW | 160.09 mW | sign-off `power` |
 | clock power | at most 49.4 mW (release 1.1) | 37.36 mW | 38.06 mW | | `make area-breakdown` |
 | clock-tree buffers and inverters | at most 108,250 um2 (release 1.1) | 3,714, 69,633 um2 | 3,730, 71,154 um2 (106 `buf_16`) | | `make area-breakdown` |
 | delay cells | at most 2,067 (release 1.1) | 2,205 | 1,389 | | `make area-breakdown` |
 | tie cells outside the spare clusters | at most 2,500 | 2,411 | 2,413 | | `make area-breakdown` |
 | standard-cell area (fill aside) | | 1,936,155 um2 | 1,926,290 um2 | | `make area-breakdown` |
-| wire length | | 6.38 m | 6.34 m | STEPB_WIRE | sign-off `routing` |
-| routing, antennas, DRC, LVS, electrical | clean | clean | clean | STEPB_CLEAN | sign-off |
-| equivalence and RTL proof | proved | proved | proved (14,838 registers; 15,355 of 15,487 next states against the RTL, the rest on 64 random runs) | STEPB_PROOF | sign-off `equiv`, `rtl` |
-| bench, coverage, mutants | pass | pass | pass: 12 runs; 99.8% of lines, 99.5% of branches; 30 of 30 and 18 of 20 control mutants | STEPB_BENCH | sign-off |
-| spare coverage (routed) | at least 3%, 50 um to each kind | 6.45%, 48.6 um | 6.48%, 48.3 um | STEPB_SPARES | spare check |
-| change (a) stage slack | at least 4.5 ns (A), not negative (B) | met | 4.841, 4.599 ns | STEPB_ECO | change (a) slack script |
+| wire length | | 6.38 m | 6.34 m | 6.38 m | sign-off `routing` |
+| routing, antennas, DRC, LVS, electrical | clean | clean | clean | clean | sign-off |
+| equivalence and RTL proof | proved | proved | proved (14,838 registers; 15,355 of 15,487 next states against the RTL, the rest on 64 random runs) | proved against the patched RTL (14,854 registers; 15,367 of 15,503 next states, the rest on random runs) | sign-off `equiv`, `rtl` |
+| bench, coverage, mutants | pass | pass | pass: 12 runs; 99.8% of lines, 99.5% of branches; 30 of 30 and 18 of 20 control mutants | pass: 12 runs of B's bench; 99.8%, 99.6%; 30 of 30 and 17 of 20 control mutants | sign-off |
+| spare coverage (routed) | at least 3%, 50 um to each kind | 6.45%, 48.6 um | 6.48%, 48.3 um | free spares reach 144.1 um (pending list) | spare check |
+| change (a) stage slack | at least 4.5 ns (A), not negative (B) | met | 4.841, 4.599 ns | +1.493, +0.961 ns | change (a) slack script |
 | scan shift, routed netlist | all 16 chains | pass | pass | | scan shift script |
-| front-end XOR of A and B | empty | empty | | STEPB_XOR | `make front-end-xor` |
-| sign-off | SIGNOFF PASS | PASS | FAIL on `clocks` alone (28 checks passed) | STEPB_VERDICT | `signoff run` |
+| front-end XOR of A and B | empty | empty | | empty (Activ, GatPoly, Cont, pSD, NWell) | `make front-end-xor` |
+| sign-off | SIGNOFF PASS | PASS | FAIL on `clocks` alone (28 checks passed) | FAIL on `clocks` alone (29 checks passed, `frozen` included) | `signoff run` |
 
 The layout of main's stepping A is in `doc/routed_run23.png`, drawn by
 `make routed-picture` from run 23's final GDS.
@@ -205,7 +205,8 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 Main (the mended RTL on the release 1.1 flow):
 
 - Stepping A of run 23 misses the `hclk` port registers' skew at the slow
-  corner (0.641 ns against at most 0.6, 10 of 179 registers over). The first
+  corner (0.641 ns against at most 0.6, 10 of 179 registers over; stepping B
+  0.652 ns, with A's tree). The first
   final ECO round split a 9-load `hclk` tree net by a buffer on the driver's
   own output, one stage more for the 3 leaves it took. A tree net must be
   split by a copy of its driver on the driver's input instead; that changes
@@ -224,6 +225,10 @@ Main (the mended RTL on the release 1.1 flow):
   bench may not model because it must not reach inside the design. The race
   check and its bad case take about 9 minutes each, mostly the Verilator
   build, and CI now takes about 40 minutes.
+- Stepping B's draw leaves three control mutants (17 of 20 caught, the bar
+  is 14): the two of stepping A and one in the context engine's register
+  marks (`srst` of the mark pipeline stuck at 0), which has not been
+  answered with a test yet.
 - A new mutant survives the draw (18 of 20 control mutants caught): the keep
   flag of a sample leaving the port register directly, stuck at keep. A
   sample of a disabled channel then reaches its slot, which the discard of
