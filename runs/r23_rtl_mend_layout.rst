@@ -208,8 +208,8 @@ beyond the 50.4 um reach) and refuses its bad case; the change (a) stage
 keeps +1.493 ns and +0.961 ns; the hand-off views pass 33 arcs. The reach of
 the free spares fails as in every stepping B so far (144.1 um, pending
 list). ``make spare-coverage-b`` wrote B's final stage again while B's
-sign-off ran (the known make defect); the sign-off passed every check that
-reads that database.
+sign-off ran (the known make defect); no check of that sign-off failed on
+a missing or changed file.
 
 What is open
 ------------
