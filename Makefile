@@ -93,14 +93,20 @@ xcheck: $(FLOW_NETLIST)
 # FULL SIGN-OFF
 # Rebuilds stepping A from the checkout to GDS and stepping B from A's final database, runs the command on
 # each stepping, then the project's own checks. Every step runs even when one before it fails, and the
-# target fails if any did.
+# target fails if any did. Stepping A's sign-off runs beside stepping B's build (4 threads), and stepping
+# B's beside the own checks, each at SIGNOFF_JOBS jobs with its output in build/signoff/NAME.log; none of
+# them writes what another reads.
+SIGNOFF_JOBS ?= 6
 signoff: flow-gds
-	@status=0; \
+	@mkdir -p build/signoff; status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) > build/signoff/$(DESIGN).log 2>&1 & a=$$!; \
 	$(MAKE) stepping-b-synth || status=1; \
 	$(MAKE) stepping-b || status=1; \
-	signoff run $(CONFIG) -j $(NUM_THREADS) --out build/signoff/$(DESIGN) || status=1; \
-	signoff run signoff/$(DESIGN)_b.toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)_b || status=1; \
+	wait $$a || status=1; tail -40 build/signoff/$(DESIGN).log; \
+	signoff run signoff/$(DESIGN)_b.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_b \
+	  > build/signoff/$(DESIGN)_b.log 2>&1 & b=$$!; \
 	$(MAKE) own-checks || status=1; \
+	wait $$b || status=1; tail -40 build/signoff/$(DESIGN)_b.log; \
 	exit $$status
 
 # The project's own checks, on the placed and the routed design; each also runs on its bad case.
@@ -261,7 +267,7 @@ STEPPING_A_DB ?= build/$(DESIGN)/6_final.odb
 STEPB_FLOW := $(abspath $(STEPB_BUILD))
 STEPB_ENV = $(FLOW_ENV) REPORT_DIR='$(STEPB_FLOW)/reports'
 STEPB_ECO_NETS := $(STEPB_FLOW)/reports/change_a.nets $(STEPB_FLOW)/reports/change_b.nets
-STEPB_FINAL = FLOW_BUILD=$(STEPB_FLOW) FLOW_FINAL_IN=$(STEPB_FLOW)/5_route_b.odb
+STEPB_FINAL = FLOW_BUILD=$(STEPB_FLOW) FLOW_FINAL_IN=$(STEPB_FLOW)/5_route_b.odb NUM_THREADS=$(STEPB_THREADS)
 
 # The router's result depends on its thread count, so stepping B's steps run at a count of their own and
 # repeat exactly whatever NUM_THREADS the rest of the build uses.
@@ -297,8 +303,7 @@ stepping-b-changes: $(STEPB_BUILD)/5_change_b.odb
 
 # The final stage counts only the misses on nets that the changes made or rewired.
 stepping-b: $(STEPB_BUILD)/5_route_b.odb
-	$(MAKE) --no-print-directory $(STEPB_FLOW)/6_final.gds $(STEPB_FINAL) ECO_NETS='$(STEPB_ECO_NETS)' \
-	  NUM_THREADS=$(STEPB_THREADS)
+	$(MAKE) --no-print-directory $(STEPB_FLOW)/6_final.gds $(STEPB_FINAL) ECO_NETS='$(STEPB_ECO_NETS)'
 
 # Reach of the spares that stepping B leaves free, and the setup slack of the change (a) stage, which the
 # rounding increment must keep positive.

@@ -271,12 +271,77 @@ puts "final ECO: [dict size $handed] drivers over their limits given buffers"
 
 # FANOUT
 # The setup repair can leave a buffer driving more loads than Liberty's fanout limit (11 against 8 on run
-# 11). The farthest loads over the limit go to a buffer at their centre. Each buffer takes at most the
+# 11). On a signal net the farthest loads over the limit go to a buffer at their centre. Each buffer takes at most the
 # limit, the farthest loads first, until the driver's loads and buffers are within it: on run 17 a gated
 # branch's root drove 16 registers, and one buffer of 9 was over again.
 # Antenna diodes count as loads but stay on the net they protect, and a split net keeps one load free,
 # because the antenna repair after the route can add a diode: on run 20 a net split to 8 came out at 9.
 # The report leaves the slack column empty on some lines, so that column is optional.
+# A clock tree net over the limit is split by copies of its driver on the driver's own input net, each copy
+# taking a group of the farthest loads, so that every sink keeps the number of tree stages above it. On run
+# 23 a buffer below the driver put 3 hclk leaves one stage deeper, and their 10 port registers came out
+# 0.64 ns from the mean at slow, over the 0.6 ns that sign-off allows. The loads are shared out evenly,
+# and the driver keeps the nearest group and any antenna diodes.
+proc split_clock_net {name driver sorted fanout target} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set output [sta::sta_to_db_pin $driver]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1} {
+    error "final ECO: clock driver $name has [llength $inputs] inputs, and a copy of it cannot be made"
+  }
+  set input [lindex $inputs 0]
+  set groups [expr {($fanout + $target - 1) / $target}]
+  set size [expr {($fanout + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups && [llength $sorted] > $size} {incr group} {
+    set far [lrange $sorted 0 [expr {$size - 1}]]
+    set sorted [lrange $sorted $size end]
+    while {[[block] findInst clkbuf_split_[incr ::clock_copies]] ne "NULL"} {}
+    set copy_name clkbuf_split_$::clock_copies
+    set copy [odb::dbInst_create [block] [$inst getMaster] $copy_name]
+    foreach iterm [$copy getITerms] {
+      switch [$iterm getSigType] {
+        POWER {$iterm connect [[block] findNet VDD]}
+        GROUND {$iterm connect [[block] findNet VSS]}
+      }
+    }
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    set net [odb::dbNet_create [block] ${copy_name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      set iterm [sta::sta_to_db_pin [lindex $load 1]]
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x [lindex $load 2]
+      incr sum_y [lindex $load 3]
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts "final ECO: $name hands its [llength $far] farthest of $fanout loads to $copy_name, a copy of its driver\
+      on the driver's input net [[$input getNet] getName]"
+  }
+}
+set ::clock_copies 0
+
+# Copies go only under a tree buffer, which is sized to drive buffers. A gated branch's root hangs from its
+# clock gate, a cell of drive 1 that copies of a buf_16 would load to three times its present load, so such a
+# root keeps the buffer below it: on run 23 the three roots split that way met the clk_dsp skew.
+proc tree_buffer_above {driver} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set above [[[$inst findITerm A] getNet] getFirstOutput]
+  return [expr {$above ne "NULL" && [regexp {^sg13g2_buf_} [[[$above getInst] getMaster] getName]]}]
+}
+
 proc split_over_fanout {report} {
   report_check_types -violators -max_fanout -max_count 1000 > $report
   set file [open $report]
@@ -300,6 +365,10 @@ proc split_over_fanout {report} {
       lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load $load_x $load_y]
     }
     set sorted [lsort -integer -decreasing -index 0 $loads]
+    if {[[sta::sta_to_db_net [get_nets -of_objects $driver]] getSigType] eq "CLOCK" && [tree_buffer_above $driver]} {
+      split_clock_net $name $driver $sorted $fanout [expr {$limit - 1}]
+      continue
+    }
     set count $fanout
     set target [expr {$limit - 1}]
     while {$count > $target && [llength $sorted] > 1} {
