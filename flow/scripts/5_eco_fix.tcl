@@ -280,8 +280,10 @@ puts "final ECO: [dict size $handed] drivers over their limits given buffers"
 # A clock tree net over the limit is split by copies of its driver on the driver's own input net, each copy
 # taking a group of the farthest loads, so that every sink keeps the number of tree stages above it. On run
 # 23 a buffer below the driver put 3 hclk leaves one stage deeper, and their 10 port registers came out
-# 0.64 ns from the mean at slow, over the 0.6 ns that sign-off allows. The loads are shared out evenly,
-# and the driver keeps the nearest group and any antenna diodes.
+# 0.64 ns from the mean at slow, over the 0.6 ns that sign-off allows. That net's 9 loads were 5 leaf
+# buffers and 4 antenna diodes. The diodes stay on the driver with its nearest loads, and the copies share
+# the rest evenly. A copy is placed beside its driver, so that the wires to its loads start where the tree
+# builder put them.
 proc split_clock_net {name driver sorted fanout target} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set output [sta::sta_to_db_pin $driver]
@@ -295,11 +297,15 @@ proc split_clock_net {name driver sorted fanout target} {
     error "final ECO: clock driver $name has [llength $inputs] inputs, and a copy of it cannot be made"
   }
   set input [lindex $inputs 0]
-  set groups [expr {($fanout + $target - 1) / $target}]
-  set size [expr {($fanout + $groups - 1) / $groups}]
-  for {set group 1} {$group < $groups && [llength $sorted] > $size} {incr group} {
+  set diodes [expr {$fanout - [llength $sorted]}]
+  set keep [expr {max(1, $target - $diodes)}]
+  set move [expr {[llength $sorted] - $keep}]
+  set copies [expr {($move + $target - 1) / $target}]
+  for {set index 0} {$index < $copies} {incr index} {
+    set size [expr {($move + $copies - $index - 1) / ($copies - $index)}]
     set far [lrange $sorted 0 [expr {$size - 1}]]
     set sorted [lrange $sorted $size end]
+    set move [expr {$move - $size}]
     while {[[block] findInst clkbuf_split_[incr ::clock_copies]] ne "NULL"} {}
     set copy_name clkbuf_split_$::clock_copies
     set copy [odb::dbInst_create [block] [$inst getMaster] $copy_name]
@@ -313,16 +319,12 @@ proc split_clock_net {name driver sorted fanout target} {
     set net [odb::dbNet_create [block] ${copy_name}_net]
     $net setSigType CLOCK
     [$copy findITerm [[$output getMTerm] getName]] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach load $far {
       set iterm [sta::sta_to_db_pin [lindex $load 1]]
       $iterm disconnect
       $iterm connect $net
-      incr sum_x [lindex $load 2]
-      incr sum_y [lindex $load 3]
     }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setLocation {*}[$inst getLocation]
     $copy setPlacementStatus PLACED
     puts "final ECO: $name hands its [llength $far] farthest of $fanout loads to $copy_name, a copy of its driver\
       on the driver's input net [[$input getNet] getName]"
