@@ -159,7 +159,7 @@ is not committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command run by CI: model self-test, stepping B's patched copy and spare-cell lists with their bad case, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the conformance, change (a) slack and reset checks, and the bad cases of the spare and scan checks |
-| `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` on every check, then `make own-checks` |
+| `make signoff` | the whole flow from a clean checkout to GDS and stepping B on it, `signoff run` on each stepping and `make own-checks` (A's sign-off beside B's build, B's beside the own checks; logs in `build/signoff/NAME.log`) |
 | `make own-checks` | the project's own checks on the placed and routed design, each with its bad case |
 | `make flow`, `make flow-placed` | the flow through GDS, or through detailed placement |
 | `make bench` | sign-off's bench group alone |
@@ -227,8 +227,13 @@ Main (the mended RTL on the release 1.1 flow):
   build, and CI now takes about 40 minutes.
 - Stepping B's draw leaves three control mutants (17 of 20 caught, the bar
   is 14): the two of stepping A and one in the context engine's register
-  marks (`srst` of the mark pipeline stuck at 0), which has not been
-  answered with a test yet.
+  marks (`srst` of the mark pipeline stuck at 0). The command judges that
+  mutant equivalent on stepping A's draw, where its proof ends; on B's, whose
+  context engine is A's, the proof stops at its time limit and the mutant
+  counts as surviving. A two-cycle `srst` (the shortest that the reset
+  synchronizer gives) can leave a register mark that the mutant raises one
+  cycle after the reset. The proof on A finds no difference at the ports,
+  so no test was written.
 - A new mutant survives the draw (18 of 20 control mutants caught): the keep
   flag of a sample leaving the port register directly, stuck at keep. A
   sample of a disabled channel then reaches its slot, which the discard of
@@ -253,12 +258,6 @@ Main (the mended RTL on the release 1.1 flow):
   hold arc of `hwdata[0]` reads 0.114 ns at slow and 0.115 ns at fast (0.108
   and 0.107 ns on run 23). The
   check rejects the input, and the miss stands in the pending list.
-- The third final ECO round passes a clean database on with `file copy`,
-  which keeps the input's date, so every later make that needs A's final
-  database runs that round again (about 3 minutes, same checksum). Run 23 touched that round's output by hand after
-  the flow, so that the checks ran on the database as built. B's final
-  stage is written again when `NUM_THREADS` differs from B's 4 threads (same
-  checksum on run 21).
 - `duplicates` lists the gated-branch measure of the final ECO
   (`flow/scripts/5_eco_fix.tcl`) against the tree stage's
   (`flow/scripts/4_cts.tcl`), and the tree stage's two walks of the upper
