@@ -954,8 +954,8 @@ The routed tree can still come out over the fanout limit, since the antenna
 repair adds diodes to long tree nets. The final ECO splits such a net by a
 copy of its driver on the driver's input net, placed beside the driver, so
 that every sink keeps its number of stages (run 23: a buffer below the driver
-put three ``hclk`` leaves one stage deeper, and the port registers' skew rose
-from 0.31 to 0.64 ns). A gated branch's root hangs from a gate of drive 1 and
+put three ``hclk`` leaves one stage deeper, and the port registers' skew came
+out at 0.64 ns, against 0.30 ns with the copy on run 24). A gated branch's root hangs from a gate of drive 1 and
 is split by a buffer below it instead.
 
 The SRAM clock pins are taken out of the tree builder's hands. The SRAM inputs
