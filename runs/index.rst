@@ -235,6 +235,24 @@ DRC counts need routing and are not available before it.
      - 0
      - 0 router markers; sign-off drc and lvs clean
      - 1,926,290; 159.98 mW
+   * - 24 the final ECO's tree net split by a copy of its driver (``r24_tree_split.rst``)
+     - 20e8387 with the mend of cf54b4c
+     - run 23's folder from the final ECO on, commit a407c77 (third round passed on); stepping A SIGNOFF PASS (29 checks), ``hclk`` port skew 0.298 ns; stepping B built on it
+     - +0.221 (sign-off)
+     - 0
+     - +0.052 at fast (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs clean
+     - 1,926,191; clock power 38.07 mW of 159.99 mW; 1,381 delay cells
+   * - 25 ``make signoff`` of main from a fresh clone (``r25_clean_signoff.rst``)
+     - 20e8387 with the mend of cf54b4c
+     - every step, commit a407c77 moved to 45dc002 (pending list only); stepping A and B final databases byte for byte run 24's; SIGNOFF PASS on A (29 checks) and B (30 checks); own checks fail only on the pending list's two rows
+     - +0.221 (A), +0.224 (B)
+     - 0
+     - +0.052 at fast (A and B)
+     - 0
+     - 0 router markers; sign-off drc and lvs clean
+     - 1,926,191; 159.99 mW (A), 160.10 mW (B)
 
 Each run has a record of the same number and title in this folder; the timing study of run 09 that decided
 its changes is in ``r09_correlation.rst``, and stepping B's records are ``stepping_b_eco.rst`` and ``stepping_b_change_b.rst``.

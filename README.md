@@ -10,19 +10,19 @@ lock status are on AHB-Lite. The block is built flat in IHP SG13G2 for
 137.12 MHz with 12 SRAMs, to be taped out as stepping A with spare cells and
 respun metal-only as stepping B.
 
-![Routed layout](doc/routed.png)
+![Routed layout](doc/routed_run25.png)
 
-The routed block (4408.8 x 1120.2 um die) of release 1.0 (run 15), drawn by
+The routed block (4318.08 x 1097.52 um die) of main (run 25), drawn by
 `make routed-picture`: the routed layers below Metal5, faded, under the SRAM
 macros (grey, labelled), the regions of the units by the placement of their
 named cells, and the spare clusters (red dots). The context banks lie against
 the north and south edges with the dual-port macros 60 um inside them, lane 0
-west and lane 1 mirrored east.
+west and lane 1 mirrored east. Release 1.0's layout is in `doc/routed.png`.
 
 ## Releases
 
-**Release 1.0** is commit b0ba590 (RTL of commit 20e8387) and is the
-signed-off state of the block. It is rebuilt and judged from a clean clone by
+**Release 1.0** is commit b0ba590 (RTL of commit 20e8387), the signed-off
+state of the block before the RTL was mended. It is rebuilt and judged from a clean clone by
 
     git checkout b0ba590 && make signoff NUM_THREADS=12
 
@@ -50,13 +50,17 @@ after the freeze (see the plan, section RTL freeze): a disable of any length
 discards a channel's buffered samples, a sample is kept only if its channel
 stays enabled from the edge that takes it until it leaves the input queue,
 and the level ahead of the `DSP_READY` synchronizer is a register that the
-`clk_dsp` reset clears at once. Main is not signed off. Run 23
-(`runs/r23_rtl_mend_layout.rst`) laid the mended RTL out anew in a fresh
-clone: each stepping passes every sign-off check but one, the `hclk` port
-registers' skew at the slow corner (0.641 ns against at most 0.6), which a
-fanout split of the final ECO in the `hclk` tree causes. The miss is in the
-pending list with its cause, and the fix (a tree net split by a copy of its
-driver) has not been run. Main's figures stand in their own table below.
+`clk_dsp` reset clears at once. The final ECO now splits a clock tree net
+over the fanout limit by a copy of its driver (plan, section Clock). Run 25
+(`runs/r25_clean_signoff.rst`) is one `make signoff NUM_THREADS=10` from a
+fresh clone of main at 45dc002: SIGNOFF PASS on stepping A (29 checks) and
+on stepping B (30 checks, with `frozen` against A's final database), the
+front-end XOR of A and B empty, and B's wire check passed. Every own check
+of a specification target passes; the two own-check items in the pending
+list (the hand-off check's bad case and the reach of the spares that B
+leaves free) fail as before, so the target itself ends with a failing
+status.
+Main's figures stand in their own table below.
 
 ## Targets and measured results, release 1.0
 
@@ -94,43 +98,43 @@ that stepping unless the source column says otherwise.
 | both steppings signed off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, `frozen` against A's final database included) | sign-off |
 | release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `signoff run --release` |
 
-## Main: targets and measured results (run 23)
+## Main: targets and measured results (run 25)
 
-Run 23 is the mended RTL laid out in a fresh clone of commit cf54b4c with
-`make flow-gds NUM_THREADS=10`; the clone then moved to e7e1d13 (tests and
-documents, no input of a stage) for stepping B and the checks, which were
-run by hand side by side rather than inside one `make signoff`. Release 1.1's
-stepping A of run 21 stands beside it; release 1.0's figures are in the
-table above. Sign-off figures are from `signoff run` on each stepping.
+Run 25 is one `make signoff NUM_THREADS=10` in a fresh clone of commit
+a407c77, moved to 45dc002 (the pending list alone) while stepping A was
+routed, before any step that reads that list. Its stepping A and B final
+databases are byte for byte those of run 24, which reran run 23's final ECO
+rounds with the same scripts. Release 1.1's stepping A of run 21 stands
+beside it; release 1.0's figures are in the table above. Sign-off figures
+are from `signoff run` on each stepping, the rest from the own checks of the
+same run, and the area breakdown from `make area-breakdown` on run 24's
+identical database.
 
-| figure | target | 1.1 A, run 21 | main A, run 23 | main B, run 23 | source |
+| figure | target | 1.1 A, run 21 | main A, run 25 | main B, run 25 | source |
 |---|---|---|---|---|---|
 | die | at most 4.94e6 um2, 4:1 | 4318.08 x 1097.52 um (4.739e6 um2) | 4318.08 x 1097.52 um (4.739e6 um2) | as A (`frozen`) | sign-off `goals` |
 | starting utilization (floorplan) | 52% | 51.88% | 52.00% | as A | conformance script |
-| setup WNS, `func`, slow, typical, fast | 0 ns | +0.112, +1.394, +2.138 ns | +0.221, +1.616, +2.285 ns | +0.224, +1.615, +2.284 ns | sign-off `slack` |
-| hold WNS, fast, typical, slow (`func`; `shift` the same) | 0 ns | +0.033, +0.068, +0.122 ns | +0.051, +0.077, +0.077 ns | +0.051, +0.078, +0.079 ns | sign-off `slack` |
+| setup WNS, `func`, slow, typical, fast | 0 ns | +0.112, +1.394, +2.138 ns | +0.221, +1.615, +2.284 ns | +0.224, +1.615, +2.284 ns | sign-off `slack` |
+| hold WNS, fast, typical, slow (`func`; `shift` the same) | 0 ns | +0.033, +0.068, +0.122 ns | +0.052, +0.077, +0.077 ns | +0.052, +0.078, +0.080 ns | sign-off `slack` |
 | `shift` setup at slow | 0 ns | +21.61 ns | +22.14 ns | +22.13 ns | sign-off `slack` |
-| port registers' skew at slow, `clk_dsp` and `hclk` | 0.5 and 0.6 ns | 0.407, 0.306 ns | 0.259 ns, **0.641 ns, missed** (pending list) | 0.258 ns, **0.652 ns, missed** (pending list) | sign-off `clocks` |
+| port registers' skew at slow, `clk_dsp` and `hclk` | 0.5 and 0.6 ns | 0.407, 0.306 ns | 0.259, 0.298 ns | 0.258, 0.297 ns | sign-off `clocks` |
 | clock slew at typical | at most 150 ps | 81.5 ps | 84.0 ps | 84.0 ps | sign-off `clocks` |
 | static IR drop, `VDD` and `VSS` | at most 3% | 0.061%, 0.068% | 0.100%, 0.095% | 0.100%, 0.095% | sign-off `ir` |
-| power at typical, bench workload | | 159.69 mW | 159.98 mW | 160.09 mW | sign-off `power` |
-| clock power | at most 49.4 mW (release 1.1) | 37.36 mW | 38.06 mW | | `make area-breakdown` |
-| clock-tree buffers and inverters | at most 108,250 um2 (release 1.1) | 3,714, 69,633 um2 | 3,730, 71,154 um2 (106 `buf_16`) | | `make area-breakdown` |
-| delay cells | at most 2,067 (release 1.1) | 2,205 | 1,389 | | `make area-breakdown` |
+| power at typical, bench workload | | 159.69 mW | 159.99 mW | 160.10 mW | sign-off `power` |
+| clock power | at most 49.4 mW (release 1.1) | 37.36 mW | 38.07 mW | | `make area-breakdown` |
+| clock-tree buffers and inverters | at most 108,250 um2 (release 1.1) | 3,714, 69,633 um2 | 3,730, 71,184 um2 (107 `buf_16`) | | `make area-breakdown` |
+| delay cells | at most 2,067 (release 1.1) | 2,205 | 1,381 | | `make area-breakdown` |
 | tie cells outside the spare clusters | at most 2,500 | 2,411 | 2,413 | | `make area-breakdown` |
-| standard-cell area (fill aside) | | 1,936,155 um2 | 1,926,290 um2 | | `make area-breakdown` |
+| standard-cell area (fill aside) | | 1,936,155 um2 | 1,926,191 um2 | | `make area-breakdown` |
 | wire length | | 6.38 m | 6.34 m | 6.38 m | sign-off `routing` |
 | routing, antennas, DRC, LVS, electrical | clean | clean | clean | clean | sign-off |
-| equivalence and RTL proof | proved | proved | proved (14,838 registers; 15,355 of 15,487 next states against the RTL, the rest on 64 random runs) | proved against the patched RTL (14,854 registers; 15,367 of 15,503 next states, the rest on random runs) | sign-off `equiv`, `rtl` |
+| equivalence and RTL proof | proved | proved | proved (14,838 registers; 15,355 of 15,487 next states against the RTL, the rest on 64 random runs) | proved against the patched RTL (14,854 registers; 15,367 of 15,503 next states, the rest on 64 random runs) | sign-off `equiv`, `rtl` |
 | bench, coverage, mutants | pass | pass | pass: 12 runs; 99.8% of lines, 99.5% of branches; 30 of 30 and 18 of 20 control mutants | pass: 12 runs of B's bench; 99.8%, 99.6%; 30 of 30 and 17 of 20 control mutants | sign-off |
 | spare coverage (routed) | at least 3%, 50 um to each kind | 6.45%, 48.6 um | 6.48%, 48.3 um | free spares reach 144.1 um (pending list) | spare check |
-| change (a) stage slack | at least 4.5 ns (A), not negative (B) | met | 4.841, 4.599 ns | +1.493, +0.961 ns | change (a) slack script |
+| change (a) stage slack | at least 4.5 ns (A), not negative (B) | met | 4.841, 4.599 ns | +1.496, +0.986 ns | change (a) slack script |
 | scan shift, routed netlist | all 16 chains | pass | pass | | scan shift script |
 | front-end XOR of A and B | empty | empty | | empty (Activ, GatPoly, Cont, pSD, NWell) | `make front-end-xor` |
-| sign-off | SIGNOFF PASS | PASS | FAIL on `clocks` alone (28 checks passed) | FAIL on `clocks` alone (29 checks passed, `frozen` included) | `signoff run` |
-
-The layout of main's stepping A is in `doc/routed_run23.png`, drawn by
-`make routed-picture` from run 23's final GDS.
+| sign-off | SIGNOFF PASS | PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, `frozen` included) | `signoff run` |
 
 ## Layout of the repository
 
@@ -204,20 +208,9 @@ it does not; each is seen to fail on its bad case in `tests/cases/`.
 
 Main (the mended RTL on the release 1.1 flow):
 
-- Stepping A of run 23 misses the `hclk` port registers' skew at the slow
-  corner (0.641 ns against at most 0.6, 10 of 179 registers over; stepping B
-  0.652 ns, with A's tree). The first
-  final ECO round split a 9-load `hclk` tree net by a buffer on the driver's
-  own output, one stage more for the 3 leaves it took. A tree net must be
-  split by a copy of its driver on the driver's input instead; that changes
-  the final ECO and reruns its rounds, stepping B and both sign-offs, and has
-  not been done. The item stands in the pending list.
-- Main is signed off only by one `make signoff` from a clean checkout. Run 23
-  ran the same steps by hand in a fresh clone, side by side, and moved the
-  clone from cf54b4c to e7e1d13 (tests and documents) after stepping A's
-  stages; it is not that run.
-- Delay cells: 1,389 on run 23, within release 1.1's target of 2,067, where
-  run 21 had 2,205 after three attempts.
+- `make signoff` ends with a failing status while the two own checks in the
+  pending list fail (the hand-off check's bad case and the free spares'
+  reach on stepping B); both sign-off runs pass.
 - The short-pulse race of `dsp_rst_n` shows only with wire delay, so
   `dsp_pulse_short` runs twice: in the sign-off bench without delay (it
   catches a ready register that is not held by `srst`), and in
@@ -255,9 +248,9 @@ Main (the mended RTL on the release 1.1 flow):
   bench run measures it.
 - The hand-off check's bad case (the fast model against slow flat timing)
   expects every arc to fail; on run 21's views 10 of 11 fail, since the
-  hold arc of `hwdata[0]` reads 0.114 ns at slow and 0.115 ns at fast (0.108
-  and 0.107 ns on run 23). The
-  check rejects the input, and the miss stands in the pending list.
+  hold arc of `hwdata[0]` reads 0.114 ns at slow and 0.115 ns at fast (0.113
+  and 0.109 ns on run 25). The check rejects the input, and the miss stands
+  in the pending list.
 - `duplicates` lists the gated-branch measure of the final ECO
   (`flow/scripts/5_eco_fix.tcl`) against the tree stage's
   (`flow/scripts/4_cts.tcl`), and the tree stage's two walks of the upper
