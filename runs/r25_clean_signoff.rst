@@ -130,8 +130,14 @@ took 4 hours 26 minutes; no stage ran twice, so the pass-on copy of the
 last final ECO round and the thread count of B's final stage no longer
 rebuild anything.
 
+Release bars
+------------
+
+After the run, ``signoff run --release -j 5`` on each stepping in the same
+folder, side by side, gave SIGNOFF PASS on stepping A (29 checks, 2,145 s)
+and on stepping B (30 checks, 2,274 s).
+
 What is open
 ------------
 
 - The two own-check rows of the pending list, as before.
-- ``signoff run --release`` was not run on either stepping.

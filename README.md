@@ -135,6 +135,7 @@ identical database.
 | scan shift, routed netlist | all 16 chains | pass | pass | | scan shift script |
 | front-end XOR of A and B | empty | empty | | empty (Activ, GatPoly, Cont, pSD, NWell) | `make front-end-xor` |
 | sign-off | SIGNOFF PASS | PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, `frozen` included) | `signoff run` |
+| release bars | SIGNOFF PASS with `--release` | PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | `signoff run --release`, run 25's folder |
 
 ## Layout of the repository
 
