@@ -9,9 +9,10 @@ function, floorplan and clocking are in the Quillback-DFE plan.
 The figures below are those of release 1.0 (stepping A of run 15, stepping B
 of run 16), which is the released state. Release 1.1 passed sign-off on each
 stepping (run 21) and was never released. The design on main is release
-1.1's flow with the RTL mended in three places, laid out as run 23, and is not
-signed off. What changes for the top level is listed under Changes in release
-1.1 and Changes of the mended RTL at the end.
+1.1's flow with the RTL mended in three places, laid out as run 25. Both
+steppings pass sign-off there, but it is not signed off while two own checks
+of the pending list fail. What changes for the top level is listed under
+Changes in release 1.1 and Changes of the mended RTL at the end.
 
 Hand-off views
 --------------
@@ -507,15 +508,15 @@ to 2.562 ns.
 Changes of the mended RTL
 -------------------------
 
-The mend changes no port, pin, layer or edge, and run 23 keeps release 1.1's
+The mend changes no port, pin, layer or edge, and run 25 keeps release 1.1's
 die (4318.08 x 1097.52 um). For software, ``CONTROL`` may now be written at
 any time, and a write acts on samples taken from the fourth ``clk_dsp`` edge
 after its data phase ends (see the interface note, Stream words). A
 ``dsp_rst_n`` pulse shorter than a ``clk_dsp`` cycle is allowed as before, and
 ``DSP_READY`` now stays 0 through the whole sweep after it.
 
-On run 23 the hand-off views of stepping A were written and their 33 port
-arcs agree with flat timing. Its ``hclk`` port registers spread 0.641 ns
-about their mean insertion delay at the slow corner, over the limit of 0.6 ns,
-until the final ECO's split of tree nets is mended. The ``hclk`` port paths
-themselves meet their budgets (sign-off ``slack`` passes in every mode and corner).
+On run 25 the hand-off views of both steppings agree with flat timing on all
+33 port arcs, and the ``hclk`` port registers spread 0.298 ns about their mean
+insertion delay at the slow corner (0.297 ns on stepping B), within the limit
+of 0.6 ns. The ``hclk`` port paths themselves meet their budgets (sign-off
+``slack`` passes in every mode and corner).
